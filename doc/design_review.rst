@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix now in the
+plan or the specification, and the test or run that covers it. Rows DR-1 to
+DR-15 come from the review of the first plan, and rows R2-1 to R2-4 from a
+second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - A template record written straight into the bank while one record is
+       fitted and another waits meets the fitter's reads at the same
+       address, and both records are fitted with a mix of templates.
+     - A template record is held at its first beat until every earlier
+       record has sent its last event. A template applies from the next
+       record in stream order.
+     - testbench run ``test=template``
+   * - DR-2
+     - high
+     - With a toggle request, a ring reset alone starts a spurious copy
+       after an odd number of updates. A ring reset during the copy leaves a
+       random mix in the core copy.
+     - Four-phase level handshake, idle at both resets. The segment's data
+       registers have no ring reset, so a copy is whole or absent.
+     - testbench runs ``test=reset_core`` and ``test=reset_ring``
+   * - DR-3
+     - medium
+     - Subtraction and energy in one pass need three products on two
+       multipliers, and a single-pulse record then takes 4.3 pass times.
+     - The second multiplier squares the residual when one pulse is
+       subtracted. After a two-pulse subtract the energy takes its own pass.
+     - workload figure ``single_pulse_cycles``
+   * - DR-4
+     - medium
+     - The quarter-sample phases leave a dipole at a large pulse's rising
+       edge. The re-detect finds it at the same onset and the Gram matrix is
+       singular.
+     - The re-detect ignores crossings within ``window`` samples after each
+       fitted onset. The solver drops a pulse whose pivot is below 1/16 of
+       its diagonal.
+     - workload run (large pulses at 1/8-sample offsets) and
+       ``test=saturate`` (two pulses at one onset and phase)
+   * - DR-5
+     - high
+     - Two macro rows fix the core width, and a 2:1 core at 45% would need
+       about 600,000 um2 of cells.
+     - Utilization stays at 45%. The outline takes the ratio that gives,
+       set from a trial placement.
+     - CI floorplan check (utilization and aspect ratio)
+   * - DR-6
+     - medium
+     - An outline sized from the unscanned netlist ends near 52% after the
+       scan swap and 56% after taps and repair.
+     - Utilization is measured on the placed database after the scan swap
+       and taps.
+     - CI floorplan check
+   * - DR-7
+     - high
+     - The macros block met4 over almost their whole width, so some used
+       met4 pins lie on reserved tracks whatever the offset.
+     - The rule applies outside the macro footprints. Such pins are reached
+       by a via inside the footprint. Offsets are chosen by script.
+     - rule report on the routed database
+   * - DR-8
+     - high
+     - The macros' address and mask pins carry a 0.04 ns slew limit that no
+       cell meets at the slow corner.
+     - A strong driver beside each pin group, an SDC limit with its reason,
+       and the pins listed for sign-off.
+     - sign-off electrical check at the slow corner
+   * - DR-9
+     - low
+     - A template word holds values ``n`` and ``n+4``. For some onsets its
+       two values straddle a pair of cycles.
+     - A second hold register per lane and template.
+     - testbench run ``test=onsets`` (all residues mod 8, all phases)
+   * - DR-10
+     - low
+     - About ten read-address wires a macro run through the channels.
+     - The channel budget counts them.
+     - congestion map at the first global route
+   * - DR-11
+     - low
+     - The event word has 46 bits for amplitude and energy, and a first
+       subtract pass can overflow where the final one would not.
+     - The specification scales both fields and saturates every residual
+       write by one rule.
+     - testbench run ``test=saturate``
+   * - DR-12
+     - low
+     - After a ring reset the segment is blind for two ring cycles, and a
+       shift there is lost here but taken by the neighbours.
+     - The specification states that the first shift taken is at the third
+       ``ring_clk`` edge after ``ring_rst_n`` rises.
+     - testbench run ``test=reset_ring``
+   * - DR-13
+     - low
+     - With ``scan_en`` held at 0 in the flow, chain links are never
+       hold-repaired.
+     - The flow leaves ``scan_en`` free.
+     - sign-off hold in ``shift`` at the fast corner
+   * - DR-14
+     - low
+     - Taps alone would add 8,000 to 16,000 cells to the size figure.
+     - The size figure is the synthesized netlist's cell count.
+     - synthesis record in ``runs/``
+   * - DR-15
+     - low
+     - A met4 strap pitch of 27.14 um drifts onto reserved tracks.
+     - Met4 straps on a pitch that is a multiple of 3.68 um, at most
+       2.78 um wide.
+     - rule report on the routed database
+   * - R2-1
+     - high
+     - An update raised while the core is in reset stays pending. The
+       controller waits its hold time and shifts, and the core copies the
+       segment in mid-shift when it leaves reset.
+     - After a core reset the core copies only a request that it has seen
+       rise. A request already high is acknowledged without a copy, and the
+       specification requires the controller to repeat it.
+     - testbench run ``test=reset_core``
+   * - R2-2
+     - high
+     - The relative pivot test passes a zero first pivot (a pulse at onset
+       1,023, or a sum scaled to zero), and the solver divides by zero.
+     - The pivot must also reach an absolute floor of 1,024, the first pulse
+       included.
+     - testbench run ``test=saturate``, solver unit test
+   * - R2-3
+     - medium
+     - Onset and phase taken at a fixed threshold move by up to three
+       samples with the pulse's amplitude, far more than the 1/8 sample that
+       the fit assumes.
+     - Onset and phase come from constant-fraction timing at half of the
+       pulse's own peak. The threshold is used for detection only.
+     - testbench run ``test=walk``, detector unit test
+   * - R2-4
+     - medium
+     - An asynchronous core reset can corrupt a macro write, so template
+       phases that the user expects to survive can be damaged silently.
+     - Every core reset voids all four phases, and pulse records are
+       discarded until all four are loaded again.
+     - testbench run ``test=reset_core``

@@ -1,0 +1,351 @@
+Aberfeldy-PFIT design plan
+==========================
+
+Aberfeldy-PFIT is the pulse fitter of the spectrometer readout ASIC. It
+takes records of 1,024 samples cut from 64 multiplexed TES pixels, finds the
+pulses in each record, fits the pulse template to all of them jointly by
+least squares, subtracts the fit and searches the residual again for pulses
+hidden by pile-up. Each fitted pulse leaves as one 64-bit event. The block is
+one flat level in sky130hd with eight SRAM macros, clocked at 80 MHz and
+signed off at the slow corner (ss, 1.60 V, 100 C) and the fast corner.
+
+The behaviour at the ports is specified in the interface specification
+(``doc/interface.rst``). This document gives the structure, the floorplan,
+the clocking and the budgets behind it.
+
+Data flow
+---------
+
+A record enters on the south edge as 512 beats of two samples and is written
+into one half of the record store. While it is fitted, the next record fills
+the other half. The fitter works in passes. A pass streams the 1,024 samples
+of the record or of the residual at four samples a cycle (256 cycles) through
+the MAC array and the detector.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - ingest
+     - ``pfit_ingest``
+     - stream slave, record kinds, malformed records, template hold rule
+   * - record store
+     - ``pfit_rec_store``
+     - two 512x32 macros, double-buffered
+   * - template bank
+     - ``pfit_tmpl_bank``
+     - four 512x32 macros, four phases of 1,024 values
+   * - residual store
+     - ``pfit_res_store``
+     - two 256x32 macros, one record
+   * - MAC array
+     - ``pfit_mac``
+     - pass engine, template alignment, four lanes of two 16x16 products,
+       sums, subtraction, residual energy
+   * - detector
+     - ``pfit_detect``
+     - difference filter, threshold, holdoff, exclusion windows,
+       constant-fraction onset and phase
+   * - solver
+     - ``pfit_solver``
+     - LDL^T of up to 4x4 with one multiplier and one divider
+   * - sequencer
+     - ``pfit_seq``
+     - passes, iterations, the pulse table, event fields
+   * - events
+     - ``pfit_event``
+     - four-word event queue
+   * - pass-through
+     - ``pfit_trace``
+     - two register stages of the 96-bit raw-trace bus
+   * - ring
+     - ``pfit_ring``
+     - ring segment, update handshake, core copy, pixel select
+   * - wrappers
+     - ``pfit_sram_512x32``, ``pfit_sram_256x32``, ``pfit_clock_gate``,
+       ``pfit_sync``, ``pfit_reset_sync``
+     - macros, clock gates and synchronizers
+
+Memories
+--------
+
+Port 0 of every macro only writes and port 1 only reads. The port 1 data
+pins lie on the macro's top edge and the port 0 data pins on its bottom edge,
+so each macro has a read side and a write side. A macro is never read and
+written at the same address in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macros
+     - organization
+   * - record
+     - 2 x ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - Word ``b`` of a record holds samples ``2b`` and ``2b+1``. Even words
+       are in macro 0 and odd words in macro 1, and address bit 8 selects
+       the buffer. A pass reads one word of each macro a cycle while ingest
+       writes the other buffer.
+   * - template
+     - 4 x ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - Macro ``k`` holds the values ``n`` with ``n mod 4 = k`` of all four
+       phases. A word holds values ``n`` and ``n+4`` at address
+       ``{phase, n div 8}``. Each read port serves the pass's two templates
+       on alternate cycles, and a rotation by the onset maps macros to
+       lanes.
+   * - residual
+     - 2 x ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - Interleaved like the record store, 512 words. A subtract pass that
+       starts from the residual reads each word several cycles before it
+       writes it back.
+
+The bank cannot be double-buffered, because four phases fill four macros. A
+template record therefore waits until the fitter is idle, which can stall
+ingest for up to two fit times.
+
+The macros put read data out after the falling edge of the clock, so a read
+has about half a cycle. Each read port is registered beside its pins and the
+data cross to the MAC array in the next cycle. The kit gives these macros a
+typical Liberty view only, so every timing figure that involves them is an
+estimate, and the constraints derate them by 10%.
+
+Passes and throughput
+---------------------
+
+Each lane multiplies two operand pairs taken from the sample and the two
+templates of the pass. A fit pass thus forms two sums, and a subtract pass
+removes two fitted pulses. The second multiplier squares the lane's
+saturated output when a pass subtracts one pulse, so the residual energy
+costs no pass of its own in the common case. The lane pipeline is product 2
+stages, subtract 1, square 2, lane sum 1 and accumulate 1.
+
+.. list-table:: Pass counts
+   :header-rows: 1
+
+   * - record
+     - passes
+     - solver
+     - cycles at four lanes
+     - limit
+   * - one pulse
+     - detect 1, fit 1, subtract with re-detect and energy 1
+     - one 1x1 solve
+     - about 850 (3.3 pass times)
+     - 1,024
+   * - four pulses over three iterations (2, 1, 1)
+     - detect 1; fit 3, subtract 1; fit 2, subtract 2; fit 3, subtract 2;
+       energy 1
+     - 2x2, 3x3 and 4x4
+     - about 4,700 (18 pass times)
+     - 8,192
+
+The cycle figures above are estimates from the pass counts. The measured fit
+times come from the testbench's workload run and are recorded in the README.
+
+Ingest takes 513 cycles a record and fills the idle buffer while the fitter
+works, so a stream of single-pulse records is limited by the fitter at about
+850 cycles a record.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - registers
+   * - ``clk``
+     - 12.5 ns
+     - 40 ns
+     - everything but the ring segment
+   * - ``ring_clk``
+     - 50 ns, asynchronous
+     - 40 ns
+     - ring segment and its handshake side
+
+Only the ring update crosses between the clocks. The ring domain raises a
+level request, the core synchronizes it in two stages, copies the segment in
+one cycle and raises an acknowledgement, and the two fall in turn. The
+segment holds still while it is copied, so the copy is qualified by the
+synchronized request and needs no synchronizer of its own. The constraints
+bound the copy paths by a maximum delay.
+
+Both resets are asserted asynchronously and released through two-stage
+synchronizers. ``test_mode`` bypasses them so that the tester holds every
+reset directly. After a core reset the core ignores a request that it has
+not seen rise, because such a request can belong to an update raised while
+the core was in reset, and the segment may be shifting by the time the core
+would copy it.
+
+Scan and clock gating
+---------------------
+
+Scan is full, with eight chains. Chains 0 to 6 hold the core domain and chain
+7 the ring domain (about 1,100 flops), so no chain mixes clocks and none
+needs a lockup latch. Flops are swapped for scan flops after the floorplan
+and the chains are stitched by location after global placement. No chain
+ends on a synchronizer's first stage.
+
+The ring segment shifts through a clock gate enabled by ``ring_shift``, and
+the core copy loads through a clock gate enabled by the copy. Every clock
+gate is a ``sky130_fd_sc_hd__sdlclkp`` cell whose test enable is
+``scan_en``.
+
+Floorplan
+---------
+
+Signals use met1 to met4, and met5 carries power and the clock trunks. The
+macros block met1 to met4 over their whole area, so every signal between
+bands runs in the vertical channels between macros.
+
+::
+
+    north edge: ring, scan, ring_clk, ring_rst_n
+    +----------------------------------------------------------------+
+    | pass-through corridor: stage 1 west, stage 2 east              |
+    | north band: ring segment, write logic of the north row         |
+    |  [tmpl1]     [tmpl2]     [tmpl3]     [res1]      flipped (FS)  |
+    | center band: read registers, MAC array, detector, solver, seq  |
+    |  [rec0]      [rec1]      [tmpl0]     [res0]      unflipped (N) |
+    | south band: ingest, write logic of the south row, event queue  |
+    +----------------------------------------------------------------+
+    south edge: records in, events out, clk, rst_n
+
+Both rows turn their read ports toward the center band. Write buses to the
+north row (template loading and residual writes) cross through the channels.
+The pass-through runs in its own corridor along the north edge, so it does
+not compete with the read buses in the center band, and its pins are in bit
+order at equal heights on the west and east edges.
+
+Width and height
+~~~~~~~~~~~~~~~~
+
+A row holds three 512x32 macros (683.1 um wide) and one 256x32 macro
+(479.8 um), 2,529 um in all. Three channels of about 60 um and two end strips
+bring the core to about 2,750 um. Two rows take 833 um of height, or about
+893 um with halos.
+
+The placeable area is the core less the macros, their halos and the channel
+blockages. Utilization is the standard-cell area (logic, buffers, clock cells
+and taps, no fill) over the placeable area, measured on the placed database
+after the scan swap and tap insertion. Two rows of these macros cannot reach
+a 2:1 outline at 45%, since a core 1,375 um high would need about 600,000 um2
+of cells. The outline therefore keeps 45% and takes the ratio that it gives,
+the nearest to 2:1 that the macros allow. The first outline is 2,750 um by
+1,250 um of core, and the final one is set from a trial placement of the
+frozen scan netlist.
+
+Manufacturability rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow scripts three rules from the installed kit at build time:
+
+- Full adders, four-input muxes, AOI and OAI cells with four inputs, and scan
+  flops get one site of padding on each side. The list is found by querying
+  the cell library.
+- Every fourth met4 track, counted from the technology's met4 track grid, is
+  reserved for the chip's north-south routing. No block wire, via or strap
+  outside the macro footprints uses it. Inside a footprint the macro's own
+  met4 fills every track. A macro pin on a reserved track is reached from
+  met3 by a via on the pin, inside the footprint, and the macros' x offsets
+  are chosen to put as few pins as possible on reserved tracks.
+- Clock nets above the leaf buffers are routed on met4 and met5 only.
+
+Power grid
+~~~~~~~~~~
+
+The grid has met1 rails, met4 straps between reserved tracks (at most
+2.78 um wide, on a pitch that is a multiple of 3.68 um, the reserved-track
+period), and met5 straps that cross the macros and join their met4 supply
+rings. ``VPWR`` and ``VGND`` enter as pins on the met5 strap ends at the west
+and east edges, where the chip grid meets the block.
+
+The specification allows 3% static drop per rail at 6 mW per SRAM. With
+eight macros at 6 mW and the logic, the block draws a few tens of milliwatts.
+A met5 strap fed from both ends drops ``I R / 8`` at its middle for a
+uniform load, which stays well inside the limit at the planned strap pitch.
+The measured figure comes from the sign-off run.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock enters on the south edge at the channel nearest the middle.
+Its trunk climbs that channel on met4 to a met5 spine along the center band,
+and met5 branches over the macro rows with met4 drops in the channels feed
+the leaf buffers. The ring clock has its own small tree in the north band.
+The limits are 0.6 ns of skew and at most 3.5 ns of insertion delay on the
+core clock.
+
+Timing budgets
+--------------
+
+At the slow corner a register-to-register path has 12.5 ns less 0.375 ns of
+uncertainty, about 0.6 ns of clock-to-output, about 0.3 ns of setup with the
+scan mux, and 5% derates, which leaves about 10.5 ns of logic and wire. Every
+input port is registered in its edge band and every output comes from a
+register there.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+
+   * - interface
+     - outside delay
+     - left inside the block
+   * - records in
+     - 5.0 ns in and out
+     - about 7 ns from pin to the first register
+   * - events out
+     - 5.6 ns in and out
+     - about 6.5 ns from the last register to the pin
+   * - pass-through
+     - 6.0 ns
+     - about 6.1 ns from pin to stage 1 and from stage 2 to pin, and a full
+       cycle for the 2.75 mm between the stages
+   * - ring
+     - 20 ns against the ``ring_clk`` pin
+     - about 29 ns
+
+Budgets count from the mean clock arrival at the block's registers, because
+the chip balances its tree against the block's insertion delay. The ring
+clock is not balanced across the chip, so the ring budgets count from the
+``ring_clk`` pin.
+
+Two timings are fixed by the function: the pass-through's two cycles and
+the detector's one-cycle decision across four lanes. The detector registers
+its threshold comparisons one stage ahead, so only the holdoff choice lies
+in the one-cycle loop. Each 16x16 product takes two stages, the solver's
+32x32 product two or three, and its divider retires one bit a cycle.
+
+Size
+----
+
+.. list-table:: Estimated cells at four lanes
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - MAC array, read registers, template alignment
+     - 10,000
+   * - solver
+     - 7,000
+   * - ring segment, core copy, pixel select
+     - 4,500
+   * - detector
+     - 2,000
+   * - sequencer
+     - 1,500
+   * - ingest and events
+     - 1,200
+   * - pass-through
+     - 300
+   * - total
+     - about 26,500
+
+The figure is the synthesized netlist's cell count, without taps, fill,
+clock tree or repair buffers. ``LANES`` is 4, the top of its range and the
+value nearest the planned 38,000 cells. The synthesized count is recorded in
+``runs/``.
