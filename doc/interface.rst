@@ -317,11 +317,14 @@ kept once is kept again, because its row is computed from the same numbers.
 The amplitudes over the kept rows, in table order, are::
 
     z[j] = c[j]
-    for k < j:  z[j] = sat32(z[j] - mul(L[j][k], z[k]))
+    for k = 0 .. j-1:  z[j] = sat32(z[j] - mul(L[j][k], z[k]))
     y[j] = div(z[j], D[j], 16)
     for j from the last row down:
         a[j] = y[j]
-        for k > j:  a[j] = sat32(a[j] - mul(L[k][j], a[k]))
+        for k = j+1 .. last:  a[j] = sat32(a[j] - mul(L[k][j], a[k]))
+
+Every loop runs in ascending order of its index over the kept rows. The order
+matters because each step saturates.
 
 Subtract and residual
 ~~~~~~~~~~~~~~~~~~~~~
