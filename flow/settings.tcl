@@ -1,0 +1,121 @@
+# kit
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lefs [list \
+  $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+  $kit/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef]
+set macro_lefs [list \
+  $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+  $kit/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef]
+set slow_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set rc_script $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set site unithd
+set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# build
+set build $::env(BUILD)
+set threads 8
+set netlist $::env(NETLIST)
+set func_sdc $::env(FUNC_SDC)
+set shift_sdc $::env(SHIFT_SDC)
+
+# The macros' typical views carry a 0.04 ns limit on address and mask pins that
+# no cell meets at the slow corner, so the flow reads copies without it and the
+# SDC sets the limit.
+set macro_libs [list \
+  $build/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+  $build/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
+
+# floorplan
+set core_sites 5978
+set core_rows 492
+set core_margin_x 10.12
+set core_margin_y 10.88
+set south_band 52.0
+set north_band 95.0
+set end_margin 31.28
+set macro_halo 15.0
+set macro_top_step 6.9
+set macro_top_offset 0.8
+# position name, instance path, master, index within the store
+set macro_stores {
+  rec0  u_rec_store  sky130_sram_2kbyte_1rw1r_32x512_8 0
+  rec1  u_rec_store  sky130_sram_2kbyte_1rw1r_32x512_8 1
+  tmpl0 u_tmpl_bank  sky130_sram_2kbyte_1rw1r_32x512_8 0
+  tmpl1 u_tmpl_bank  sky130_sram_2kbyte_1rw1r_32x512_8 1
+  tmpl2 u_tmpl_bank  sky130_sram_2kbyte_1rw1r_32x512_8 2
+  tmpl3 u_tmpl_bank  sky130_sram_2kbyte_1rw1r_32x512_8 3
+  res0  u_res_store  sky130_sram_1kbyte_1rw1r_32x256_8 0
+  res1  u_res_store  sky130_sram_1kbyte_1rw1r_32x256_8 1
+}
+# read ports face the centre band: the south row upright, the north row mirrored
+set south_row {rec0 rec1 tmpl0 res0}
+set north_row {tmpl1 tmpl2 tmpl3 res1}
+set south_orient R0
+set north_orient MX
+set pin_layer_vertical met2
+set pin_layer_horizontal met3
+set bus_pin_pitch 2.76
+set trace_pin_pitch 0.68
+set trace_pin_top 2.0
+set corridor_width 120.0
+set north_band_units {u_ring u_ring_reset}
+
+# targets that the floorplan check holds the placed design to
+set utilization_min 40
+set utilization_max 50
+set aspect_ratio_min 1.9
+set aspect_ratio_max 2.4
+
+# rules
+set reserved_layer met4
+set reserved_period 4
+set reserved_phase 0
+set padding_sites 1
+set signal_layers met1-met4
+set clock_layers met4-met5
+
+# power grid
+set rail_layer met1
+set rail_width 0.48
+# 2.78 um would leave exactly the least spacing to the reserved tracks, and
+# the grid builder then drops the strap
+set met4_strap_width 2.76
+set met4_strap_periods 8
+set met5_strap_width 1.6
+set met5_strap_pitch 27.2
+set macro_grid_halo 2.0
+
+# taps
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# placement
+set place_density 0.55
+set place_seed 1
+
+# buffer trees of scan enable and resets
+set tree_leaf_fanout 24
+set tree_fanout 12
+set tree_leaf_buffer sky130_fd_sc_hd__buf_4
+set tree_buffer sky130_fd_sc_hd__buf_8
+set tree_min_loads 100
+set flop_data_pins {D DE}
+
+# scan
+set scan_chains 8
+set ring_chain 7
+set ring_clock ring_clk
+set core_clock clk
+set scan_enable scan_en
+set scan_band 27.2
+set sync_first_stage {stage1}
+
+# detailed placement
+set setup_limit 0.625
+set trial_route_adjustment 0.2
+set sram_driver sky130_fd_sc_hd__buf_8
+set sram_driven_pins {addr0 addr1 wmask0}
+set sram_driver_gap 1.0
+set trace_repeater sky130_fd_sc_hd__buf_6
+set trace_repeater_pitch 450.0
