@@ -1,0 +1,74 @@
+# own sign-off checks: scan shift through every chain, and no unknown control
+# output after reset
+
+include tools/sim.mk
+
+CHECK_DIR := build/checks
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+MACRO_MODELS := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
+	tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+CHECK_SETUP := checks/checks.mk tools/sim.mk tools/tools.mk
+
+# A run passes only with the bench's pass line and no failure line in its log.
+# $(call bench_passed,LOG,SUMMARY)
+define bench_passed
+	@grep -h '$(2)' $(1) || { echo "$(1): no summary"; exit 1; }
+	@! grep -q '^BENCH FAIL' $(1) || { echo "$(1): failures"; exit 1; }
+	@grep -qx 'BENCH PASS' $(1) || { echo "$(1): no pass line"; exit 1; }
+endef
+
+# scan shift
+
+# The routed netlist once the back end has written it, else the placed one.
+# Chain lengths are taken from the stitch stage's list.
+SCAN_NETLIST ?= $(if $(wildcard $(BUILD)/final/pfit.v),$(BUILD)/final/pfit.v,$(BUILD)/place/pfit.v)
+SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
+SCAN_STAGE := $(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
+SCAN_DIR := $(CHECK_DIR)/scan_shift/$(SCAN_STAGE)
+SCAN_SOURCES := $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_NETLIST) tb/scan/scan_shift_tb.sv
+SCAN_ARGS := chains=$(SCAN_CHAINS) pattern=512 seed=1
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_DIR)/pass
+
+$(SCAN_DIR)/inputs.sha256: FORCE $(SCAN_SOURCES) $(SCAN_CHAINS)
+	$(call content_stamp,echo $(SCAN_ARGS),$(SCAN_SOURCES) $(SCAN_CHAINS) $(CHECK_SETUP))
+
+$(SCAN_DIR)/pass: $(SCAN_DIR)/inputs.sha256
+	rm -f $@
+	@test ! $(SCAN_NETLIST) -ot $(SCAN_CHAINS) \
+		|| { echo "$(SCAN_NETLIST) is older than $(SCAN_CHAINS)"; exit 1; }
+	$(call sim_run,scan_shift_tb,$(SCAN_SOURCES),$(SCAN_ARGS),$(@D)/sim.log)
+	$(call bench_passed,$(@D)/sim.log,^chain [0-9])
+	touch $@
+
+# unknown values after reset
+
+# The same bench on the RTL, the synthesized netlist and the netlist of the
+# scan check, the last in functional mode.
+XCHECK_BENCH := tb/xcheck/reset_x_tb.sv
+XCHECK_STAGES := rtl synth $(SCAN_STAGE)
+XCHECK_SOURCES_rtl := $(RTL_FILES)
+XCHECK_SOURCES_synth := $(BUILD)/synth/pfit.v
+XCHECK_SOURCES_$(SCAN_STAGE) := $(SCAN_NETLIST)
+
+.PHONY: reset-x
+reset-x: $(foreach stage,$(XCHECK_STAGES),$(CHECK_DIR)/reset_x/$(stage)/pass)
+
+define xcheck_rule
+XCHECK_FILES_$(1) := $(CELL_MODELS) $(MACRO_MODELS) $(XCHECK_SOURCES_$(1)) $(XCHECK_BENCH)
+
+$(CHECK_DIR)/reset_x/$(1)/inputs.sha256: FORCE $(XCHECK_SOURCES_$(1))
+	$$(call content_stamp,echo $$(XCHECK_FILES_$(1)),$$(XCHECK_FILES_$(1)) $(CHECK_SETUP))
+
+$(CHECK_DIR)/reset_x/$(1)/pass: $(CHECK_DIR)/reset_x/$(1)/inputs.sha256
+	rm -f $$@
+	$$(call sim_run,reset_x_tb,$$(XCHECK_FILES_$(1)),,$$(@D)/sim.log)
+	$$(call bench_passed,$$(@D)/sim.log,samples of the outputs)
+	touch $$@
+endef
+$(foreach stage,$(XCHECK_STAGES),$(eval $(call xcheck_rule,$(stage))))
+
+.PHONY: own-checks
+own-checks: scan-shift reset-x
