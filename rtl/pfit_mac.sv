@@ -639,6 +639,6 @@ module pfit_mac
   end
 
   // a pass starts at the earliest in the cycle of the previous pass_done
-  assert property (@(posedge clk) !(pass_start && busy && !pass_done));
+  assert property (@(posedge clk) disable iff (!rst_n) !(pass_start && busy && !pass_done));
 
 endmodule

@@ -509,8 +509,8 @@ module pfit_solver
   end
 
   // checks
-  start_when_idle: assert property (@(posedge clk) start |-> state == IDLE);
-  count_in_range: assert property (@(posedge clk) start |-> count inside {[3'd1 : 3'd4]});
-  divisor_above_floor: assert property (@(posedge clk) div_load |-> div_divisor_next >= 31'(PIVOT_FLOOR));
+  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) start |-> state == IDLE);
+  count_in_range: assert property (@(posedge clk) disable iff (!rst_n) start |-> count inside {[3'd1 : 3'd4]});
+  divisor_above_floor: assert property (@(posedge clk) disable iff (!rst_n) div_load |-> div_divisor_next >= 31'(PIVOT_FLOOR));
 
 endmodule
