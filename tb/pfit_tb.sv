@@ -1536,10 +1536,26 @@ module pfit_tb;
     wait_drained();
   endtask
 
+  // well-formed records of other kinds whose tuser[1:0] names the void phase, each followed by
+  // a pulse record that must still be discarded
+  function automatic void void_phase_records(int phase, ref int checks[$]);
+    record_t x;
+    pulse_set pulses;
+    pulses = random_pileup(2);
+    pulses.render(x, rng);
+    void'(push_record(x, pulse_user(4 * rng.range(0, 15) + phase), BEATS,
+                      "pulse record of the void phase's low pixel bits"));
+    checks.push_back(push_record(x, random_pixel_user(), BEATS, "template still void"));
+    void'(push_record(x, {2'b10, 4'(rng.next()), 2'(phase)}, BEATS,
+                      "unknown kind with the void phase in tuser"));
+    checks.push_back(push_record(x, random_pixel_user(), BEATS, "template still void"));
+  endfunction
+
   task automatic run_malformed();
     record_t x;
     pulse_set pulses;
     int phase;
+    int void_checks[$];
     bring_up();
     evt_mode = 0;
     send_random_records(1);
@@ -1559,16 +1575,21 @@ module pfit_tb;
     phase = rng.range(0, 3);
     void'(push_record(templates[phase], template_user(rng, phase), rng.range(2, 510),
                       "short template"));
+    void_phase_records(phase, void_checks);
     send_random_records(2);
     void'(push_record(templates[phase], template_user(rng, phase), BEATS, "template reloaded"));
     send_random_records(1);
     phase = rng.range(0, 3);
     void'(push_record(templates[phase], template_user(rng, phase), rng.range(513, 600),
                       "long template"));
+    void_phase_records(phase, void_checks);
     send_random_records(1);
     void'(push_record(templates[phase], template_user(rng, phase), BEATS, "template reloaded"));
     send_random_records(2);
     wait_drained();
+    foreach (void_checks[i])
+      if (record_result.exists(void_checks[i]) || !last_accept.exists(void_checks[i]))
+        fail($sformatf("bench: record %0d was not taken and discarded", void_checks[i]));
   endtask
 
   task automatic run_passthrough();
