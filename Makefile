@@ -10,6 +10,8 @@ SHELL := /bin/bash
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/pfit.toml
+# --record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 
 NETLIST := $(BUILD)/synth/pfit.v
 FUNC_SDC := constraints/pfit_func.sdc
@@ -18,7 +20,7 @@ SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/pfit_shared.sdc /opt/signoff/s
 FLOW_FILES := flow/settings.tcl flow/common.tcl
 
 # The flow times shift paths too, so that they get hold repair.
-FLOW_ENV := BUILD=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) SCAN_EN_FREE=1
+FLOW_ENV := BUILD=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) SCAN_EN_FREE=1 OPENROAD=$(OPENROAD)
 
 # run-time copies of the macros' views without their 0.04 ns pin limit,
 # which the SDC replaces
@@ -30,9 +32,19 @@ $(BUILD)/lib/%.lib: $(MACRO_LIB_DIR)/%.lib
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
 
+# run-time copies of the macros' LEFs with a gate area on every input pin, so
+# that antenna repair protects them
+MACRO_LEF_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+MACRO_LEFS := $(BUILD)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	$(BUILD)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+$(BUILD)/lef/%.lef: $(MACRO_LEF_DIR)/%.lef
+	@mkdir -p $(@D)
+	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
 # Stages run in this order, each from the database of the one before. A
 # stage is redone when the content of one of its inputs changes.
-STAGES := floorplan rules scan tap pdn gplace place detail
+STAGES := floorplan rules scan tap pdn gplace place detail cts groute route eco final
 SCRIPT_floorplan := flow/floorplan.tcl
 SCRIPT_rules := flow/rules.tcl
 SCRIPT_scan := flow/scan_swap.tcl
@@ -41,8 +53,13 @@ SCRIPT_pdn := flow/pdn.tcl
 SCRIPT_gplace := flow/global_place.tcl
 SCRIPT_place := flow/scan_stitch.tcl
 SCRIPT_detail := flow/detail_place.tcl
+SCRIPT_cts := flow/cts.tcl
+SCRIPT_groute := flow/global_route.tcl
+SCRIPT_route := flow/route.tcl
+SCRIPT_eco := flow/eco.tcl
+SCRIPT_final := flow/final.tcl
 
-INPUTS_floorplan := $(NETLIST) $(MACRO_LIBS)
+INPUTS_floorplan := $(NETLIST) $(MACRO_LIBS) $(MACRO_LEFS)
 INPUTS_rules := $(BUILD)/floorplan/pfit.odb
 INPUTS_scan := $(BUILD)/rules/pfit.odb
 INPUTS_tap := $(BUILD)/scan/pfit.odb
@@ -50,6 +67,11 @@ INPUTS_pdn := $(BUILD)/tap/pfit.odb
 INPUTS_gplace := $(BUILD)/pdn/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
 INPUTS_place := $(BUILD)/gplace/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
 INPUTS_detail := $(BUILD)/place/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
+INPUTS_cts := $(BUILD)/detail/pfit.odb $(SDC_FILES) $(MACRO_LIBS) tools/layout_hooks.tcl
+INPUTS_groute := $(BUILD)/cts/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
+INPUTS_route := $(BUILD)/groute/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
+INPUTS_eco := $(BUILD)/route/pfit.odb $(SDC_FILES) $(MACRO_LIBS) flow/antenna_check.tcl $(MACRO_LEFS)
+INPUTS_final := $(BUILD)/eco/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
 
 define stage_rule
 $(BUILD)/$(1)/inputs.sha256: FORCE $(INPUTS_$(1))
@@ -58,7 +80,7 @@ $(BUILD)/$(1)/inputs.sha256: FORCE $(INPUTS_$(1))
 $(BUILD)/$(1)/pfit.odb: $(BUILD)/$(1)/inputs.sha256
 	rm -f $$@
 	$(FLOW_ENV) $$(PNR) $(SCRIPT_$(1)) > $(BUILD)/$(1)/log.txt 2>&1 || { tail -30 $(BUILD)/$(1)/log.txt; exit 1; }
-	@grep -h '^\(floorplan\|macro\|rules\|scan\|pdn\|stitch\|check\|timing\|utilization\|detail\):' $(BUILD)/$(1)/log.txt || true
+	@grep -h '^\(floorplan\|macro\|rules\|scan\|pdn\|stitch\|check\|timing\|utilization\|detail\|cts\|route\|eco\|final\):' $(BUILD)/$(1)/log.txt || true
 
 .PHONY: $(1)
 $(1): $(BUILD)/$(1)/pfit.odb
@@ -94,9 +116,14 @@ ci-flow: $(NETLIST) place sdc-check check
 # CI after the flow: the placed netlist against the RTL, and sign-off's
 # early checks on the placed design
 .PHONY: ci
-ci: ci-flow
+ci: ci-function ci-flow
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/pfit.v
 	$(MAKE) early
+
+# testbench, coverage and mutants on the RTL
+.PHONY: ci-function
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff_function
 
 # constraints and taps at sign-off's rules, before routing
 .PHONY: early
@@ -115,4 +142,129 @@ $(BUILD)/pfit.png: $(BUILD)/detail/pfit.odb flow/picture.tcl flow/settings.tcl
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(addprefix $(BUILD)/,$(STAGES) lib pfit.png picture.log)
+	rm -rf $(addprefix $(BUILD)/,$(STAGES) lib lef handoff checks pfit.png picture.log)
+
+# GDS: the final DEF with the kit's layers, the cells' and the macros' own
+# layouts merged in
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+GDS_LEFS := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	$(KIT)/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef $(abspath $(MACRO_LEFS))
+GDS_SOURCES := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	$(KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+	$(KIT)/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+GDS_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+
+.PHONY: gds
+gds: $(BUILD)/final/pfit.gds
+
+$(BUILD)/final/pfit.gds: $(BUILD)/final/pfit.odb flow/gds.py $(MACRO_LEFS)
+	rm -f $@
+	klayout -zz -r flow/gds.py -rd design=$(BUILD)/final/pfit.def -rd out=$(BUILD)/final/pfit.part.gds -rd tech=$(GDS_TECH) \
+		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_SOURCES)" > $(BUILD)/final/gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	grep '^gds:' $(BUILD)/final/gds.log
+	mv $(BUILD)/final/pfit.part.gds $@
+
+# layout checks on the final database: the rule report, and clock skew and
+# insertion in both modes at both corners, on sign-off's parasitics when they
+# are newer than the layout
+CHECK_ENV := BUILD=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
+SIGNOFF_OUT := build/signoff/pfit
+SPEF_slow := $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
+SPEF_fast := $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
+
+$(BUILD)/checks/rule_report.txt: $(BUILD)/final/pfit.odb $(BUILD)/detail/pfit.odb checks/rule_report.tcl $(FLOW_FILES) $(MACRO_LIBS)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(CHECK_ENV) RULE_DB=$(BUILD)/final/pfit.odb RULE_REPORT=$@ PLACED_UTILIZATION=$(BUILD)/detail/utilization.txt \
+		$(PNR) checks/rule_report.tcl > $(BUILD)/checks/rule_report.log 2>&1 || true
+	test -s $@
+
+.PHONY: rule-report
+rule-report: $(BUILD)/checks/rule_report.txt
+	@grep -h '^\(rules\|miss\):' $<
+	@grep -qx 'rules: every rule met' $<
+
+.PHONY: clock-check
+clock-check: $(BUILD)/final/pfit.odb checks/clock_check.tcl $(FLOW_FILES) $(SDC_FILES) $(MACRO_LIBS)
+	@mkdir -p $(BUILD)/checks/clock
+	rc=0; for mode in func shift; do for corner in slow fast; do \
+		spef=$(SPEF_slow); [ $$corner = fast ] && spef=$(SPEF_fast); \
+		[ $$spef -nt $(BUILD)/final/pfit.def ] || spef=none; \
+		$(CHECK_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DB=$(BUILD)/final/pfit.odb \
+			CHECK_DIR=$(BUILD)/checks/clock CHECK_SPEF=$$spef $(PNR) checks/clock_check.tcl \
+			> $(BUILD)/checks/clock/$${mode}_$$corner.log 2>&1 || rc=1; \
+		grep -h '^\(clock\|miss\):' $(BUILD)/checks/clock/$${mode}_$$corner.log \
+			|| { tail -5 $(BUILD)/checks/clock/$${mode}_$$corner.log; rc=1; }; \
+	done; done; exit $$rc
+
+.PHONY: layout-checks
+layout-checks:
+	rc=0; $(MAKE) --no-print-directory rule-report || rc=1; \
+	$(MAKE) --no-print-directory clock-check || rc=1; exit $$rc
+
+# hand-off views: GDS, abstract, timing models at both corners, netlist,
+# parasitics, constraints and the rule report
+HANDOFF := $(BUILD)/handoff
+MODEL_SDC := $(HANDOFF)/model_sdc
+VIEW_INPUTS := $(BUILD)/eco/pfit.odb flow/views.tcl $(FLOW_FILES) $(MACRO_LIBS)
+
+$(MODEL_SDC)/pfit_func.sdc: $(SDC_FILES)
+	@mkdir -p $(@D)
+	for sdc in pfit_func pfit_shared pfit_shift; do grep -v set_driving_cell constraints/$$sdc.sdc > $(@D)/$$sdc.sdc; done
+
+$(HANDOFF)/pfit_%.lib: $(VIEW_INPUTS) $(MODEL_SDC)/pfit_func.sdc
+	@mkdir -p $(@D)
+	$(CHECK_ENV) VIEW_KIND=model VIEW_CORNER=$* VIEW_DIR=$(HANDOFF) VIEW_SDC=$(MODEL_SDC)/pfit_func.sdc \
+		$(PNR) flow/views.tcl > $(HANDOFF)/views_$*.log 2>&1 || { tail -20 $(HANDOFF)/views_$*.log; exit 1; }
+	grep -h '^views:' $(HANDOFF)/views_$*.log
+
+$(HANDOFF)/pfit.lef: $(HANDOFF)/pfit_slow.lib
+
+$(HANDOFF)/pfit_%.sdc: $(VIEW_INPUTS) $(SDC_FILES)
+	@mkdir -p $(@D)
+	$(CHECK_ENV) VIEW_KIND=sdc VIEW_MODE=$* VIEW_CORNER=slow VIEW_DIR=$(HANDOFF) VIEW_SDC=constraints/pfit_$*.sdc \
+		$(PNR) flow/views.tcl > $(HANDOFF)/views_$*.log 2>&1 || { tail -20 $(HANDOFF)/views_$*.log; exit 1; }
+
+$(HANDOFF)/pfit.gds: $(BUILD)/final/pfit.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/pfit.v: $(BUILD)/final/pfit.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/pfit.v $@
+
+$(HANDOFF)/rule_report.txt: $(BUILD)/checks/rule_report.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,pfit.gds pfit.lef pfit_slow.lib pfit_fast.lib pfit.v pfit_func.sdc \
+	pfit_shift.sdc rule_report.txt)
+
+.PHONY: handoff views
+handoff views: $(HANDOFF_FILES)
+	ls -l $(HANDOFF_FILES) $(HANDOFF)/pfit_slow.spef $(HANDOFF)/pfit_fast.spef
+
+# layout picture for the documents, from the final DEF
+.PHONY: layout-picture
+layout-picture: doc/layout.png
+
+doc/layout.png: $(BUILD)/final/pfit.odb flow/layout_picture.tcl flow/settings.tcl
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/pfit.def PICTURE=$(BUILD)/layout.png PICTURE_WIDTH=640 \
+		$(OPENROAD) -no_init -no_splash -exit flow/layout_picture.tcl > $(BUILD)/layout_picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/layout_picture.log; exit 1; }
+	test -s $(BUILD)/layout.png
+	test $$(stat -c %s $(BUILD)/layout.png) -lt 300000 || { echo "the picture is over 300 kB"; exit 1; }
+	cp $(BUILD)/layout.png $@
+
+# Sign-off: every stage to GDS and the views, the sign-off command, then the
+# layout checks and the verification checks. Each part runs even when one
+# before it failed, and the target fails if any did.
+.PHONY: signoff
+signoff: gds handoff
+	rc=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
+	$(MAKE) --no-print-directory layout-checks || rc=1; \
+	$(MAKE) --no-print-directory own-checks || rc=1; \
+	exit $$rc
+
+-include checks/checks.mk

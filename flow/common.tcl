@@ -209,6 +209,14 @@ proc apply_padding {} {
     }
   }
   set_placement_padding -masters $present -left $::padding_sites -right $::padding_sites
+  # these cells beside some others break npc.2 of the kit's rules, and the
+  # antenna diodes, which the legalizer would put into a padded cell's free
+  # site, keep one of their own
+  foreach name [concat $::npc_masters [list $::diode_master]] {
+    if {[[ord::get_db] findMaster $name] ne "NULL"} {
+      set_placement_padding -masters $name -left 1 -right 1
+    }
+  }
   return $present
 }
 
@@ -258,6 +266,22 @@ proc load_timing {sdc} {
   read_liberty $::slow_lib
   foreach lib $::macro_libs {
     read_liberty $lib
+  }
+  read_sdc_checked $sdc
+  set_dont_use $::dont_use
+  source $::rc_script
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# both corners in one session, for repair after the tree: the cells at each
+# corner, and the macros' typical view in both
+proc load_corners {sdc} {
+  define_corners slow fast
+  read_liberty -corner slow $::slow_lib
+  read_liberty -corner fast $::fast_lib
+  foreach lib $::macro_libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
   }
   read_sdc_checked $sdc
   set_dont_use $::dont_use

@@ -4,10 +4,13 @@ set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lefs [list \
   $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
   $kit/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef]
-set macro_lefs [list \
-  $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
-  $kit/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef]
 set slow_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set rcx_rules(slow) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rcx_rules(fast) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+set antenna_lefs [list \
+  $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef]
 set rc_script $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set site unithd
 set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
@@ -25,6 +28,13 @@ set shift_sdc $::env(SHIFT_SDC)
 set macro_libs [list \
   $build/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
   $build/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
+
+# The macros' LEFs give their input pins no gate area, so the antenna check
+# would pass nets into them that break the rule in silicon. The flow reads
+# copies in which every input pin has one.
+set macro_lefs [list \
+  $build/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+  $build/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef]
 
 # floorplan
 set core_sites 5978
@@ -67,11 +77,27 @@ set utilization_max 50
 set aspect_ratio_min 1.9
 set aspect_ratio_max 2.4
 
+# clock targets that the clock check holds the final layout to
+set clock_insertion_limit 3.5
+set clock_skew_limit 0.6
+set port_interfaces {
+  records {s_axis_*}
+  events {evt_*}
+  trace_in {trace_in_*}
+  trace_out {trace_out_*}
+  ring {ring_din* ring_shift ring_update ring_dout*}
+  scan {scan_in* scan_out*}
+}
+
 # rules
 set reserved_layer met4
 set reserved_period 4
 set reserved_phase 0
 set padding_sites 1
+# way into a macro pin that sits on a reserved track, from outside the macro
+set reserved_pin_access 1.2
+# the rule report's allowance for the way into a pin below met4
+set rule_pin_access 1.0
 set signal_layers met1-met4
 set clock_layers met4-met5
 
@@ -119,3 +145,42 @@ set sram_driven_pins {addr0 addr1 wmask0}
 set sram_driver_gap 1.0
 set trace_repeater sky130_fd_sc_hd__buf_6
 set trace_repeater_pitch 450.0
+
+# clock tree
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_skew 0.25
+set port_buffer sky130_fd_sc_hd__buf_4
+set clock_tap_sinks 200
+set clock_gate_sinks 120
+set clock_repeater_distance 900
+set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
+set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
+set clock_balance_step 0.12
+set clock_sink_cluster 30
+set clock_sink_diameter 150
+set macro_clock_pins {clk0 clk1}
+set hold_margin 0.05
+set setup_margin 0.05
+# slew and load kept 10% inside their limits, since sign-off's extraction
+# reads a few percent above the flow's
+set slew_margin 10
+set cap_margin 10
+# the constraints' slew limit, which the ECO tightens by the margin for clock nets
+set clock_slew_limit 0.5
+
+# routing
+set route_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.05}
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+# cells whose npc shapes come too close to some neighbours' (rule npc.2)
+set npc_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# ECO on the routed database
+set eco_rounds 2
+# sign-off's extraction reads clock slews a few percent above the flow's
+set clock_slew_margin 10
+set antenna_diodes 2

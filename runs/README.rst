@@ -2,18 +2,24 @@ Runs
 ====
 
 Each row is one run of the layout flow, or of synthesis, with the figures
-that it reached. Slack is the placed estimate at the slow corner (ss, 100 C,
-1.60 V) with the SRAMs' typical views, ideal clocks, 5% derates and the
+that it reached. Up to the ``detail`` stage, slack is the placed estimate at
+the slow corner (ss, 100 C, 1.60 V) with ideal clocks. From the ``cts``
+stage on it is the worst of the slow and fast corners with the built tree,
+estimated from placement or global routes, and after detailed routing it is
+extracted. Every figure uses the SRAMs' typical views, 5% derates and the
 SDC's uncertainty, so every figure is an estimate. Overflow is the number of
-tracks over capacity in a trial global route on met1 to met4. Area is the
-standard-cell area with taps, without the SRAMs. No run has reached detailed
-routing yet, so no run has a DRC count.
+tracks over the adjusted capacity in a global route on met1 to met4 (a trial
+route up to ``detail``). DRC is the router's violation count after detailed
+routing. Area is the standard-cell area with taps, without the SRAMs and
+fill.
 
 The flow runs from the synthesized netlist through these stages, each from
 the database of the one before: ``floorplan``, ``rules``, ``scan``, ``tap``,
 ``pdn``, ``gplace``, ``place`` (scan stitch, the end of the CI flow) and
-``detail`` (detailed placement). The record of each run that decided
-something is linked from the first column.
+``detail`` (detailed placement), then ``cts`` (clock tree and timing repair),
+``groute`` (global route and antenna repair), ``route`` (detailed route),
+``eco`` (repair on the extracted routed database) and ``final`` (fill). The
+record of each run that decided something is linked from the first column.
 
 .. list-table::
    :header-rows: 1
@@ -135,6 +141,141 @@ something is linked from the first column.
      - 74
      -
      - 552,864
+   * - `cts-1 <cts-1.rst>`_
+     - work tree on 4caca23, netlist 9e20972b
+     - cts
+     - 0.155
+     - 0
+     - 0.063
+     -
+     -
+     - 599,206
+   * - `cts-2 <cts-1.rst>`_
+     - work tree on 4caca23, netlist 9e20972b
+     - cts (trial, no repair)
+     - -1.674
+     - -170.9
+     - -2.497
+     -
+     -
+     -
+   * - `cts-5 <cts-1.rst>`_
+     - work tree on 4caca23, netlist 9e20972b
+     - cts
+     - 1.029
+     - 0
+     - 0.053
+     -
+     -
+     - 575,959
+   * - `route-1 <route-1.rst>`_
+     - work tree on 4caca23, netlist 9e20972b
+     - groute
+     - 0.817
+     - 0
+     - 0.042
+     - 1,537
+     -
+     - 579,386
+   * - `route-2 <route-1.rst>`_
+     - work tree on 4caca23, netlist 9e20972b
+     - route
+     - 1.004
+     - 0
+     - 0.042
+     - 4
+     - 84
+     - 579,386
+   * - `route-3 <route-1.rst>`_
+     - work tree on 4caca23, netlist 9e20972b
+     - final
+     - 0.669
+     - 0
+     - 0.069
+     - 4
+     - 0
+     - 582,253
+   * - `cts-6 <cts-1.rst>`_, `eco-2 <eco-1.rst>`_
+     - work tree on 4caca23, netlist 9e20972b
+     - final
+     - 0.411
+     - 0
+     - 0.019
+     - 4
+     - 0
+     - 585,990
+   * - `signoff-1 <signoff-1.rst>`_
+     - work tree on 4caca23, netlist 9e20972b
+     - sign-off
+     - 0.627
+     - 0
+     - 0.070
+     -
+     -
+     - 563,570
+   * - `cts-9 <cts-1.rst>`_, `eco-3 <eco-1.rst>`_
+     - work tree on a0741e3, netlist 9e20972b
+     - final
+     - 1.132
+     - 0
+     - 0.112
+     - 4
+     - 0
+     - 580,170
+   * - `signoff-2 <signoff-2.rst>`_
+     - work tree on a0741e3, netlist 9e20972b
+     - sign-off (fail)
+     - 1.194
+     - 0
+     - 0.105
+     - 4
+     - 0
+     - 580,170
+   * - `signoff-3 <signoff-3.rst>`_
+     - work tree on a0741e3, netlist 9e20972b
+     - sign-off (pass)
+     - 1.157
+     - 0
+     - 0.110
+     - 4
+     - 0
+     - 582,248
+   * - `cts-10 <cts-1.rst>`_
+     - work tree on a0741e3, netlist 9e20972b
+     - final
+     - 0.747
+     - 0
+     - 0.029
+     - 5
+     - 0
+     - 578,322
+   * - `signoff-4 <signoff-3.rst>`_
+     - work tree on a0741e3, netlist 9e20972b
+     - sign-off (fail)
+     - 0.942
+     - 0
+     - -0.001
+     - 5
+     - 0
+     - 578,322
+   * - `signoff-5 <signoff-3.rst>`_
+     - work tree on a0741e3, netlist 9e20972b
+     - sign-off (open)
+     - 1.002
+     - 0
+     - 0.117
+     - 9
+     - 0
+     - 587,387
+   * - `cts-11 <cts-1.rst>`_, `eco-5 <eco-1.rst>`_
+     - work tree on a0741e3, netlist 9e20972b
+     - final
+     - 0.926
+     - 0
+     - 0.122
+     - 9
+     - 0
+     - 587,387
 
 Netlists are named by the first eight digits of their SHA-256. The place-1
 figures are from global placement, before any repair of slew and load.

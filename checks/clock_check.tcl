@@ -1,0 +1,129 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+set dir $::env(CHECK_DIR)
+file mkdir $dir
+
+read_db $::env(CHECK_DB)
+read_liberty [expr {$corner eq "slow" ? $slow_lib : $fast_lib}]
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+set ::clock_tree_built 1
+read_sdc [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]
+
+# Parasitics: sign-off's own extraction where it is at hand, else the
+# flow's extraction with the kit's rules for the corner.
+set spef $::env(CHECK_SPEF)
+if {![file exists $spef]} {
+  extract_parasitics -ext_model_file $rcx_rules($corner)
+  set spef $dir/$corner.spef
+  write_spef $spef
+}
+read_spef $spef
+
+set report [open $dir/clock_${mode}_$corner.txt w]
+set misses 0
+proc say {line} {
+  puts $line
+  puts $::report $line
+}
+
+proc arrivals {pins} {
+  set late {}
+  set early {}
+  foreach pin $pins {
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  return [list $early $late]
+}
+
+# skew: the larger spread of the late and of the early arrivals
+proc spread {early late} {
+  expr {max([tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late],
+            [tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early])}
+}
+
+# core registers and every SRAM clock pin
+set registers [all_registers -clock [get_clocks $core_clock] -clock_pins]
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin $macro_clock_pins {
+    lappend macro_pins [get_pins [get_full_name [sta::db_to_sta_pin [$inst findITerm $pin]]]]
+  }
+}
+set sinks [concat $registers $macro_pins]
+lassign [arrivals $sinks] early late
+set insertion [tcl::mathfunc::max {*}$late]
+set skew [spread $early $late]
+say [format "clock: %s %s, %d registers and %d macro clock pins on %s, insertion %.3f ns, skew %.3f ns" \
+  $mode $corner [llength $registers] [llength $macro_pins] $core_clock $insertion $skew]
+if {$insertion > $clock_insertion_limit} {
+  say [format "miss: insertion %.3f ns over %.3f ns" $insertion $clock_insertion_limit]
+  incr misses
+}
+if {$skew > $clock_skew_limit} {
+  say [format "miss: skew %.3f ns over %.3f ns" $skew $clock_skew_limit]
+  incr misses
+}
+foreach pin [lrange [lsort -real -index 1 [lmap pin $sinks arrival $late {list [get_full_name $pin] $arrival}]] end-4 end] {
+  puts $report [format "  latest  %-60s %.3f" {*}$pin]
+}
+foreach pin [lrange [lsort -real -index 1 [lmap pin $sinks arrival $early {list [get_full_name $pin] $arrival}]] 0 4] {
+  puts $report [format "  earliest %-60s %.3f" {*}$pin]
+}
+
+# registers on each port interface, first behind the inputs and last before
+# the outputs
+foreach {interface patterns} $port_interfaces {
+  set ports [get_ports -quiet $patterns]
+  if {[llength $ports] == 0} {
+    continue
+  }
+  set pins {}
+  foreach port $ports {
+    if {[get_property $port direction] eq "input"} {
+      foreach end [get_fanout -from $port -endpoints_only] {
+        set inst [get_cells -quiet -of_objects $end]
+        if {$inst ne ""} {
+          lappend pins {*}[get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"]
+        }
+      }
+    } else {
+      foreach start [get_fanin -to $port -startpoints_only] {
+        set inst [get_cells -quiet -of_objects $start]
+        if {$inst ne ""} {
+          lappend pins {*}[get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"]
+        }
+      }
+    }
+  }
+  set pins [lsort -unique -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $pins]
+  set clocked {}
+  foreach pin $pins {
+    if {[get_property $pin arrival_max_rise] ne ""} {
+      lappend clocked $pin
+    }
+  }
+  if {[llength $clocked] == 0} {
+    say "clock: $mode $corner, $interface reaches no clocked register"
+    continue
+  }
+  lassign [arrivals $clocked] early late
+  set spread [spread $early $late]
+  say [format "clock: %s %s, %s, %d registers, skew %.3f ns" $mode $corner $interface [llength $clocked] $spread]
+  if {$spread > $clock_skew_limit} {
+    say [format "miss: %s skew %.3f ns over %.3f ns" $interface $spread $clock_skew_limit]
+    incr misses
+  }
+}
+
+close $report
+if {$misses} {
+  exit 1
+}

@@ -1,0 +1,566 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage detail
+load_corners $func_sdc
+apply_padding
+
+set block [ord::get_db_block]
+set dir [stage_dir cts]
+
+# columns: the end strips and the channels between the macros of the south row
+set macros [find_macros]
+set core [$block getCoreArea]
+set south_boxes [lsort -integer -index 0 [lmap position $south_row {
+  set box [[dict get $macros $position] getBBox]
+  list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
+}]]
+set north_boxes [lmap position $north_row {
+  set box [[dict get $macros $position] getBBox]
+  list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
+}]
+set columns [list [expr {([$core xMin] + [lindex $south_boxes 0 0]) / 2}]]
+for {set i 1} {$i < [llength $south_boxes]} {incr i} {
+  lappend columns [expr {([lindex $south_boxes [expr {$i - 1}] 1] + [lindex $south_boxes $i 0]) / 2}]
+}
+lappend columns [expr {([lindex $south_boxes end 1] + [$core xMax]) / 2}]
+
+# bands: south of the south row, between the rows, north of the north row
+set south_bottom [tcl::mathfunc::min {*}[lmap box $south_boxes {lindex $box 2}]]
+set south_top [tcl::mathfunc::max {*}[lmap box $south_boxes {lindex $box 3}]]
+set north_bottom [tcl::mathfunc::min {*}[lmap box $north_boxes {lindex $box 2}]]
+set north_top [tcl::mathfunc::max {*}[lmap box $north_boxes {lindex $box 3}]]
+set band_y [dict create \
+  south [expr {([$core yMin] + $south_bottom) / 2}] \
+  centre [expr {($south_top + $north_bottom) / 2}] \
+  north [expr {($north_top + [$core yMax]) / 2}]]
+set band_split [list [expr {($south_bottom + $south_top) / 2}] [expr {($north_bottom + $north_top) / 2}]]
+
+proc band_of {y} {
+  lassign $::band_split low high
+  expr {$y < $low ? "south" : ($y > $high ? "north" : "centre")}
+}
+
+proc nearest_column {x} {
+  set best 0
+  for {set i 1} {$i < [llength $::columns]} {incr i} {
+    if {abs($x - [lindex $::columns $i]) < abs($x - [lindex $::columns $best])} {
+      set best $i
+    }
+  }
+  return $best
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc db_inst {sta_inst} {
+  [ord::get_db_block] findInst [get_property $sta_inst full_name]
+}
+
+# The SRAM clock pins leave the net while the tree is built, since the tree
+# builder would give them a branch of their own, clocked well before the
+# registers. They are hung on the register tree afterwards.
+set clock_net [[$block findBTerm $core_clock] getNet]
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  }
+}
+foreach iterm $macro_pins {
+  $iterm disconnect
+}
+
+proc key_of {inst} {
+  lassign [centre $inst] x y
+  return "[band_of $y] [nearest_column $x]"
+}
+
+proc pin_of {inst pin} {
+  sta::db_to_sta_pin [$inst findITerm $pin]
+}
+
+# A region with more sinks than one tap serves well is cut into strips of
+# equal count from west to east, each with its own root at its middle. Gated
+# strips of the core clock are kept smaller, since the gate is one cell more
+# on their way.
+proc split_region {pins limit} {
+  set parts [expr {int(ceil(double([llength $pins]) / $limit))}]
+  set sorted [lsort -integer -index 1 [lmap pin $pins {list $pin [lindex [centre [$pin getInst]] 0]}]]
+  set strips {}
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * [llength $sorted] / $parts}]
+    set last [expr {($part + 1) * [llength $sorted] / $parts - 1}]
+    set strip [lrange $sorted $first $last]
+    set x [lindex $strip [expr {[llength $strip] / 2}] 1]
+    lappend strips [list $x [lmap entry $strip {lindex $entry 0}]]
+  }
+  return $strips
+}
+
+# Each clock gate is copied once for every tap region that its registers lie
+# in, and the copies hang on the drops beside the taps. A gated branch then
+# starts at the same level as a tap and spans one region, so that it comes
+# out about as deep as the free branches. The ring clock's gates are split
+# alike and stay on that clock's own net.
+set ring_net [[$block findBTerm $ring_clock] getNet]
+set gates {}
+foreach net [list $clock_net $ring_net] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+      lappend gates $inst
+    }
+  }
+}
+set gate_copies {}
+set ring_copies {}
+set copy_count 0
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
+foreach gate $gates {
+  set on_ring [expr {[[$gate findITerm CLK] getNet] eq $ring_net}]
+  $gate swapMaster $gate_master
+  set gated [[$gate findITerm GCLK] getNet]
+  set regions {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend regions [key_of [$iterm getInst]] $iterm
+    }
+  }
+  set first 1
+  set strips {}
+  dict for {key pins} $regions {
+    foreach strip [split_region $pins [expr {$on_ring ? $clock_tap_sinks : $clock_gate_sinks}]] {
+      lappend strips [concat $key $strip]
+    }
+  }
+  foreach strip $strips {
+    lassign $strip band column x pins
+    if {$first} {
+      set copy $gate
+      set first 0
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_copy_$copy_count]
+      set net [odb::dbNet_create $block clock_gated_$copy_count]
+      $net setSigType CLOCK
+      incr copy_count
+      foreach iterm [$gate getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {$name eq "GCLK"} {
+          [$copy findITerm GCLK] connect $net
+        } elseif {[$iterm getNet] ne "NULL"} {
+          [$copy findITerm $name] connect [$iterm getNet]
+        }
+      }
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+      }
+    }
+    $copy setLocation $x [dict get $band_y $band]
+    $copy setPlacementStatus PLACED
+    if {$on_ring} {
+      lappend ring_copies $copy
+    } else {
+      dict lappend gate_copies $column $copy
+    }
+  }
+}
+puts "cts: [llength $gates] clock gates become [expr {[llength $gates] + $copy_count}], one for each tap region"
+
+# registers grouped by band and column
+set groups {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] findMTerm GCLK] ne "NULL"} {
+    continue
+  }
+  dict lappend groups [key_of [$iterm getInst]] $iterm
+}
+
+# Taps: one buffer for each band in each column. Their nets are the roots of
+# the leaf trees.
+set tap_buffers {}
+set tap_count 0
+dict for {key pins} $groups {
+  lassign $key band column
+  set y [dict get $band_y $band]
+  foreach strip [split_region $pins $clock_tap_sinks] {
+    lassign $strip x strip_pins
+    set buffer [insert_buffer -buffer_cell $clock_tap_buffer -load_pins [lmap pin $strip_pins {sta::db_to_sta_pin $pin}] \
+      -location [list [um $x] [um $y]] -buffer_name clock_tap_${band}_$column -net_name clock_tap_${band}_$column]
+    dict lappend tap_buffers $column [db_inst $buffer]
+    incr tap_count
+  }
+}
+
+# Drops: buffers on the spine at each column, one for each band, feed the
+# taps and gates of that band, through the channel on met4 for the outer bands.
+set drop_buffers {}
+set drop_columns {}
+set spine_y [dict get $band_y centre]
+set roots_by_drop {}
+foreach column [lsort -integer [dict keys $tap_buffers]] {
+  set members [dict get $tap_buffers $column]
+  if {[dict exists $gate_copies $column]} {
+    lappend members {*}[dict get $gate_copies $column]
+  }
+  foreach member $members {
+    dict lappend roots_by_drop "$column [band_of [lindex [centre $member] 1]]" $member
+  }
+}
+dict for {key members} $roots_by_drop {
+  lassign $key column band
+  set loads {}
+  foreach member $members {
+    if {[$member findITerm GCLK] ne "NULL"} {
+      lappend loads [pin_of $member CLK]
+    } else {
+      lappend loads [sta::db_to_sta_pin [input_of $member]]
+    }
+  }
+  set buffer [insert_buffer -buffer_cell $clock_trunk_buffer -load_pins $loads -load_pins_on_diff_nets \
+    -location [list [um [lindex $columns $column]] [um $spine_y]] -buffer_name clock_drop_${band}_$column \
+    -net_name clock_drop_${band}_$column]
+  lappend drop_buffers [db_inst $buffer]
+  dict lappend drop_columns $column [db_inst $buffer]
+}
+
+# Spine along the centre band on met5: from the clock channel one buffer for
+# each column drives its own wire to that column's drop, since one net along
+# the whole band is too slow at the ends.
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set clock_column [nearest_column $middle]
+set trunk_x [lindex $columns $clock_column]
+set spine_buffers {}
+set spine_roots {}
+dict for {column drops} $drop_columns {
+  set loads [lmap drop $drops {sta::db_to_sta_pin [input_of $drop]}]
+  set x [lindex $columns $column]
+  # a repeater halfway along the longer spine wires keeps their slew in bounds
+  if {abs($x - $trunk_x) > [dbu $clock_repeater_distance]} {
+    set repeater [insert_buffer -buffer_cell $clock_trunk_buffer -load_pins $loads -load_pins_on_diff_nets \
+      -location [list [um [expr {($x + $trunk_x) / 2}]] [um $spine_y]] -buffer_name clock_spine_repeater \
+      -net_name clock_spine_repeater]
+    lappend spine_buffers [db_inst $repeater]
+    set loads [list [sta::db_to_sta_pin [input_of [db_inst $repeater]]]]
+  }
+  set buffer [insert_buffer -buffer_cell $clock_trunk_buffer -load_pins $loads -load_pins_on_diff_nets \
+    -location [list [um $trunk_x] [um [expr {$spine_y + [dbu 10.0]}]]] -buffer_name clock_spine -net_name clock_spine]
+  lappend spine_buffers [db_inst $buffer]
+  lappend spine_roots [db_inst $buffer]
+}
+
+# root beside the pin on the south edge; its net climbs the clock channel to the spine
+set pin_box [[lindex [[$block findBTerm $core_clock] getBPins] 0] getBBox]
+set root [insert_buffer -buffer_cell $clock_root_buffer \
+  -load_pins [lmap spine $spine_roots {sta::db_to_sta_pin [input_of $spine]}] -load_pins_on_diff_nets \
+  -location [list [um [$pin_box xMin]] [um [expr {[$core yMin] + [dbu 5.0]}]]] \
+  -buffer_name clock_root -net_name clock_trunk]
+
+set trunk_cells [concat [list [db_inst $root]] $spine_buffers $drop_buffers [concat {*}[dict values $tap_buffers]]]
+puts "cts: $core_clock trunk of [llength $trunk_cells] buffers, $tap_count taps over [llength $columns] columns"
+
+# leaf trees under the taps and the gates, and the ring clock's own tree
+set branch_roots {}
+set leaf_nets {}
+foreach inst [concat {*}[dict values $tap_buffers] {*}[dict values $gate_copies]] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend branch_roots $inst
+      lappend leaf_nets [[$iterm getNet] getName]
+    }
+  }
+}
+
+# The ring clock reaches a few registers directly and the segment through its
+# gate, so the direct ones get a tap of their own, to be balanced against the
+# gate's branch.
+set ring_roots $ring_copies
+set ring_direct {}
+foreach copy $ring_copies {
+  lappend leaf_nets [[[$copy findITerm GCLK] getNet] getName]
+}
+foreach iterm [$ring_net getITerms] {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] findMTerm GCLK] eq "NULL"} {
+    lappend ring_direct $iterm
+  }
+}
+lassign [centre [[lindex $ring_direct 0] getInst]] x y
+set ring_tap [db_inst [insert_buffer -buffer_cell $clock_tap_buffer \
+  -load_pins [lmap pin $ring_direct {sta::db_to_sta_pin $pin}] -location [list [um $x] [um $y]] \
+  -buffer_name clock_ring_tap -net_name clock_ring_tap]]
+lappend ring_roots $ring_tap
+lappend leaf_nets [[[$ring_tap findITerm X] getNet] getName]
+lappend leaf_nets [$ring_net getName]
+source tools/layout_hooks.tcl
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_buffers -root_buf $clock_tap_buffer \
+  {*}[clock_tree_options $clock_max_skew] -sink_clustering_size $clock_sink_cluster \
+  -sink_clustering_max_diameter $clock_sink_diameter -apply_ndr none
+
+# The tree builder starts each leaf tree with a root buffer of its own, right
+# beside the tap that drives it. That buffer only repeats the edge, so it is
+# taken out and its loads join the tap's net. A gate keeps its own, since it
+# drives less.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
+set removed 0
+foreach root [concat $branch_roots $ring_copies] {
+  if {[$root findITerm GCLK] ne "NULL"} {
+    continue
+  }
+  set net [output_net $root]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set repeat [[lindex $loads 0] getInst]
+  set cell [lindex [get_lib_cells -quiet */[[$repeat getMaster] getName]] 0]
+  if {$cell eq "" || ![get_property $cell is_buffer]} {
+    continue
+  }
+  set below [output_net $repeat]
+  foreach iterm [$below getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $repeat
+  odb::dbNet_destroy $below
+  incr removed
+}
+puts "cts: $removed root buffers of leaf trees taken out"
+
+# each SRAM clock pin joins the net of the free-running leaf buffer nearest
+# to it, one that clocks registers
+proc behind_tap {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match clock_tap_* [$inst getName]]} {
+      return 1
+    }
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+      return 0
+    }
+    set net [[input_of $inst] getNet]
+  }
+  return 0
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isClocked] && [$master isSequential] && ![$master isBlock]} {
+      if {[behind_tap $net]} {
+        lappend leaves [list $net [centre [$driver getInst]]]
+      }
+      break
+    }
+  }
+}
+foreach iterm $macro_pins {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf net place
+    set d [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $net
+    }
+  }
+  $iterm connect $best
+  puts [format "cts: %s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [um $distance]]
+}
+
+# Balance: every branch is brought to the latest one at the slow corner by
+# delay buffers ahead of its root, one step at a time.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc branch_latency {root} {
+  set latest 0.0
+  set output ""
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  set nets [list $output]
+  set seen 0
+  while {[llength $nets] && $seen < 2000} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isClocked] && [$master isSequential] && ![$master isBlock]} {
+        set latest [expr {max($latest, [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise])}]
+        incr seen
+      } elseif {![$master isSequential]} {
+        foreach other [[$iterm getInst] getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $latest
+}
+proc balance {clock roots} {
+  set target 0.0
+  for {set pass 0} {$pass < 16} {incr pass} {
+    set latencies [lmap root $roots {branch_latency $root}]
+    if {$pass == 0} {
+      set target [tcl::mathfunc::max {*}$latencies]
+      foreach entry [lrange [lsort -real -decreasing -index 1 [lmap root $roots latency $latencies {list [$root getName] $latency}]] 0 2] {
+        puts [format "cts: %s, latest branch %s %.3f ns" $clock {*}$entry]
+      }
+    }
+    set added 0
+    foreach root $roots latency $latencies {
+      if {$target - $latency < $::clock_balance_step} {
+        continue
+      }
+      set input [expr {[$root findITerm GCLK] ne "NULL" ? [$root findITerm CLK] : [input_of $root]}]
+      lassign [centre $root] x y
+      set buffer [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [sta::db_to_sta_pin $input] \
+        -location [list [um $x] [um $y]] -buffer_name clock_delay -net_name clock_delay]
+      set_dont_touch $buffer
+      incr added
+    }
+    puts [format "cts: %s, balance pass %d, branches from %.3f to %.3f ns, %d delay buffers added" \
+      $clock $pass [tcl::mathfunc::min {*}$latencies] $target $added]
+    if {$added == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+balance $core_clock $branch_roots
+balance $ring_clock $ring_roots
+lappend trunk_cells $ring_tap
+
+foreach inst $trunk_cells {
+  set_dont_touch [get_cells [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getNet] setSigType CLOCK
+      set_dont_touch [get_nets [[$iterm getNet] getName]]
+    }
+  }
+}
+
+# Port budgets count from the mean arrival of the built tree, so the
+# constraints are read again once it stands.
+set ::clock_tree_built 1
+read_sdc_checked $func_sdc
+estimate_parasitics -placement
+report_clock_skew -digits 3 > $dir/skew_built.txt
+puts "cts: before repair, setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+
+# A buffer stands between every switching port and its logic, since the
+# chip's wire then sees one known load or driver.
+proc is_buffer_cell {inst} {
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  expr {$cell ne "" && [get_property $cell is_buffer]}
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in [list $core_clock $ring_clock]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + [dbu 5.0]), [$core xMax] - [dbu 5.0])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + [dbu 5.0]), [$core yMax] - [dbu 5.0])}]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![is_buffer_cell [$iterm getInst]]} {
+        set loads [lmap load [$net getITerms] {sta::db_to_sta_pin $load}]
+        break
+      }
+    }
+    if {[llength $loads]} {
+      set_dont_touch [insert_buffer -buffer_cell $port_buffer -load_pins $loads -location [list [um $x] [um $y]] \
+        -buffer_name port_buffer -net_name port_wire]
+      incr port_buffers
+    }
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [is_buffer_cell [$driver getInst]]} {
+      continue
+    }
+    set inputs 0
+    foreach iterm [[$driver getInst] getITerms] {
+      incr inputs [$iterm isInputSignal]
+    }
+    # a tie cell's constant never switches
+    if {$inputs == 0} {
+      continue
+    }
+    set_dont_touch [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location [list [um $x] [um $y]] \
+      -buffer_name port_buffer -net_name port_wire]
+    incr port_buffers
+  }
+}
+puts "cts: $port_buffers ports get a buffer"
+
+# repair at both corners, then legal places for every new cell
+global_connect
+
+# The constraints hold test_mode still in either mode, and the timer then
+# skips its net, which still crosses the die to the reset bypasses and must
+# meet the slew limit. It is freed for the repair of slew and load alone.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+read_sdc_checked $func_sdc
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_pin_swap
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+report_clock_skew -digits 3 > $dir/skew.txt
+report_clock_skew -hold -digits 3 >> $dir/skew.txt
+report_utilization $dir
+report_placed_timing $dir 0.0
+report_worst_slack -min -digits 3 > $dir/hold.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 > $dir/hold_paths.txt
+puts "cts: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+
+check_flow
+save_stage cts def verilog

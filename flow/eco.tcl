@@ -1,0 +1,260 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage route
+load_corners $func_sdc
+apply_padding
+set ::clock_tree_built 1
+read_sdc_checked $func_sdc
+
+set block [ord::get_db_block]
+set dir [stage_dir eco]
+
+# extracted wires, each corner with its own rules
+proc extract {dir tag} {
+  foreach corner {slow fast} {
+    extract_parasitics -ext_model_file $::rcx_rules($corner)
+    write_spef $dir/${tag}_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $dir/${tag}_$corner.spef
+  }
+}
+
+# test_mode is held still by the constraints, and the timer would skip its
+# net, so it is freed while the limits are read
+proc slew_misses {} {
+  unset_case_analysis [get_ports test_mode]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set report [sta::redirect_string_end]
+  set_case_analysis 0 [get_ports test_mode]
+  return [regexp -all -line {\(VIOLATED\)} $report]
+}
+
+# Clock nets are left alone by repair_design, so a clock buffer that drives
+# a slew over the limit, less the slew margin, takes the next size of the
+# tree's buffers.
+proc upsize_clock_drivers {} {
+  set_max_transition [expr {$::clock_slew_limit * (1 - $::clock_slew_margin / 100.0)}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  read_sdc_checked $::func_sdc
+  set block [ord::get_db_block]
+  set resized {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    set index [lsearch $::clock_buffers $master]
+    if {$index < 0 || [$driver getName] in $resized} {
+      continue
+    }
+    lappend resized [$driver getName]
+    if {$index < [llength $::clock_buffers] - 1} {
+      set driver_held [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      $driver swapMaster [[ord::get_db] findMaster [lindex $::clock_buffers [expr {$index + 1}]]]
+      $driver setDoNotTouch $driver_held
+      $driver setPlacementStatus PLACED
+      continue
+    }
+    # the largest buffer already: a copy beside it takes the eastern half of
+    # the loads, so that both halves keep the same depth
+    set loads [lsort -integer -index 1 [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      list $iterm [lindex [centre [$iterm getInst]] 0]
+    }]]
+    set half [lrange $loads [expr {[llength $loads] / 2}] end]
+    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_copy]
+    set copy_net [odb::dbNet_create $block [$net getName]_copy]
+    $copy_net setSigType CLOCK
+    # trunk nets are dont_touch, which also refuses a new pin
+    set feed [[$driver findITerm A] getNet]
+    set held [list [$feed isDoNotTouch] [$net isDoNotTouch]]
+    $feed setDoNotTouch 0
+    $net setDoNotTouch 0
+    [$copy findITerm A] connect $feed
+    [$copy findITerm X] connect $copy_net
+    set xs 0
+    set ys 0
+    foreach entry $half {
+      set iterm [lindex $entry 0]
+      set load [$iterm getInst]
+      set load_held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $copy_net
+      $load setDoNotTouch $load_held
+      lassign [centre [$iterm getInst]] x y
+      incr xs $x
+      incr ys $y
+    }
+    $copy setLocation [expr {$xs / [llength $half]}] [expr {$ys / [llength $half]}]
+    $copy setPlacementStatus PLACED
+    $feed setDoNotTouch [lindex $held 0]
+    $net setDoNotTouch [lindex $held 1]
+  }
+  global_connect
+  puts "eco: [llength $resized] clock buffers resized or copied for slew"
+}
+
+proc antenna_misses {} {
+  sta::redirect_string_begin
+  check_antennas
+  set report [sta::redirect_string_end]
+  if {[regexp {Found (\d+) net violations} $report -> count]} {
+    return $count
+  }
+  return 0
+}
+
+proc figures {label} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+  set slews [slew_misses]
+  set antennas [antenna_misses]
+  puts [format "eco: %s, setup %.3f ns, hold %.3f ns, %d slew or load misses, %d antenna nets" \
+    $label $setup $hold $slews $antennas]
+  return [list $setup $hold $slews $antennas]
+}
+
+extract $dir before
+lassign [figures "routed"] setup hold slews antennas
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 > $dir/paths_before.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 > $dir/hold_before.txt
+
+# At least one round on the routed database, and a second when anything
+# still misses. The first keeps the margins on slew, load and hold that the
+# earlier stages aimed at, since sign-off's extraction reads a few percent
+# worse than the flow's. Cells that stand are locked, so that only new and
+# resized cells move, and the router takes up the nets that the repair
+# touched.
+set rounds 0
+while {$rounds < $eco_rounds && ($rounds == 0 || $setup < 0 || $hold < 0 || $slews > 0 || $antennas > 0)} {
+  incr rounds
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  upsize_clock_drivers
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_pin_swap
+  detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  # a new cell beside a locked one can leave that one short of its padding,
+  # which only a free pass of the legalizer mends
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental
+  if {$antennas > 0} {
+    repair_antennas $diode_master -ratio_margin $antenna_margin
+    detailed_placement
+    global_connect
+  }
+  detailed_route -output_drc $dir/violations_$rounds.rpt -droute_end_iter 64 -verbose 0
+  extract $dir round_$rounds
+  set before [list $setup $hold $slews $antennas]
+  lassign [figures "round $rounds"] setup hold slews antennas
+  if {[list $setup $hold $slews $antennas] eq $before} {
+    break
+  }
+}
+
+# The router's antenna check passes long met5 clock wires into small gates
+# that the open checker, which sign-off runs, fails on the side-area ratio.
+# The open checker reads the routed DEF. A clock buffer that it names takes
+# the largest size, whose input has four times the gate area, since a diode
+# adds too little to the allowed ratio; any other pin gets diodes.
+proc open_antenna_pins {dir} {
+  write_def $dir/antenna.def
+  exec env ANTENNA_DEF=$dir/antenna.def ANTENNA_REPORT=$dir/antenna_open.rpt \
+    $::env(OPENROAD) -no_init -no_splash -exit [file join [file dirname [info script]] antenna_check.tcl] \
+    > $dir/antenna_open.log 2>@1
+  set pins {}
+  set file [open $dir/antenna_open.rpt]
+  set pin ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+set diodes 0
+set resized 0
+for {set pass 0} {$pass <= 3} {incr pass} {
+  set pins [open_antenna_pins $dir]
+  puts "eco: open antenna check, [llength $pins] pins"
+  if {[llength $pins] == 0 || $pass == 3} {
+    break
+  }
+  global_route -start_incremental
+  set master [[ord::get_db] findMaster $diode_master]
+  foreach name $pins {
+    regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set largest [lindex $clock_buffers end]
+    if {[[$inst getMaster] getName] in $clock_buffers && [[$inst getMaster] getName] ne $largest} {
+      $inst swapMaster [[ord::get_db] findMaster $largest]
+      $inst setPlacementStatus PLACED
+      incr resized
+      continue
+    }
+    # a trunk net is dont_touch, which also refuses a new pin
+    set net [$iterm getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    lassign [$inst getLocation] x y
+    for {set copy 0} {$copy < $antenna_diodes} {incr copy} {
+      set diode [odb::dbInst_create $block $master antenna_diode_$diodes]
+      [$diode findITerm DIODE] connect $net
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      incr diodes
+    }
+    $net setDoNotTouch $held
+  }
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $dir/violations_antenna_$pass.rpt -droute_end_iter 64 -verbose 0
+}
+puts "eco: $resized clock buffers resized and $diodes diodes for the open antenna check"
+if {$diodes || $resized} {
+  extract $dir antenna
+  figures "after the antenna fixes"
+}
+
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 > $dir/paths.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 > $dir/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.txt
+check_antennas > $dir/antennas.txt
+puts "eco: $rounds rounds"
+
+check_flow
+save_stage eco def verilog

@@ -1,0 +1,20 @@
+name,figure,value
+pfit,bench_cycles,52656
+pfit,bench_four_pulse_cycles,4777
+pfit,bench_lanes,4
+pfit,bench_single_pulse_cycles,881
+pfit,cell_area_um2,564967
+pfit,core_area_um2,3.68e+06
+pfit,die_area_um2,3.76736e+06
+pfit,excepted_endpoints,7184
+pfit,exceptions,16
+pfit,four_pulse_pass_times,18.6602
+pfit,hold_slack_ns,0.116504
+pfit,max_delays_ns,102.5
+pfit,period_ns,12.5
+pfit,power_mw,128.516
+pfit,setup_slack_ns,1.00223
+pfit,single_pulse_pass_times,3.44141
+pfit,synth_cells,33732
+pfit,timed_endpoints,39718
+pfit,wire_length_um,3.03596e+06
