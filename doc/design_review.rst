@@ -24,7 +24,7 @@ second review.
      - A template record is held at its first beat until every earlier
        record has sent its last event. A template applies from the next
        record in stream order.
-     - testbench run ``test=template``
+     - testbench run ``test=reload``
    * - DR-2
      - high
      - With a toggle request, a ring reset alone starts a spurious copy
@@ -32,7 +32,7 @@ second review.
        random mix in the core copy.
      - Four-phase level handshake, idle at both resets. The segment's data
        registers have no ring reset, so a copy is whole or absent.
-     - testbench runs ``test=reset_core`` and ``test=reset_ring``
+     - testbench runs ``test=core_reset`` and ``test=ring_reset`` (pass)
    * - DR-3
      - medium
      - Subtraction and energy in one pass need three products on two
@@ -49,7 +49,7 @@ second review.
        fitted onset. The solver drops a pulse whose pivot is below 1/16 of
        its diagonal.
      - workload run (large pulses at 1/8-sample offsets) and
-       ``test=saturate`` (two pulses at one onset and phase)
+       ``test=extremes`` (two pulses at one onset and phase)
    * - DR-5
      - high
      - Two macro rows fix the core width, and a 2:1 core at 45% would need
@@ -70,7 +70,10 @@ second review.
        met4 pins lie on reserved tracks whatever the offset.
      - The rule applies outside the macro footprints. Such pins are reached
        by a via inside the footprint. Offsets are chosen by script.
-     - rule report on the routed database
+     - rule report on the routed database. It misses: the via inside the
+       footprint cannot clear the macros' own met3 obstruction, so 180 stubs
+       of at most 1.01 um lie on reserved tracks at those pins. Listed as
+       open.
    * - DR-8
      - high
      - The macros' address and mask pins carry a 0.04 ns slew limit that no
@@ -95,20 +98,20 @@ second review.
        subtract pass can overflow where the final one would not.
      - The specification scales both fields and saturates every residual
        write by one rule.
-     - testbench run ``test=saturate``
+     - testbench run ``test=extremes``
    * - DR-12
      - low
      - After a ring reset the segment is blind for two ring cycles, and a
        shift there is lost here but taken by the neighbours.
      - The specification states that the first shift taken is at the third
        ``ring_clk`` edge after ``ring_rst_n`` rises.
-     - testbench run ``test=reset_ring``
+     - testbench run ``test=ring_reset``
    * - DR-13
      - low
      - With ``scan_en`` held at 0 in the flow, chain links are never
        hold-repaired.
      - The flow leaves ``scan_en`` free.
-     - sign-off hold in ``shift`` at the fast corner
+     - sign-off hold in ``shift`` at the fast corner (0.117 ns)
    * - DR-14
      - low
      - Taps alone would add 8,000 to 16,000 cells to the size figure.
@@ -128,14 +131,14 @@ second review.
      - After a core reset the core copies only a request that it has seen
        rise. A request already high is acknowledged without a copy, and the
        specification requires the controller to repeat it.
-     - testbench run ``test=reset_core``
+     - testbench run ``test=core_reset``
    * - R2-2
      - high
      - The relative pivot test passes a zero first pivot (a pulse at onset
        1,023, or a sum scaled to zero), and the solver divides by zero.
      - The pivot must also reach an absolute floor of 1,024, the first pulse
        included.
-     - testbench run ``test=saturate``, solver unit test
+     - testbench run ``test=extremes``, solver unit test
    * - R2-3
      - medium
      - Onset and phase taken at a fixed threshold move by up to three
@@ -143,11 +146,11 @@ second review.
        the fit assumes.
      - Onset and phase come from constant-fraction timing at half of the
        pulse's own peak. The threshold is used for detection only.
-     - testbench run ``test=walk``, detector unit test
+     - testbench run ``test=amplitude``, detector unit test
    * - R2-4
      - medium
      - An asynchronous core reset can corrupt a macro write, so template
        phases that the user expects to survive can be damaged silently.
      - Every core reset voids all four phases, and pulse records are
        discarded until all four are loaded again.
-     - testbench run ``test=reset_core``
+     - testbench run ``test=core_reset``

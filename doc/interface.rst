@@ -254,8 +254,9 @@ A trigger is found at sample ``n`` when all of the following hold:
 - fewer triggers than allowed have been found in this pass. The detect pass
   allows four; a re-detect allows four less the pulses in the table.
 
-An excluded sample does not start a holdoff. Triggers are numbered in order
-of ``n``.
+An excluded sample does not start a holdoff. The exclusion windows are those
+of the table as it stood before the pass, so a trigger of the same pass
+excludes nothing. Triggers are numbered in order of ``n``.
 
 Onset and phase of a trigger at ``n0`` are found by constant-fraction timing
 at half of the pulse's own peak, so they do not depend on the threshold or
@@ -393,7 +394,8 @@ amplitude zero, and the energy of the record itself
      - energy
      - ``min(E >> 10, 2^24 - 1)``, the same in every event of a record
 
-Events leave in record order. The event queue holds four words. When it is
+Events leave in record order. The event queue holds four words besides the
+output register. When it is
 full the fitter waits. ``evt_valid`` stays high and ``evt_data`` stays
 unchanged until the word is taken.
 
@@ -412,8 +414,9 @@ Pass-through
 
 ``trace_out_data`` and ``trace_out_valid`` equal ``trace_in_data`` and
 ``trace_in_valid`` of exactly two ``clk`` cycles earlier. The data registers
-have no reset. ``trace_out_valid`` is low during a core reset and in the two
-cycles after it ends.
+have no reset. ``trace_out_valid`` is low during a core reset and until the
+fourth rising edge of ``clk`` after ``rst_n`` rises (two edges of the reset
+synchronizer and the two stages).
 
 Configuration ring
 ------------------

@@ -235,9 +235,33 @@ and taps, no fill) over the placeable area, measured on the placed database
 after the scan swap and tap insertion. Two rows of these macros cannot reach
 a 2:1 outline at 45%, since a core 1,375 um high would need about 600,000 um2
 of cells. The outline therefore keeps 45% and takes the ratio that it gives,
-the nearest to 2:1 that the macros allow. The first outline is 2,750 um by
-1,250 um of core, and the final one is set from a trial placement of the
-frozen scan netlist.
+the nearest to 2:1 that the macros allow. The first outline was 2,750 um by
+1,250 um of core. A trial placement of the scan netlist reached 56% there,
+with units spilling across the macro rows, so the core was raised to 492
+rows.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 2,770.12 x 1,360.00 um
+   * - core
+     - 2,749.88 x 1,338.24 um (5,978 sites by 492 rows), aspect ratio 2.05
+   * - south, centre and north bands
+     - 49.48, 363.16 and 92.52 um
+   * - channels between macros
+     - 52.75 um nominal, with 15 um halos
+   * - end strips
+     - 31.28 um
+   * - utilization, placed
+     - 44.8% (after the scan swap and taps, before the clock tree)
+   * - utilization, routed
+     - 47.5%
+
+Tapped end strips and the shift that keeps straps off reserved tracks take
+width, so the channels are 52.75 um rather than 60 um.
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -323,29 +347,43 @@ in the one-cycle loop. Each 16x16 product takes two stages, the solver's
 Size
 ----
 
-.. list-table:: Estimated cells at four lanes
+.. list-table:: Cells at four lanes
    :header-rows: 1
 
    * - unit
-     - cells
-   * - MAC array, read registers, template alignment
+     - planned
+     - synthesized
+   * - MAC array, with the stores' read registers and template alignment
      - 10,000
+     - 12,895
    * - solver
      - 7,000
+     - 7,753
    * - ring segment, core copy, pixel select
      - 4,500
+     - 2,977
    * - detector
      - 2,000
+     - 4,035
    * - sequencer
      - 1,500
+     - 4,255
    * - ingest and events
      - 1,200
+     - 1,516
    * - pass-through
      - 300
-   * - total
-     - about 26,500
+     - 194
+   * - total, with the top's own cells
+     - 26,500
+     - 33,732
 
 The figure is the synthesized netlist's cell count, without taps, fill,
-clock tree or repair buffers. ``LANES`` is 4, the top of its range and the
-value nearest the planned 38,000 cells. The synthesized count is recorded in
-``runs/``.
+clock tree or repair buffers, from the synthesis record in ``runs/``. The
+sequencer holds the kept sums of the pulse table (14 words of 32 bits) and
+the logic that removes dropped rows, which the first estimate left out. The
+detector holds the history of filtered values for constant-fraction timing.
+
+``LANES`` is 4, the top of its range. At four lanes the design needs 33,732
+cells, below the planned 38,000, and two lanes would move it further away,
+so four is the value nearest the plan. No logic is added to reach a size.
