@@ -276,6 +276,15 @@ record of each run that decided something is linked from the first column.
      - 9
      - 0
      - 587,387
+   * - `eco-6 <eco-6.rst>`_ (not kept)
+     - work tree on 0bf7775, netlist 9e20972b
+     - eco (stopped by an error in round 2)
+     - 0.778
+     - 0
+     - 0.109
+     -
+     -
+     -
 
 Netlists are named by the first eight digits of their SHA-256. The place-1
 figures are from global placement, before any repair of slew and load.
