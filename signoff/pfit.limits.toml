@@ -89,3 +89,8 @@ max = 4
 figure = "four_pulse_pass_times"
 value = "bench_four_pulse_cycles * bench_lanes / 1024"
 max = 32
+
+# outline at RTL freeze: die 2,770.12 x 1,360.00 um, 45% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3770000

@@ -33,6 +33,7 @@ typical-only Liberty view, derated by 10%, and is an estimate.
 | rule report: no clock trunk below met4 | none | 292 of 432 trunk nets have 13,910 um below met4 | rule report, **open** |
 | rule report: listed cells padded | all | all 13,664 padded | rule report |
 | rule report: reserved met4 tracks free | no block wiring | 180 stubs of at most 1.01 um at SRAM pins on reserved tracks | rule report, **open** |
+| die area, outline at RTL freeze | at most 3,770,000 um2 | 3,767,363 um2 (2,770.12 x 1,360.00 um) | floorplan |
 | outline | about 2:1 at 45% | 2.05:1, 44.8% placed, 47.5% routed | rule report, CI check |
 | DRC and LVS | clean | 0 markers, clean | sign-off drc, lvs |
 | coverage | 90% lines and branches | 97.1% and 94.8% | sign-off coverage |
