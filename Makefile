@@ -203,47 +203,143 @@ layout-checks:
 	rc=0; $(MAKE) --no-print-directory rule-report || rc=1; \
 	$(MAKE) --no-print-directory clock-check || rc=1; exit $$rc
 
-# hand-off views: GDS, abstract, timing models at both corners, netlist,
-# parasitics, constraints and the rule report
+# hand-off views: GDS, abstract, timing models at both corners, the
+# scan-inserted netlist, parasitics, constraints of each mode and the rule
+# report, all from the final database and each checked
 HANDOFF := $(BUILD)/handoff
-MODEL_SDC := $(HANDOFF)/model_sdc
-VIEW_INPUTS := $(BUILD)/eco/pfit.odb flow/views.tcl $(FLOW_FILES) $(MACRO_LIBS)
+HANDOFF_CHECKS := $(HANDOFF)/check
+VIEW_FILES := flow/views.tcl $(FLOW_FILES) $(MACRO_LIBS)
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast
+CELL_LIB_slow := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CELL_LIB_fast := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+STA ?= sta -no_init -exit
 
-$(MODEL_SDC)/pfit_func.sdc: $(SDC_FILES)
+# Constraints of each mode as literal commands, written from a stage's
+# database and read back into a fresh timer session. handoff-sdc-check does
+# this on the placed design, which is all that CI builds.
+define literal_sdc
+$(BUILD)/sdc/$(1)/pfit_$(2).sdc: $(BUILD)/$(1)/pfit.odb $(SDC_FILES) $(VIEW_FILES)
+	@mkdir -p $$(@D)
+	$(CHECK_ENV) VIEW_KIND=sdc VIEW_STAGE=$(1) VIEW_MODE=$(2) VIEW_SDC=constraints/pfit_$(2).sdc VIEW_DIR=$$(@D) \
+		$(PNR) flow/views.tcl > $$(@D)/views_$(2).log 2>&1 || { tail -20 $$(@D)/views_$(2).log; exit 1; }
+	grep -h '^views:' $$(@D)/views_$(2).log
+endef
+$(foreach stage,place final,$(foreach mode,$(VIEW_MODES),$(eval $(call literal_sdc,$(stage),$(mode)))))
+
+$(BUILD)/sdc/%/sdc.pass: $(foreach mode,$(VIEW_MODES),$(BUILD)/sdc/%/pfit_$(mode).sdc) $(BUILD)/%/pfit.odb checks/handoff_sdc.tcl
+	rm -f $@
+	for mode in $(VIEW_MODES); do \
+		HANDOFF_SDC=$(@D)/pfit_$$mode.sdc HANDOFF_NETLIST=$(BUILD)/$*/pfit.v $(STA) checks/handoff_sdc.tcl \
+			> $(@D)/check_$$mode.log 2>&1 || { grep -h '^sdc:' $(@D)/check_$$mode.log || tail -5 $(@D)/check_$$mode.log; exit 1; }; \
+		grep -h '^sdc:' $(@D)/check_$$mode.log; \
+	done
+	touch $@
+
+.PHONY: handoff-sdc-check
+handoff-sdc-check: $(BUILD)/sdc/place/sdc.pass
+
+$(HANDOFF)/pfit_%.sdc: $(BUILD)/sdc/final/sdc.pass
 	@mkdir -p $(@D)
-	for sdc in pfit_func pfit_shared pfit_shift; do grep -v set_driving_cell constraints/$$sdc.sdc > $(@D)/$$sdc.sdc; done
+	cp $(BUILD)/sdc/final/pfit_$*.sdc $@
 
-$(HANDOFF)/pfit_%.lib: $(VIEW_INPUTS) $(MODEL_SDC)/pfit_func.sdc
+# The models are written from the functional constraints without the input
+# drivers, or every arc would count the slow corner's driving cell. Each
+# corner has a session of its own, or the fast model would take the slow
+# clock-to-output.
+$(HANDOFF_CHECKS)/model.sdc: $(BUILD)/sdc/final/sdc.pass
 	@mkdir -p $(@D)
-	$(CHECK_ENV) VIEW_KIND=model VIEW_CORNER=$* VIEW_DIR=$(HANDOFF) VIEW_SDC=$(MODEL_SDC)/pfit_func.sdc \
-		$(PNR) flow/views.tcl > $(HANDOFF)/views_$*.log 2>&1 || { tail -20 $(HANDOFF)/views_$*.log; exit 1; }
-	grep -h '^views:' $(HANDOFF)/views_$*.log
+	grep -v '^set_driving_cell' $(BUILD)/sdc/final/pfit_func.sdc > $@
 
-$(HANDOFF)/pfit.lef: $(HANDOFF)/pfit_slow.lib
+$(HANDOFF)/pfit_%.lib: $(BUILD)/final/pfit.odb $(VIEW_FILES) $(HANDOFF_CHECKS)/model.sdc
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(CHECK_ENV) VIEW_KIND=model VIEW_STAGE=final VIEW_CORNER=$* VIEW_DIR=$(HANDOFF) VIEW_SDC=$(HANDOFF_CHECKS)/model.sdc \
+		$(PNR) flow/views.tcl > $(HANDOFF_CHECKS)/views_$*.log 2>&1 || { tail -20 $(HANDOFF_CHECKS)/views_$*.log; exit 1; }
+	grep -h '^views:' $(HANDOFF_CHECKS)/views_$*.log
 
-$(HANDOFF)/pfit_%.sdc: $(VIEW_INPUTS) $(SDC_FILES)
+$(HANDOFF)/pfit_%.spef: $(HANDOFF)/pfit_%.lib
+	test -s $@
+
+# Each model against the routed block, timed flat with the corner's
+# parasitics. MODEL_LIB_fast=$(HANDOFF)/pfit_slow.lib shows it failing.
+MODEL_LIB_slow ?= $(HANDOFF)/pfit_slow.lib
+MODEL_LIB_fast ?= $(HANDOFF)/pfit_fast.lib
+
+define model_check
+$(HANDOFF_CHECKS)/model_$(1)_$(notdir $(MODEL_LIB_$(1))).pass: $(MODEL_LIB_$(1)) $(HANDOFF)/pfit_$(1).spef \
+		$(HANDOFF_CHECKS)/model.sdc $(BUILD)/final/pfit.odb checks/model_check.tcl $(FLOW_FILES) $(MACRO_LIBS)
+	rm -f $$@
+	$(CHECK_ENV) MODEL_CORNER=$(1) MODEL_SDC=$(HANDOFF_CHECKS)/model.sdc MODEL_TABLE=$(HANDOFF_CHECKS)/model_$(1).txt \
+		MODEL_NETLIST=$(BUILD)/final/pfit.v MODEL_SPEF=$(HANDOFF)/pfit_$(1).spef MODEL_LIBERTY="$(CELL_LIB_$(1)) $(MACRO_LIBS)" \
+		MODEL_SIDE=block $(STA) checks/model_check.tcl > $(HANDOFF_CHECKS)/model_$(1)_block.log 2>&1 \
+		|| { tail -5 $(HANDOFF_CHECKS)/model_$(1)_block.log; exit 1; }
+	MODEL_CORNER=$(1) MODEL_SDC=$(HANDOFF_CHECKS)/model.sdc MODEL_TABLE=$(HANDOFF_CHECKS)/model_$(1).txt \
+		MODEL_NETLIST=$(BUILD)/final/pfit.v MODEL_LIB=$(MODEL_LIB_$(1)) \
+		MODEL_SIDE=model $(STA) checks/model_check.tcl > $(HANDOFF_CHECKS)/model_$(1)_model.log 2>&1 \
+		|| { grep -h '^miss:' $(HANDOFF_CHECKS)/model_$(1)_model.log | head -5; \
+		grep -h '^model:' $(HANDOFF_CHECKS)/model_$(1)_model.log || tail -5 $(HANDOFF_CHECKS)/model_$(1)_model.log; exit 1; }
+	grep -h '^model:' $(HANDOFF_CHECKS)/model_$(1)_model.log
+	cat $(HANDOFF_CHECKS)/model_$(1)_pins.txt
+	touch $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_check,$(corner))))
+
+.PHONY: model-check
+model-check: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECKS)/model_$(corner)_$(notdir $(MODEL_LIB_$(corner))).pass)
+
+# The abstract against the routed database. CHECK_LEF names another LEF to
+# check, such as a copy with one opening widened, which fails.
+CHECK_LEF ?= $(HANDOFF)/pfit.lef
+
+$(HANDOFF)/pfit.lef: $(BUILD)/final/pfit.odb $(VIEW_FILES)
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(CHECK_ENV) VIEW_KIND=abstract VIEW_STAGE=final VIEW_DIR=$(HANDOFF) \
+		$(PNR) flow/views.tcl > $(HANDOFF_CHECKS)/views_abstract.log 2>&1 || { tail -20 $(HANDOFF_CHECKS)/views_abstract.log; exit 1; }
+	grep -h '^views:' $(HANDOFF_CHECKS)/views_abstract.log
+
+$(HANDOFF_CHECKS)/$(notdir $(CHECK_LEF)).pass: $(CHECK_LEF) $(BUILD)/final/pfit.odb checks/lef_check.tcl $(FLOW_FILES)
 	@mkdir -p $(@D)
-	$(CHECK_ENV) VIEW_KIND=sdc VIEW_MODE=$* VIEW_CORNER=slow VIEW_DIR=$(HANDOFF) VIEW_SDC=constraints/pfit_$*.sdc \
-		$(PNR) flow/views.tcl > $(HANDOFF)/views_$*.log 2>&1 || { tail -20 $(HANDOFF)/views_$*.log; exit 1; }
+	rm -f $@
+	$(CHECK_ENV) CHECK_DB=$(BUILD)/final/pfit.odb CHECK_LEF=$(CHECK_LEF) $(PNR) checks/lef_check.tcl \
+		> $(HANDOFF_CHECKS)/lef_check.log 2>&1 || { grep -h '^miss:' $(HANDOFF_CHECKS)/lef_check.log | head -5; \
+		grep -h 'misses the layout' $(HANDOFF_CHECKS)/lef_check.log || tail -5 $(HANDOFF_CHECKS)/lef_check.log; exit 1; }
+	grep -h '^lef:' $(HANDOFF_CHECKS)/lef_check.log
+	touch $@
+
+.PHONY: lef-check
+lef-check: $(HANDOFF_CHECKS)/$(notdir $(CHECK_LEF)).pass
+
+# The netlist is the one that the scan shift test runs, with its chains
+# traced and held to the stitch list.
+$(HANDOFF)/pfit.v: $(BUILD)/final/pfit.odb $(VIEW_FILES) $(BUILD)/place/pfit.odb
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(CHECK_ENV) VIEW_KIND=chains VIEW_STAGE=final VIEW_DIR=$(HANDOFF_CHECKS) VIEW_CHAINS=$(BUILD)/place/scan_chains.txt \
+		$(PNR) flow/views.tcl > $(HANDOFF_CHECKS)/views_chains.log 2>&1 || { tail -20 $(HANDOFF_CHECKS)/views_chains.log; exit 1; }
+	grep -h '^views:' $(HANDOFF_CHECKS)/views_chains.log
+	cp $(BUILD)/final/pfit.v $@
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$@ || { rm -f $@; exit 1; }
 
 $(HANDOFF)/pfit.gds: $(BUILD)/final/pfit.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/pfit.v: $(BUILD)/final/pfit.odb
-	@mkdir -p $(@D)
-	cp $(BUILD)/final/pfit.v $@
-
 $(HANDOFF)/rule_report.txt: $(BUILD)/checks/rule_report.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
-HANDOFF_FILES := $(addprefix $(HANDOFF)/,pfit.gds pfit.lef pfit_slow.lib pfit_fast.lib pfit.v pfit_func.sdc \
-	pfit_shift.sdc rule_report.txt)
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,pfit.gds pfit.lef pfit_slow.lib pfit_fast.lib pfit_slow.spef pfit_fast.spef \
+	pfit.v pfit_func.sdc pfit_shift.sdc rule_report.txt)
 
 .PHONY: handoff views
-handoff views: $(HANDOFF_FILES)
-	ls -l $(HANDOFF_FILES) $(HANDOFF)/pfit_slow.spef $(HANDOFF)/pfit_fast.spef
+handoff views: $(HANDOFF_FILES) lef-check model-check
+	ls -l $(HANDOFF_FILES)
+
+# The abstract and the models are committed, and sign-off compares them with
+# the ones just built. This renews the committed copies.
+.PHONY: handoff-refresh
+handoff-refresh: handoff
+	mkdir -p handoff
+	cp $(HANDOFF)/pfit.lef $(HANDOFF)/pfit_slow.lib $(HANDOFF)/pfit_fast.lib handoff/
 
 # layout picture for the documents, from the final DEF
 .PHONY: layout-picture

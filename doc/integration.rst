@@ -1,79 +1,642 @@
 Integration notes
 =================
 
-Aberfeldy-PFIT is delivered as a hard block with its GDS, a LEF abstract
-that shows the reserved met4 tracks, Liberty timing models at the slow and
-fast corners, the scan-inserted netlist and the rule report. This note gives
-what the chip needs to place, connect and drive it.
+Aberfeldy-PFIT is a hard block in sky130hd, 2,770.12 um wide and 1,360.00 um
+high, with eight SRAM macros inside. It runs on two clocks, ``clk`` at
+80 MHz and ``ring_clk`` at 20 MHz, from one supply pair, ``VPWR`` and
+``VGND``. Signals inside it use met1 to met4, and met5 carries its power
+grid and clock trunks. The chip routes over it only on the reserved met4
+tracks that cross it clear of the macros.
 
-Placement and connection
-------------------------
+The figures below are taken from the current layout, the one signed off in
+run signoff-5 (flow runs cts-11 and eco-5). Each table names the make target
+or run that gives its figures, so that they can be renewed from the final
+layout. The final layout will change the clock tree and the routing but not
+the outline, the pins or the reserved tracks.
 
-Records in, events out, ``clk`` and ``rst_n`` are on the south edge. The
-ring ports, ``ring_clk``, ``ring_rst_n`` and the scan ports are on the north
-edge. The raw-trace bus enters on the west edge and leaves on the east edge,
-in bit order at equal heights, so that the chip's trace bus abuts straight
-through. ``VPWR`` and ``VGND`` are pins on the ends of the block's met5
-straps at the west and east edges, and the chip grid must join every strap
-end there.
+Views
+-----
 
-Signals inside the block use met1 to met4. Every fourth met4 track, counted
-from the technology's met4 track grid, is left empty outside the macro
-footprints for the chip's north-south routing, and the LEF abstract shows
-those tracks free. Over the macros the macros' own met4 fills every track, so
-the chip cannot route across them on met4.
-
-Clocks and budgets
-------------------
-
-The port budgets count from the mean arrival of ``clk`` at the block's
-registers, so the chip balances its clock tree against the block's insertion
-delay (at most 3.5 ns at the slow corner). The ring ports are timed from the
-``ring_clk`` pin, because the chip does not balance the ring clock.
+``make handoff`` builds every view from the final database into
+``build/pfit/handoff`` and checks it. The abstract and the two timing models
+are also committed under ``handoff/``. The sign-off command compares the
+committed copies with the ones just built, and ``make handoff-refresh``
+renews them. GDS, netlist and parasitics are not committed.
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 24 58
+
+   * - view
+     - file
+     - content and check
+   * - layout
+     - ``pfit.gds``
+     - The final layout with the cells' and macros' own layouts merged in.
+       Pin shapes are on the drawing datatype as well as the pin datatype.
+       DRC and LVS clean in run signoff-5.
+   * - abstract
+     - ``pfit.lef``
+     - Pins, outline and obstructions, checked against the routed database
+       by ``make lef-check`` (see Reserved tracks).
+   * - timing models
+     - ``pfit_slow.lib``, ``pfit_fast.lib``
+     - One cell, ``pfit``, at ss_100C_1v60 with maximum RC and at
+       ff_n40C_1v95 with minimum RC, each written in a timing session of its
+       own. ``make model-check`` times each model in a wrapper and the routed
+       block flat at the same corner, and compares every port.
+   * - netlist
+     - ``pfit.v``
+     - The scan-inserted netlist of the final layout, without fill. Its
+       chains are traced from port to port and held to the stitch list, and
+       the scan shift test runs on this file.
+   * - parasitics
+     - ``pfit_slow.spef``, ``pfit_fast.spef``
+     - Extracted from the final layout with the kit's maximum and minimum
+       rules, in the sessions that write the models.
+   * - constraints
+     - ``pfit_func.sdc``, ``pfit_shift.sdc``
+     - One file for each mode, as literal commands on the final netlist.
+       Each is read back into a fresh OpenROAD ``sta`` session.
+   * - rule report
+     - ``rule_report.txt``
+     - The project's manufacturability rules on the final layout
+       (``make rule-report``), with its open items.
+
+The models are written from the functional constraints without their input
+drivers, so that no arc counts the driving cell of the block's own
+constraints. Each output arc appears twice, and the group with an
+``sdf_cond`` holds the early delays. ``scan_en`` and ``test_mode`` are
+static and have no arcs. ``rst_n`` and ``ring_rst_n`` have recovery arcs
+against their clocks, while the block bounds them by a maximum delay that
+ignores its clock latency (see Resets). Tap cells have no Liberty view, so a
+timer reads them as black boxes.
+
+The constraints name a register's clock pin as the reference of the port
+budgets, the one nearest the mean clock arrival in this layout. They hold no
+variable, procedure or file path, and read into a fresh session with every
+object found and no endpoint unconstrained. ``make handoff-sdc-check`` writes
+and reads them the same way from the placed database, which is all that CI
+builds.
+
+Outline and pins
+----------------
+
+The abstract's origin is the die's lower left corner. Coordinates below are
+pin centres in um. Pins on the south and north edges are met2 shapes of
+0.14 x 0.49 um, and bus bits stand 2.76 um apart with bit 0 at the west end.
+Pins on the west and east edges are met3 shapes of 0.80 x 0.30 um.
+
+.. list-table:: Pins by edge (``make lef-check``, ``handoff/pfit.lef``)
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - edge
+     - ports
+     - position
+   * - south
+     - ``s_axis_tdata[31:0]``
+     - x = 692.99 to 778.55
+   * -
+     - ``s_axis_tuser[7:0]``
+     - x = 781.31 to 800.63
+   * -
+     - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
+     - x = 803.39, 806.15, 808.91
+   * -
+     - ``rst_n``, ``clk``
+     - x = 1,481.43, 1,492.47
+   * -
+     - ``evt_data[63:0]``
+     - x = 2,132.79 to 2,306.67
+   * -
+     - ``evt_valid``, ``evt_ready``
+     - x = 2,309.43, 2,312.19
+   * - north
+     - ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 6
+     - x = 201.25 + 392.84 k, and 11.04 um east of it
+   * -
+     - ``ring_din[7:0]``
+     - x = 721.97 to 741.29
+   * -
+     - ``ring_shift``, ``ring_update``, ``ring_rst_n``, ``ring_clk``
+     - x = 744.05, 746.81, 749.57, 752.33
+   * -
+     - ``ring_dout[7:0]``
+     - x = 755.09 to 774.41
+   * -
+     - ``scan_in[7]``, ``scan_out[7]``
+     - x = 777.17, 779.93
+   * -
+     - ``test_mode``, ``scan_en``
+     - x = 1,481.43, 1,492.47
+   * - west
+     - ``trace_in_data[95:0]``, ``trace_in_valid``
+     - bit i at y = 1,347.42 - 0.68 i, valid at y = 1,282.14
+   * - east
+     - ``trace_out_data[95:0]``, ``trace_out_valid``
+     - the same heights as on the west edge
+
+The pass-through's pins face each other at equal heights, with bit 0 at the
+top, so that the chip's trace bus abuts the block straight through on both
+sides.
+
+Supply
+~~~~~~
+
+``VPWR`` and ``VGND`` are pins on both ends of the block's horizontal met5
+straps, on the west and east edges. Each pin is 3.2 um deep and 1.6 um
+high. The chip's grid must join every strap end, because met5 is obstructed
+over the rest of the block.
+
+.. list-table:: Supply pins on met5 (``handoff/pfit.lef``)
+   :header-rows: 1
+
+   * - net
+     - straps
+     - centre heights
+   * - ``VGND``
+     - 50, each with a pin at x = 1.60 and 2,768.52
+     - y = 11.9 + 27.2 k, k = 0 to 49
+   * - ``VPWR``
+     - 49, each with a pin at x = 1.60 and 2,768.52
+     - y = 25.5 + 27.2 k, k = 0 to 48
+
+Reserved tracks
+---------------
+
+Every fourth met4 track of the technology's grid is reserved for the chip's
+north-south routing. The met4 tracks have a pitch of 0.92 um and an offset of
+0.46 um, so the reserved tracks lie at x = 0.46 + 3.68 k um, 753 of them
+across the die. A reserved track is open in the abstract only where it
+crosses the whole block clear of every macro. Each opening is 0.90 um wide,
+centred on the track, which holds one met4 wire of the minimum 0.30 um width
+at the minimum spacing of 0.30 um.
+
+A track that meets an SRAM is closed over the whole height of the block. The
+SRAMs' own met4 obstruction blocks it anyway, and the block has stubs of up
+to 1.01 um on some of these tracks at SRAM pins that sit on them (rule
+report, run signoff-5).
+
+.. list-table:: Reserved met4 tracks open across the block (``make lef-check``)
+   :header-rows: 1
+
+   * - place
+     - first track x (um)
+     - last track x (um)
+     - tracks
+   * - west end strip
+     - 0.46
+     - 40.94
+     - 12
+   * - channel 1
+     - 729.10
+     - 776.94
+     - 14
+   * - channel 2
+     - 1,465.10
+     - 1,509.26
+     - 13
+   * - channel 3
+     - 2,197.42
+     - 2,248.94
+     - 15
+   * - east end strip
+     - 2,731.02
+     - 2,767.82
+     - 11
+   * - total
+     -
+     -
+     - 65
+
+These 65 tracks are the only routing that the chip may use over the block.
+li1, met1 to met3 and met5 are obstructed over the whole die, and met4
+everywhere else.
+
+``make lef-check`` reads the abstract and the routed database. It fails when
+a pin's name, direction, use, layer or rectangle differs from the layout's,
+when a layer is open anywhere but on a reserved track, when an opening is
+wider than a track's width and spacing or does not cross the block, when an
+open track meets a macro, and when any wire, via, strap, pin or cell shape
+of the block reaches into an opening. On the current layout it looked at
+992,167 shapes and passed. A copy of the abstract with the opening at
+x = 740.14 um widened to 737.69 to 742.59 um failed with 22 misses
+(``make lef-check CHECK_LEF=build/pfit/wide.lef``)::
+
+   miss: met4 from x 737.690 to 742.590 um is open beyond a reserved track's width and spacing
+   miss: net _0582_ on met4 at x 741.830 to 742.130, y 670.670 to 703.610 um lies in the opening from x 737.690 to 742.590 um
+   lef: wide.lef misses the layout in 22 places
+
+An opening added at x = 99.82 um, over the first record store macro, failed
+on that macro and on the macro's own shapes in it.
+
+Clocks
+------
+
+``clk`` enters on the south edge and ``ring_clk`` on the north edge. The port
+budgets of ``clk`` count from the mean arrival of ``clk`` at the block's
+registers, so the chip balances its tree against that insertion delay. The
+chip does not balance ``ring_clk``, and the ring ports count from the
+``ring_clk`` pin.
+
+.. list-table:: Clock insertion and skew (``make handoff``, model sessions)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks
+     - insertion (ns)
+     - mean (ns)
+     - skew (ns)
+   * - ``clk``
+     - slow
+     - 7,855 registers, 16 SRAM clock pins
+     - 2.682 to 3.334
+     - 2.983
+     - 0.370
+   * - ``clk``
+     - fast
+     - 7,855 registers, 16 SRAM clock pins
+     - 0.967 to 1.199
+     - 1.086
+     - 0.130
+   * - ``ring_clk``
+     - slow
+     - 1,061 registers
+     - 2.754 to 3.223
+     - 2.992
+     - 0.179
+   * - ``ring_clk``
+     - fast
+     - 1,061 registers
+     - 0.965 to 1.126
+     - 1.047
+     - 0.059
+
+These figures count from an ideal edge at the clock pin, as the timing
+models do. The block's own clock check drives ``clk`` through the
+constraints' ``clkbuf_4`` and reads 3.444 ns of insertion and 0.374 ns of
+skew at the slow corner, 1.266 and 0.128 ns at the fast corner
+(``make clock-check``), against limits of 3.5 and 0.6 ns. The SRAMs' clock
+pin loads come from their typical-only view, so the ``clk`` figures are
+estimates.
+
+Port budgets
+------------
+
+The budgets are the outside delays of the constraints. Each minimum is 0 ns.
+Inputs are driven by ``sky130_fd_sc_hd__buf_2``, the clock pins by
+``sky130_fd_sc_hd__clkbuf_4``, and every output drives 10 fF. Both clocks
+have 0.375 ns of setup and 0.05 ns of hold uncertainty, and every delay has
+a 5% derate each way (10% on the SRAMs).
+
+.. list-table:: Outside delays, maximum (ns)
+   :header-rows: 1
 
    * - interface
-     - outside delay in ``func``
-   * - records in (``s_axis_*``)
-     - 5.0 ns, inputs and output
-   * - events out (``evt_*``)
-     - 5.6 ns, outputs and input
-   * - pass-through (``trace_*``)
-     - 6.0 ns
-   * - ring (``ring_*``)
-     - 20 ns from the ``ring_clk`` pin
+     - ports
+     - clock
+     - ``func``
+     - ``shift``
+   * - records
+     - ``s_axis_*``
+     - ``clk``
+     - 5.0
+     - 5.0
+   * - events
+     - ``evt_*``
+     - ``clk``
+     - 5.6
+     - 5.6
+   * - pass-through
+     - ``trace_*``
+     - ``clk``
+     - 6.0
+     - 6.0
+   * - ring
+     - ``ring_din*``, ``ring_shift``, ``ring_update``, ``ring_dout*``
+     - ``ring_clk``
+     - 20.0, from the pin
+     - 20.0
+   * - scan chains 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 5.0
+     - 10.0
+   * - scan chain 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 20.0
+     - 10.0
+
+In ``shift`` both clocks have a period of 40 ns, and the ring ports count
+from the mean ``ring_clk`` arrival like chain 7.
+
+Every input is registered before it is used and every output comes from a
+register, so no port arc passes through an SRAM. The table below gives the
+port timing at the pins, counted from the clock's edge at its pin, with the
+5% derates and without uncertainty. An input must be stable from setup
+before the edge to hold after it. A negative figure moves that bound to the
+other side of the edge. An output changes between the early and the late
+figure after the edge, into 10 fF. Each figure is the worst of the
+interface's ports.
+
+.. list-table:: Port timing at the pins (``make model-check``)
+   :header-rows: 1
+
+   * - interface
+     - corner
+     - setup (ns)
+     - hold (ns)
+     - output early (ns)
+     - output late (ns)
+   * - records
+     - slow
+     - 1.604
+     - 2.314
+     - 3.854
+     - 4.266
+   * - events
+     - slow
+     - 1.818
+     - 1.823
+     - 3.725
+     - 4.992
+   * - pass-through in
+     - slow
+     - -0.842
+     - 1.921
+     -
+     -
+   * - pass-through out
+     - slow
+     -
+     -
+     - 3.760
+     - 4.533
+   * - ring
+     - slow
+     - 4.345
+     - -1.684
+     - 3.771
+     - 5.820
+   * - scan
+     - slow
+     - -0.640
+     - 2.253
+     - 3.802
+     - 4.945
+   * - records
+     - fast
+     - 0.340
+     - 0.882
+     - 1.360
+     - 1.513
+   * - events
+     - fast
+     - 0.564
+     - 0.702
+     - 1.334
+     - 1.762
+   * - pass-through in
+     - fast
+     - -0.419
+     - 0.712
+     -
+     -
+   * - pass-through out
+     - fast
+     -
+     -
+     - 1.344
+     - 1.592
+   * - ring
+     - fast
+     - 1.404
+     - -0.603
+     - 1.301
+     - 1.964
+   * - scan
+     - fast
+     - -0.336
+     - 0.836
+     - 1.335
+     - 1.707
+
+The models give the same figures. ``make model-check`` found every port's
+setup, hold, early and late figure within 4.4 ps (slow) and 1.5 ps (fast) of
+the routed block's, and every pin load equal to the block's net load at that
+corner. Given the slow model in place of the fast one
+(``make model-check MODEL_LIB_fast=build/pfit/handoff/pfit_slow.lib``), it
+failed on 1,016 figures::
+
+   miss: trace_out_data[1] late is 4.4177 in the model and 1.5576 in the block
+   model: fast model misses the block in 1016 figures; 343 ports, timing within 3859.6 ps ...
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through
+two-stage synchronizers. In ``func`` each is bounded by one period of its
+clock from the pin to its synchronizer (12.5 ns for ``rst_n``, 50 ns for
+``ring_rst_n``), with no hold or removal check. ``test_mode`` bypasses the
+synchronizers, and in ``shift`` each reset is bounded by one shift period,
+40 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - reset
+     - minimum length
+     - after release
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - ``s_axis_tready`` and ``evt_valid`` stay low until the second rising
+       edge of ``clk``, and ``trace_out_valid`` until the fourth. The core
+       copy of the ring segment is back at its reset values and every
+       template phase is void.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - ``ring_shift`` and ``ring_update`` are ignored until the second rising
+       edge of ``ring_clk``, so the first shift is taken at the third. The
+       segment's data are kept.
+   * - both
+     - 4 cycles of each clock, low together
+     - each as above
 
 Ring controller
 ---------------
 
-The chip's ring controller must keep these rules, which the interface
-specification states in full:
+The segment is 132 bytes long. At a rising edge of ``ring_clk`` with
+``ring_shift`` high it takes ``ring_din`` into byte 0 and moves every byte up
+by one, and ``ring_dout`` is byte 131. The controller therefore shifts the
+byte for address 131 first, and after 132 shifts each byte is at its
+address.
 
-- After ``ring_rst_n`` rises, the first shift that the segment takes is at
-  the third rising edge of ``ring_clk``. Shifts before it are lost here but
-  taken by neighbouring segments, so the controller must wait.
-- After a cycle with ``ring_update`` high, ``ring_shift`` stays low for 8
-  cycles, and the next update comes no earlier than 16 cycles later.
-- After a core reset the core copy is back at its reset values (every
-  threshold at ``0xffff``, so nothing is detected). The controller repeats
-  the update no earlier than 8 ``clk`` cycles after ``rst_n`` rises. An
-  update raised earlier is acknowledged without a copy.
-- After a ring reset the controller repeats the last update.
+A rising edge with ``ring_update`` high starts an update. The ring domain
+raises a request, the core synchronizes it in two stages, copies the whole
+segment in one cycle and acknowledges, and request and acknowledgement fall
+in turn. The controller must keep these rules:
+
+- ``ring_shift`` stays low for 8 ``ring_clk`` cycles after the cycle with
+  ``ring_update``. A shift inside this time can give the core a mix of old
+  and new bytes.
+- Two updates are at least 16 ``ring_clk`` cycles apart. An update raised
+  while a request or an acknowledgement is high is ignored.
+- An update in the same cycle as a shift copies the shifted segment.
+- After a core reset, the controller repeats the update no earlier than
+  8 ``clk`` cycles after ``rst_n`` rises. An update raised earlier, or while
+  ``rst_n`` is low, is acknowledged without a copy.
+- After a ring reset, the controller waits for the third rising edge of
+  ``ring_clk`` and repeats the last update. An update whose ``ring_update``
+  came less than 4 ``ring_clk`` cycles before ``ring_rst_n`` fell is copied
+  whole or not at all.
+
+Until the first update after a core reset every threshold is ``0xffff``, so
+nothing is detected. Records take the core copy as it stands at their first
+beat.
 
 Templates
 ---------
 
 Every core reset voids the four template phases, because an asynchronous
-reset can corrupt a macro write in progress. The host must load all four
-phases after every core reset. Until it has, pulse records are accepted and
-discarded.
+reset can corrupt a macro write in progress. After every core reset the
+host loads all four phases, one template record each (``s_axis_tuser[7:6]``
+= 01, phase in bits 1:0), before it sends pulse records. Until then pulse
+records are accepted and discarded without events. A template record waits
+at its first beat until the fitter is idle, which can hold ingest for up to
+two fit times.
 
-Test
+Scan
 ----
 
-In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
-25 MHz. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``ring_clk``.
-``test_mode`` bypasses the reset synchronizers so that the tester holds both
-resets directly.
+There are eight full-scan chains. Chains 0 to 6 hold the core domain's
+registers and shift on ``clk``, and chain 7 holds the ring domain's and
+shifts on ``ring_clk``. No chain mixes clocks, so there are no lockup
+latches. While the chains shift, ``scan_en`` and ``test_mode`` are 1 and
+both clocks run at 25 MHz. ``scan_en`` enables every clock gate, and
+``test_mode`` bypasses the reset synchronizers, so the tester holds
+``rst_n`` and ``ring_rst_n`` high itself. In functional mode both are 0. The
+SRAMs' content is not defined after scan.
+
+.. list-table:: Chains of the handed-over netlist (``make handoff``, chain trace)
+   :header-rows: 1
+   :widths: 8 14 14 10 8 23 23
+
+   * - chain
+     - in
+     - out
+     - clock
+     - flops
+     - first flop
+     - last flop
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``clk``
+     - 1,119
+     - ``u_ring.thr[409]$_DFF_PP1_``
+     - ``u_ring.thr[417]$_DFF_PP1_``
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``clk``
+     - 1,120
+     - ``u_ring.thr[443]$_DFF_PP1_``
+     - ``u_ring.ack$_DFF_PP0_``
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``clk``
+     - 1,120
+     - ``u_ring.thr[941]$_DFF_PP1_``
+     - ``u_ring.thr[6]$_DFF_PP1_``
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``clk``
+     - 1,120
+     - ``u_ring.thr[934]$_DFF_PP1_``
+     - ``u_ring.thr[942]$_DFF_PP1_``
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``clk``
+     - 1,120
+     - ``u_ring.thr[913]$_DFF_PP1_``
+     - ``u_ring.thr[513]$_DFF_PP1_``
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``clk``
+     - 1,120
+     - ``u_ring.thr[60]$_DFF_PP1_``
+     - ``u_ring.thr[68]$_DFF_PP1_``
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``clk``
+     - 1,120
+     - ``u_ring.thr[591]$_DFF_PP1_``
+     - ``u_ring.thr[599]$_DFF_PP1_``
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``ring_clk``
+     - 1,061
+     - ``u_ring.segment[950]$_DFF_P_``
+     - ``u_ring.segment[1049]$_DFF_P_``
+
+Each chain runs from its ``scan_in`` port through the scan data pin of every
+flop, in the order of the list above, to its ``scan_out`` port, and a bit
+appears at ``scan_out`` after as many shift edges as the chain has flops.
+Repair put buffers and pairs of inverters into some links, and no link
+inverts. The chain trace, run by ``make handoff`` on the final database,
+follows every link from port to port and holds the order to the stitch list
+of the placement stage. A copy of that list with two flops of chain 3
+swapped failed it. The scan shift test then ran 512 bits through every
+chain of ``build/pfit/handoff/pfit.v`` with no bit wrong
+(``make scan-shift SCAN_NETLIST=build/pfit/handoff/pfit.v``).
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - figure
+     - value
+     - source
+   * - power at the testbench workload, typical corner, 80 MHz
+     - 128.5 mW, of which 80.8 mW in the SRAMs (estimate)
+     - run signoff-5, check power
+   * - static drop on each rail, fed at the met5 pins
+     - 0.38% (6.9 mV), against 3% (estimate)
+     - run signoff-5, check ir
+
+The SRAMs have a typical view only, and each is counted at 6 mW, so both
+figures are estimates.
+
+Not checked
+-----------
+
+- Capture mode (``scan_en`` 0, ``test_mode`` 1) has no constraints, and no
+  test patterns or fault coverage were made.
+- The abstract is checked against the routed database, not the GDS. Its
+  antenna figures are the layout tool's and were not checked, and it has no
+  obstructions on the cut layers.
+- The models were compared with the block in functional mode only, and for
+  ``rst_n`` and ``ring_rst_n`` by their loads only. Every figure that passes
+  through an SRAM rests on the SRAMs' typical-only view, derated by 10%, and
+  is an estimate.
+- The SPEF files were read back only by the model check, with no warning.
+- The constraints were read into a fresh session on the placed and on the
+  final netlist. Timing them together with the chip's own constraints was
+  not tried.
+- The rule report is handed over with its two open items: clock nets with
+  wire below met4, and stubs on reserved tracks inside the SRAM footprints.
+- The block is not signed off. Run signoff-5 left one electrical item open
+  (seven ring clock leaf buffer inputs at 0.511 ns of slew against 0.5 ns).

@@ -137,3 +137,16 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets still while the chains shift"
+
+# hand-off views, committed and renewed by make handoff-refresh
+[[rebuilt]]
+committed = "handoff/pfit.lef"
+built = "build/pfit/handoff/pfit.lef"
+
+[[rebuilt]]
+committed = "handoff/pfit_slow.lib"
+built = "build/pfit/handoff/pfit_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/pfit_fast.lib"
+built = "build/pfit/handoff/pfit_fast.lib"
