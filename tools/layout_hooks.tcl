@@ -3,3 +3,9 @@
 proc clock_tree_options {max_skew} {
   return [list -max_skew $max_skew]
 }
+
+# routing layers held for chosen nets through detailed routing; OpenROAD
+# has only the global router's layer range by net class
+proc keep_routing_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
