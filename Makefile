@@ -44,7 +44,7 @@ $(BUILD)/lef/%.lef: $(MACRO_LEF_DIR)/%.lef
 
 # Stages run in this order, each from the database of the one before. A
 # stage is redone when the content of one of its inputs changes.
-STAGES := floorplan rules scan tap pdn gplace place detail cts groute route eco final
+STAGES := floorplan rules scan tap pdn gplace place detail cts groute croute route eco final
 SCRIPT_floorplan := flow/floorplan.tcl
 SCRIPT_rules := flow/rules.tcl
 SCRIPT_scan := flow/scan_swap.tcl
@@ -55,6 +55,7 @@ SCRIPT_place := flow/scan_stitch.tcl
 SCRIPT_detail := flow/detail_place.tcl
 SCRIPT_cts := flow/cts.tcl
 SCRIPT_groute := flow/global_route.tcl
+SCRIPT_croute := flow/clock_route.tcl
 SCRIPT_route := flow/route.tcl
 SCRIPT_eco := flow/eco.tcl
 SCRIPT_final := flow/final.tcl
@@ -69,7 +70,8 @@ INPUTS_place := $(BUILD)/gplace/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
 INPUTS_detail := $(BUILD)/place/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
 INPUTS_cts := $(BUILD)/detail/pfit.odb $(SDC_FILES) $(MACRO_LIBS) tools/layout_hooks.tcl
 INPUTS_groute := $(BUILD)/cts/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
-INPUTS_route := $(BUILD)/groute/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
+INPUTS_croute := $(BUILD)/groute/pfit.odb $(MACRO_LIBS) tools/layout_hooks.tcl
+INPUTS_route := $(BUILD)/groute/pfit.odb $(BUILD)/croute/pfit.odb $(SDC_FILES) $(MACRO_LIBS) tools/layout_hooks.tcl
 INPUTS_eco := $(BUILD)/route/pfit.odb $(SDC_FILES) $(MACRO_LIBS) flow/antenna_check.tcl $(MACRO_LEFS)
 INPUTS_final := $(BUILD)/eco/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
 

@@ -570,3 +570,46 @@ proc buffer_tree {loads leaf_master master name} {
   }
   return [lreverse $sizes]
 }
+
+# Nets of the clock network above the leaf buffers: traced from the clock
+# ports through buffers, inverters and the clock inputs of gates, keeping
+# every net that reaches no register or macro clock pin.
+proc clock_trunk_nets {} {
+  set block [ord::get_db_block]
+  set frontier [lmap name [list $::core_clock $::ring_clock] {[$block findBTerm $name] getNet}]
+  set seen {}
+  set trunk {}
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+      set gate [expr {[$master findMTerm GCLK] ne "NULL"}]
+      if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter] || $gate)} {
+        if {$gate && [[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend frontier [$output getNet]
+          }
+        }
+      } elseif {[$iterm isClocked] || [$master isBlock]} {
+        set leaf 1
+      }
+    }
+    if {!$leaf} {
+      lappend trunk $net
+    }
+  }
+  return $trunk
+}

@@ -296,7 +296,48 @@ set ring_tap [db_inst [insert_buffer -buffer_cell $clock_tap_buffer \
   -buffer_name clock_ring_tap -net_name clock_ring_tap]]
 lappend ring_roots $ring_tap
 lappend leaf_nets [[[$ring_tap findITerm X] getNet] getName]
-lappend leaf_nets [$ring_net getName]
+
+# Ring trunk: the ring's gates and tap lie along the whole north band, too
+# far apart for one tree below the pin. A buffer in each column drives that
+# column's gates and tap, and a root beside the ring_clk pin drives the
+# column buffers, through a repeater where the way along the band is long.
+set ring_columns {}
+foreach root $ring_roots {
+  dict lappend ring_columns [nearest_column [lindex [centre $root] 0]] $root
+}
+set ring_pin [[lindex [[$block findBTerm $ring_clock] getBPins] 0] getBBox]
+set ring_x [expr {([$ring_pin xMin] + [$ring_pin xMax]) / 2}]
+set ring_trunk_y [dict get $band_y north]
+set ring_buffers {}
+set ring_inputs {}
+dict for {column members} $ring_columns {
+  set loads {}
+  set xs 0
+  foreach member $members {
+    if {[$member findITerm GCLK] ne "NULL"} {
+      lappend loads [pin_of $member CLK]
+    } else {
+      lappend loads [sta::db_to_sta_pin [input_of $member]]
+    }
+    incr xs [lindex [centre $member] 0]
+  }
+  set x [expr {$xs / [llength $members]}]
+  set buffer [db_inst [insert_buffer -buffer_cell $clock_trunk_buffer -load_pins $loads -load_pins_on_diff_nets \
+    -location [list [um $x] [um $ring_trunk_y]] -buffer_name clock_ring_column_$column -net_name clock_ring_column_$column]]
+  lappend ring_buffers $buffer
+  set input [sta::db_to_sta_pin [input_of $buffer]]
+  if {abs($x - $ring_x) > [dbu $clock_repeater_distance]} {
+    set repeater [db_inst [insert_buffer -buffer_cell $clock_trunk_buffer -load_pins [list $input] -load_pins_on_diff_nets \
+      -location [list [um [expr {($x + $ring_x) / 2}]] [um $ring_trunk_y]] -buffer_name clock_ring_repeater \
+      -net_name clock_ring_repeater]]
+    lappend ring_buffers $repeater
+    set input [sta::db_to_sta_pin [input_of $repeater]]
+  }
+  lappend ring_inputs $input
+}
+lappend ring_buffers [db_inst [insert_buffer -buffer_cell $clock_root_buffer -load_pins $ring_inputs -load_pins_on_diff_nets \
+  -location [list [um $ring_x] [um [expr {[$core yMax] - [dbu 5.0]}]]] -buffer_name clock_ring_root -net_name clock_ring_trunk]]
+puts "cts: $ring_clock trunk of [llength $ring_buffers] buffers over [dict size $ring_columns] columns"
 source tools/layout_hooks.tcl
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_buffers -root_buf $clock_tap_buffer \
   {*}[clock_tree_options $clock_max_skew] -sink_clustering_size $clock_sink_cluster \
@@ -470,7 +511,7 @@ proc balance {clock roots} {
 }
 balance $core_clock $branch_roots
 balance $ring_clock $ring_roots
-lappend trunk_cells $ring_tap
+lappend trunk_cells $ring_tap {*}$ring_buffers
 
 foreach inst $trunk_cells {
   set_dont_touch [get_cells [$inst getName]]

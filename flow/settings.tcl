@@ -172,6 +172,9 @@ set cap_margin 10
 set clock_slew_limit 0.5
 
 # routing
+# the clock trunk is routed alone first, with no wire below this layer but
+# the ways into its pins
+set clock_bottom_layer met4
 set route_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.05}
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30
