@@ -311,6 +311,21 @@ $(HANDOFF_CHECKS)/$(notdir $(CHECK_LEF)).pass: $(CHECK_LEF) $(BUILD)/final/pfit.
 .PHONY: lef-check
 lef-check: $(HANDOFF_CHECKS)/$(notdir $(CHECK_LEF)).pass
 
+# Routing trial: one net down each open track of the abstract, in a top of
+# its own, with no violation and no bend allowed. A copy of the abstract
+# without its rule width on met4 fails.
+$(HANDOFF_CHECKS)/trial_$(notdir $(CHECK_LEF)).pass: $(CHECK_LEF) checks/abstract_trial.tcl $(FLOW_FILES)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(CHECK_ENV) TRIAL_LEF=$(CHECK_LEF) TRIAL_DIR=$(HANDOFF_CHECKS)/trial $(PNR) checks/abstract_trial.tcl \
+		> $(HANDOFF_CHECKS)/trial.log 2>&1 || { grep -h '^miss:' $(HANDOFF_CHECKS)/trial.log | head -5; \
+		grep -h '^trial:' $(HANDOFF_CHECKS)/trial.log || tail -5 $(HANDOFF_CHECKS)/trial.log; exit 1; }
+	grep -h '^trial:' $(HANDOFF_CHECKS)/trial.log
+	touch $@
+
+.PHONY: abstract-trial
+abstract-trial: $(HANDOFF_CHECKS)/trial_$(notdir $(CHECK_LEF)).pass
+
 # The netlist is the one that the scan shift test runs, with its chains
 # traced and held to the stitch list.
 $(HANDOFF)/pfit.v: $(BUILD)/final/pfit.odb $(VIEW_FILES) $(BUILD)/place/pfit.odb
@@ -333,7 +348,7 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/,pfit.gds pfit.lef pfit_slow.lib pfit_fa
 	pfit.v pfit_func.sdc pfit_shift.sdc rule_report.txt)
 
 .PHONY: handoff views
-handoff views: $(HANDOFF_FILES) lef-check model-check
+handoff views: $(HANDOFF_FILES) lef-check abstract-trial model-check
 	ls -l $(HANDOFF_FILES)
 
 # The abstract and the models are committed, and sign-off compares them with

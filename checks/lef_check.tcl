@@ -24,6 +24,7 @@ set obstructions {}
 set pin {}
 set layer {}
 set in_obs 0
+set rule_widths {}
 foreach line $lines {
   set words [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
   switch -- [lindex $words 0] {
@@ -33,7 +34,13 @@ foreach line $lines {
     DIRECTION { dict set pins $pin direction [lindex $words 1] }
     USE { if {$pin ne ""} { dict set pins $pin use [lindex $words 1] } }
     OBS { set in_obs 1; set pin {} }
-    LAYER { set layer [lindex $words 1] }
+    LAYER {
+      set layer [lindex $words 1]
+      set at [lsearch $words DESIGNRULEWIDTH]
+      if {$in_obs && $at >= 0} {
+        dict set rule_widths $layer [dbu [lindex $words [expr {$at + 1}]]]
+      }
+    }
     RECT {
       set box [lmap value [lrange $words 1 4] {dbu $value}]
       if {$in_obs} {
@@ -183,6 +190,33 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# Rule widths. Where the obstructions of a layer carry DESIGNRULEWIDTH, a
+# chip wire comes as close to them as that width allows, so no block shape
+# within the wide spacing of the chip's metal may be wide itself. The shapes
+# on such a layer are collected with the probe below and measured after it.
+set wide_rules {}
+dict for {name rule} $rule_widths {
+  set layer [$tech findLayer $name]
+  set spacing [$layer getSpacing]
+  set reach $spacing
+  set wide {}
+  if {[$layer hasV55SpacingRules]} {
+    set spacing [$layer findV55Spacing $rule 0]
+    set reach [tcl::mathfunc::max $spacing {*}[concat {*}[$layer getV55SpacingTable]]]
+    foreach threshold [lindex [$layer getV55SpacingWidthsAndLengths] 0] {
+      if {$threshold > $rule && ($wide eq "" || $threshold < $wide)} {
+        set wide $threshold
+      }
+    }
+  }
+  if {$wide eq ""} {
+    puts [format "lef: %s obstructions carry a rule width of %.3f um, and no wider shape needs more spacing" $name [um $rule]]
+    continue
+  }
+  dict set wide_rules $name [list $rule $wide $reach $spacing]
+}
+set rule_shapes {}
+
 # Block shapes on an open layer: wires, vias and straps of every net, the
 # ports' pins, and the cells' and macros' own shapes. None may reach into an
 # opening.
@@ -199,6 +233,9 @@ set hits 0
 set probed 0
 proc probe {layer x0 y0 x1 y1 what} {
   incr ::probed
+  if {[dict exists $::wide_rules $layer]} {
+    lappend ::rule_shapes [list $layer $x0 $y0 $x1 $y1 [string map {" (special)" ""} $what]]
+  }
   for {set k [expr {$x0 / $::step}]} {$k <= $x1 / $::step} {incr k} {
     if {![dict exists $::buckets "$layer $k"]} {
       continue
@@ -226,7 +263,7 @@ proc probe_via {via x y what} {
   }
 }
 
-set open_layers [dict keys $holes]
+set open_layers [lsort -unique [concat [dict keys $holes] [dict keys $wide_rules]]]
 set shape [odb::dbShape]
 foreach net [$block getNets] {
   set what "net [$net getName]"
@@ -303,6 +340,124 @@ foreach inst [$block getInsts] {
 }
 if {$hits > 20} {
   miss "[expr {$hits - 20}] more shapes lie in openings"
+}
+
+# The chip's metal keeps the rule width's spacing to the obstructions, so
+# it lies in each opening narrowed by that spacing, or that far outside the
+# die. A block shape within the wide spacing of that metal must be narrower
+# than the wide rule's width, where width is the smaller side of the box
+# around the shapes of one net or instance that touch it.
+proc chip_gap {x0 y0 x1 y1 spacing regions} {
+  set gap [expr {min($x0, $y0, $::width - $x1, $::height - $y1) + $spacing}]
+  foreach region $regions {
+    lassign $region rx0 ry0 rx1 ry1
+    set gap [expr {min($gap, max(0, $rx0 - $x1, $x0 - $rx1, $ry0 - $y1, $y0 - $ry1))}]
+  }
+  return $gap
+}
+
+proc root {i} {
+  set top $i
+  while {[lindex $::parent $top] != $top} {
+    set top [lindex $::parent $top]
+  }
+  lset ::parent $i $top
+  return $top
+}
+
+set cell [dbu 2.0]
+dict for {name rule} $wide_rules {
+  lassign $rule rule_width wide reach spacing
+  set regions {}
+  if {[dict exists $holes $name]} {
+    foreach hole [dict get $holes $name] {
+      lassign $hole x0 y0 x1 y1
+      if {$x1 - $x0 > 2 * $spacing} {
+        lappend regions [list [expr {$x0 + $spacing}] $y0 [expr {$x1 - $spacing}] $y1]
+      }
+    }
+  }
+
+  set kept {}
+  set near {}
+  foreach entry $rule_shapes {
+    lassign $entry layer x0 y0 x1 y1 owner
+    if {$layer ne $name} {
+      continue
+    }
+    set gap [chip_gap $x0 $y0 $x1 $y1 $spacing $regions]
+    if {$gap < $reach + $wide} {
+      lappend near [expr {$gap < $reach}]
+      lappend kept [list $x0 $y0 $x1 $y1 $owner]
+    }
+  }
+
+  # shapes of one owner that touch, joined through a grid of cells
+  set parent {}
+  for {set i 0} {$i < [llength $kept]} {incr i} {
+    lappend parent $i
+  }
+  set grid {}
+  set index 0
+  foreach entry $kept {
+    lassign $entry x0 y0 x1 y1 owner
+    for {set gx [expr {$x0 / $cell}]} {$gx <= $x1 / $cell} {incr gx} {
+      for {set gy [expr {$y0 / $cell}]} {$gy <= $y1 / $cell} {incr gy} {
+        set key "$owner $gx $gy"
+        if {[dict exists $grid $key]} {
+          foreach other [dict get $grid $key] {
+            lassign [lindex $kept $other] ox0 oy0 ox1 oy1
+            if {$x0 <= $ox1 && $ox0 <= $x1 && $y0 <= $oy1 && $oy0 <= $y1} {
+              set a [root $index]
+              set b [root $other]
+              if {$a != $b} {
+                lset parent $a $b
+              }
+            }
+          }
+        }
+        dict lappend grid $key $index
+      }
+    }
+    incr index
+  }
+
+  set groups {}
+  set index 0
+  foreach entry $kept close $near {
+    lassign $entry x0 y0 x1 y1 owner
+    set group [root $index]
+    if {[dict exists $groups $group]} {
+      lassign [dict get $groups $group] gx0 gy0 gx1 gy1 group_close
+      dict set groups $group [list [expr {min($x0, $gx0)}] [expr {min($y0, $gy0)}] \
+        [expr {max($x1, $gx1)}] [expr {max($y1, $gy1)}] [expr {$close || $group_close}] $owner]
+    } else {
+      dict set groups $group [list $x0 $y0 $x1 $y1 $close $owner]
+    }
+    incr index
+  }
+  set widest 0
+  set wide_groups 0
+  dict for {group box} $groups {
+    lassign $box x0 y0 x1 y1 close owner
+    if {!$close} {
+      continue
+    }
+    set size [expr {min($x1 - $x0, $y1 - $y0)}]
+    set widest [expr {max($widest, $size)}]
+    if {$size >= $wide} {
+      incr wide_groups
+      if {$wide_groups <= 20} {
+        miss [format "%s of %s at x %.3f to %.3f, y %.3f to %.3f um is %.3f um wide within %.3f um of the chip's metal, against a rule width of %.3f um" \
+          $name $owner [um $x0] [um $x1] [um $y0] [um $y1] [um $size] [um $reach] [um $rule_width]]
+      }
+    }
+  }
+  if {$wide_groups > 20} {
+    miss "[expr {$wide_groups - 20}] more wide shapes on $name near the chip's metal"
+  }
+  puts [format "lef: %s obstructions carry a rule width of %.3f um, and the widest of %d block shapes within %.3f um of the chip's metal is %.3f um (%.3f um would need more spacing)" \
+    $name [um $rule_width] [llength [lsearch -all $near 1]] [um $reach] [um $widest] [um $wide]]
 }
 
 # summary for the integration notes

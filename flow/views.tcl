@@ -143,7 +143,11 @@ if {$kind eq "abstract"} {
   foreach layer {li1 met1 met2 met3 met5} {
     lappend rects "    LAYER $layer ;" [format "      RECT 0.000 0.000 %.3f %.3f ;" [um [$die xMax]] $height]
   }
-  lappend rects "    LAYER $reserved_layer ;"
+  # The technology spaces wires from an obstruction by its drawn width, and a
+  # closed stretch 3 um wide would keep a chip wire 0.4 um off the open track
+  # beside it. Minimum width is true of the routed block, whose widest met4
+  # within 0.4 um of an open track is a 2.76 um strap (held by the lef check).
+  lappend rects [format "    LAYER %s DESIGNRULEWIDTH %.3f ;" $reserved_layer [um [$met4 getWidth]]]
   set x [$die xMin]
   foreach track [concat $open_tracks [list [expr {[$die xMax] + $clear}]]] {
     if {$track - $clear > $x} {
