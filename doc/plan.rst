@@ -384,6 +384,8 @@ sequencer holds the kept sums of the pulse table (14 words of 32 bits) and
 the logic that removes dropped rows, which the first estimate left out. The
 detector holds the history of filtered values for constant-fraction timing.
 
-``LANES`` is 4, the top of its range. At four lanes the design needs 33,732
-cells, below the planned 38,000, and two lanes would move it further away,
-so four is the value nearest the plan. No logic is added to reach a size.
+The planned size is therefore corrected to 33,732 cells. ``LANES`` is 4,
+the top of its range, and at that lane count the design synthesizes to the
+count of the synthesis record, below the estimate of about 38,000 cells. Two
+lanes would move it further away, so four is the value nearest the estimate.
+No logic is added to reach a size.
