@@ -116,11 +116,13 @@ $(BUILD)/place/check.pass: $(BUILD)/place/pfit.odb checks/floorplan.tcl $(FLOW_F
 ci-flow: $(NETLIST) place sdc-check check
 
 # CI after the flow: the placed netlist against the RTL, and sign-off's
-# early checks on the placed design
+# early checks on the placed design, and the handed-over constraints read
+# into a fresh timer session
 .PHONY: ci
 ci: ci-function ci-flow
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/pfit.v
 	$(MAKE) early
+	$(MAKE) handoff-sdc-check
 
 # testbench, coverage and mutants on the RTL
 .PHONY: ci-function
@@ -144,7 +146,7 @@ $(BUILD)/pfit.png: $(BUILD)/detail/pfit.odb flow/picture.tcl flow/settings.tcl
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(addprefix $(BUILD)/,$(STAGES) lib lef handoff checks pfit.png picture.log)
+	rm -rf $(addprefix $(BUILD)/,$(STAGES) lib lef sdc handoff checks pfit.png picture.log)
 
 # GDS: the final DEF with the kit's layers, the cells' and the macros' own
 # layouts merged in
