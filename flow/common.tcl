@@ -289,6 +289,89 @@ proc load_corners {sdc} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# Routed wires are extracted by the open extractor that sign-off runs, on the
+# stage's DEF with the kit's views, because the router's own extraction reads
+# long clock wires on met5 up to 15% light. Each corner has a session of its
+# own, and the sessions run side by side.
+proc extract_routed {dir tag corners} {
+  write_def $dir/extract.def
+  set lefs [concat [list $::tech_lef] $::cell_lefs $::macro_lefs]
+  set sessions {}
+  foreach corner $corners {
+    set spef $dir/${tag}_$corner.spef
+    file delete $spef
+    set script [open $dir/${tag}_$corner.tcl w]
+    puts $script [list foreach lef $lefs {read_lef $lef}]
+    puts $script [list read_def $dir/extract.def]
+    puts $script [list foreach {layer ohms} $::via_resistances {[[ord::get_db_tech] findLayer $layer] setResistance $ohms}]
+    puts $script [list extract_parasitics -ext_model_file $::rcx_rules($corner)]
+    puts $script [list write_spef $spef]
+    close $script
+    lappend sessions $corner [open "|[list $::env(OPENROAD) -no_init -no_splash -threads 1 -exit $dir/${tag}_$corner.tcl] >& [list $dir/${tag}_$corner.log]" w]
+  }
+  set spefs {}
+  foreach {corner session} $sessions {
+    if {[catch {close $session} message]} {
+      error "extraction at the $corner corner failed ($message), see $dir/${tag}_$corner.log"
+    }
+    lappend spefs $dir/${tag}_$corner.spef
+  }
+
+  # the corners come from one DEF, so they must name the same nets
+  set counts [lsort -unique [lmap spef $spefs {exec grep -c {^\*D_NET} $spef}]]
+  if {[llength $counts] != 1} {
+    error "the extracted corners hold different numbers of nets ($counts)"
+  }
+  return $spefs
+}
+
+# Every net with a load must have parasitics, or the timer would take an
+# estimate or no wire at all. The report covers the first corner only.
+proc check_annotation {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  if {[regexp -all {Found \d+ } $report] != 2} {
+    error "the parasitic annotation report cannot be read"
+  }
+  set block [ord::get_db_block]
+  set missing {}
+  foreach line [split $report \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "the parasitic annotation report names $name, which the design lacks"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} {
+      continue
+    }
+    set net [$block findNet [get_full_name $net]]
+    if {$net eq "NULL"} {
+      error "the net of $name is not in the database"
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    foreach bterm [$net getBTerms] {
+      incr loads [expr {[$bterm getIoType] eq "OUTPUT"}]
+    }
+    if {$loads} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    error "[llength $missing] nets with loads have no parasitics, the first driven by [lindex $missing 0]"
+  }
+}
+
 # the flow stops on an open supply pin, an illegal macro or an unconstrained endpoint
 proc check_flow {} {
   set block [ord::get_db_block]

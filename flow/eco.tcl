@@ -9,15 +9,15 @@ read_sdc_checked $func_sdc
 set block [ord::get_db_block]
 set dir [stage_dir eco]
 
-# extracted wires, each corner with its own rules
+# Extracted wires at both corners. The constraints are read again on them,
+# because the port budgets count from the register whose clock arrival is
+# nearest the mean, which sign-off picks on its extracted wires too.
 proc extract {dir tag} {
-  foreach corner {slow fast} {
-    extract_parasitics -ext_model_file $::rcx_rules($corner)
-    write_spef $dir/${tag}_$corner.spef
+  foreach corner {slow fast} spef [extract_routed $dir $tag {slow fast}] {
+    read_spef -corner $corner $spef
   }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $dir/${tag}_$corner.spef
-  }
+  read_sdc_checked $::func_sdc
+  check_annotation
 }
 
 # test_mode is held still by the constraints, and the timer would skip its
@@ -33,7 +33,8 @@ proc slew_misses {} {
 
 # Clock nets are left alone by repair_design, so a clock buffer that drives
 # a slew over the limit, less the slew margin, takes the next size of the
-# tree's buffers.
+# tree's buffers. The tree's nets and buffers are dont_touch, which is lifted
+# for each change and set again after it.
 proc upsize_clock_drivers {} {
   set_max_transition [expr {$::clock_slew_limit * (1 - $::clock_slew_margin / 100.0)}] [current_design]
   sta::redirect_string_begin
@@ -41,69 +42,124 @@ proc upsize_clock_drivers {} {
   set report [sta::redirect_string_end]
   read_sdc_checked $::func_sdc
   set block [ord::get_db_block]
-  set resized {}
+
+  # drivers as the report found them, before any of them changes
+  set drivers {}
   foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       continue
     }
-    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} {
+      continue
+    }
+    set net [$block findNet [get_full_name $net]]
     if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
       continue
     }
     set driver [[$net getFirstOutput] getInst]
-    set master [[$driver getMaster] getName]
-    set index [lsearch $::clock_buffers $master]
-    if {$index < 0 || [$driver getName] in $resized} {
-      continue
+    if {[[$driver getMaster] getName] in $::clock_buffers && $driver ni $drivers} {
+      lappend drivers $driver
     }
-    lappend resized [$driver getName]
+  }
+
+  set resized 0
+  set copied 0
+  set kept 0
+  foreach driver $drivers {
+    set index [lsearch $::clock_buffers [[$driver getMaster] getName]]
     if {$index < [llength $::clock_buffers] - 1} {
       set driver_held [$driver isDoNotTouch]
       $driver setDoNotTouch 0
       $driver swapMaster [[ord::get_db] findMaster [lindex $::clock_buffers [expr {$index + 1}]]]
       $driver setDoNotTouch $driver_held
       $driver setPlacementStatus PLACED
+      incr resized
       continue
     }
-    # the largest buffer already: a copy beside it takes the eastern half of
-    # the loads, so that both halves keep the same depth
-    set loads [lsort -integer -index 1 [lmap iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      list $iterm [lindex [centre [$iterm getInst]] 0]
-    }]]
-    set half [lrange $loads [expr {[llength $loads] / 2}] end]
-    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_copy]
-    set copy_net [odb::dbNet_create $block [$net getName]_copy]
-    $copy_net setSigType CLOCK
-    # trunk nets are dont_touch, which also refuses a new pin
-    set feed [[$driver findITerm A] getNet]
-    set held [list [$feed isDoNotTouch] [$net isDoNotTouch]]
-    $feed setDoNotTouch 0
-    $net setDoNotTouch 0
-    [$copy findITerm A] connect $feed
-    [$copy findITerm X] connect $copy_net
-    set xs 0
-    set ys 0
-    foreach entry $half {
-      set iterm [lindex $entry 0]
-      set load [$iterm getInst]
-      set load_held [$load isDoNotTouch]
-      $load setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $copy_net
-      $load setDoNotTouch $load_held
-      lassign [centre [$iterm getInst]] x y
-      incr xs $x
-      incr ys $y
+    if {[copy_clock_driver $driver]} {
+      incr copied
+    } else {
+      incr kept
     }
-    $copy setLocation [expr {$xs / [llength $half]}] [expr {$ys / [llength $half]}]
-    $copy setPlacementStatus PLACED
-    $feed setDoNotTouch [lindex $held 0]
-    $net setDoNotTouch [lindex $held 1]
   }
   global_connect
-  puts "eco: [llength $resized] clock buffers resized or copied for slew"
+  puts "eco: $resized clock buffers resized and $copied copied for slew, $kept left as they are"
+}
+
+# an instance and net name that the block has not used yet
+proc copy_name {base} {
+  set block [ord::get_db_block]
+  set name ${base}_copy
+  for {set index 2} {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {incr index} {
+    set name ${base}_copy$index
+  }
+  return $name
+}
+
+# A driver at the largest size gets a copy beside it, which takes the loads
+# on one side of it along their wider spread. Its wire only gets shorter
+# where the loads lie on both sides, so the shorter side must reach a
+# quarter of the spread, or the driver stays. A copy out at its loads would
+# move their wire onto the feed net, whose driver then slews worse.
+# Antenna diodes stay with the wire they guard.
+proc copy_clock_driver {driver} {
+  set block [ord::get_db_block]
+  set net [[$driver findITerm X] getNet]
+  set feed [[$driver findITerm A] getNet]
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+    set iterm
+  }]
+  if {$feed eq "NULL" || [llength $loads] < 2} {
+    puts "eco: [$driver getName] is at the largest size with loads that cannot be split"
+    return 0
+  }
+  set xs [lmap iterm $loads {lindex [centre [$iterm getInst]] 0}]
+  set ys [lmap iterm $loads {lindex [centre [$iterm getInst]] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set places [expr {$axis ? $ys : $xs}]
+  set middle [lindex [centre $driver] $axis]
+  set low [expr {$middle - min($middle, [tcl::mathfunc::min {*}$places])}]
+  set high [expr {max($middle, [tcl::mathfunc::max {*}$places]) - $middle}]
+  if {min($low, $high) < 0.25 * ($low + $high)} {
+    puts "eco: [$driver getName] is at the largest size with its loads to one side, so it stays"
+    return 0
+  }
+  set half [lmap iterm $loads place $places {
+    if {($place < $middle) != ($low > $high)} continue
+    set iterm
+  }]
+
+  set copy [odb::dbInst_create $block [$driver getMaster] [copy_name [$driver getName]]]
+  set copy_net [odb::dbNet_create $block [copy_name [$net getName]]]
+  if {$copy eq "NULL" || $copy_net eq "NULL"} {
+    error "no copy of [$driver getName] could be made"
+  }
+  $copy_net setSigType CLOCK
+  set held [list [$feed isDoNotTouch] [$net isDoNotTouch]]
+  $feed setDoNotTouch 0
+  $net setDoNotTouch 0
+  [$copy findITerm A] connect $feed
+  [$copy findITerm X] connect $copy_net
+  foreach iterm $half {
+    set load [$iterm getInst]
+    set load_held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $copy_net
+    $load setDoNotTouch $load_held
+  }
+  $copy setOrient [$driver getOrient]
+  $copy setLocation {*}[$driver getLocation]
+  $copy setPlacementStatus PLACED
+  $copy setDoNotTouch [$driver isDoNotTouch]
+  $feed setDoNotTouch [lindex $held 0]
+  $net setDoNotTouch [lindex $held 1]
+  $copy_net setDoNotTouch [lindex $held 1]
+  return 1
 }
 
 proc antenna_misses {} {
@@ -131,12 +187,11 @@ lassign [figures "routed"] setup hold slews antennas
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 > $dir/paths_before.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 > $dir/hold_before.txt
 
-# At least one round on the routed database, and a second when anything
-# still misses. The first keeps the margins on slew, load and hold that the
-# earlier stages aimed at, since sign-off's extraction reads a few percent
-# worse than the flow's. Cells that stand are locked, so that only new and
-# resized cells move, and the router takes up the nets that the repair
-# touched.
+# At least one round on the routed database, and more, up to eco_rounds,
+# while anything still misses. The first keeps the margins on slew, load and
+# hold that the earlier stages aimed at. Cells that stand are locked, so that
+# only new and resized cells move, and the router takes up the nets that the
+# repair touched.
 set rounds 0
 while {$rounds < $eco_rounds && ($rounds == 0 || $setup < 0 || $hold < 0 || $slews > 0 || $antennas > 0)} {
   incr rounds

@@ -8,6 +8,11 @@ set slow_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set rcx_rules(slow) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set rcx_rules(fast) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+# Via resistances of the kit's tech LEF, set in each extraction. The
+# platform's RC script, which the timing sessions source for estimates,
+# stores via3 and via4 in the database at a ninth and a sixty-fifth of
+# these, and the router's own extraction took them from there.
+set via_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set antenna_lefs [list \
   $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef]
@@ -164,8 +169,7 @@ set clock_sink_diameter 150
 set macro_clock_pins {clk0 clk1}
 set hold_margin 0.05
 set setup_margin 0.05
-# slew and load kept 10% inside their limits, since sign-off's extraction
-# reads a few percent above the flow's
+# slew and load kept 10% inside their limits
 set slew_margin 10
 set cap_margin 10
 # the constraints' slew limit, which the ECO tightens by the margin for clock nets
@@ -184,6 +188,6 @@ set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 
 # ECO on the routed database
 set eco_rounds 2
-# sign-off's extraction reads clock slews a few percent above the flow's
+# clock slews held 10% inside the limit, as repair holds slew and load
 set clock_slew_margin 10
 set antenna_diodes 2
