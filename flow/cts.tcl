@@ -299,17 +299,18 @@ lappend leaf_nets [[[$ring_tap findITerm X] getNet] getName]
 
 # Ring trunk: the ring's gates and tap lie along the whole north band, too
 # far apart for one tree below the pin. A buffer in each column drives that
-# column's gates and tap, and a root beside the ring_clk pin drives the
-# column buffers, through a repeater where the way along the band is long.
+# column's gates and tap, and a buffer beside the ring_clk pin drives each
+# column's own wire, through a repeater where the way along the band is long,
+# as the core clock's spine does.
 set ring_columns {}
 foreach root $ring_roots {
   dict lappend ring_columns [nearest_column [lindex [centre $root] 0]] $root
 }
 set ring_pin [[lindex [[$block findBTerm $ring_clock] getBPins] 0] getBBox]
 set ring_x [expr {([$ring_pin xMin] + [$ring_pin xMax]) / 2}]
+set ring_root_y [expr {[$core yMax] - [dbu 5.0]}]
 set ring_trunk_y [dict get $band_y north]
 set ring_buffers {}
-set ring_inputs {}
 dict for {column members} $ring_columns {
   set loads {}
   set xs 0
@@ -333,10 +334,9 @@ dict for {column members} $ring_columns {
     lappend ring_buffers $repeater
     set input [sta::db_to_sta_pin [input_of $repeater]]
   }
-  lappend ring_inputs $input
+  lappend ring_buffers [db_inst [insert_buffer -buffer_cell $clock_trunk_buffer -load_pins [list $input] -load_pins_on_diff_nets \
+    -location [list [um $ring_x] [um $ring_root_y]] -buffer_name clock_ring_spine -net_name clock_ring_spine]]
 }
-lappend ring_buffers [db_inst [insert_buffer -buffer_cell $clock_root_buffer -load_pins $ring_inputs -load_pins_on_diff_nets \
-  -location [list [um $ring_x] [um [expr {[$core yMax] - [dbu 5.0]}]]] -buffer_name clock_ring_root -net_name clock_ring_trunk]]
 puts "cts: $ring_clock trunk of [llength $ring_buffers] buffers over [dict size $ring_columns] columns"
 source tools/layout_hooks.tcl
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_buffers -root_buf $clock_tap_buffer \
