@@ -182,6 +182,112 @@ proc figures {label} {
   return [list $setup $hold $slews $antennas]
 }
 
+# Balance on the routed tree. The tree stage brought every branch of the core
+# clock to the latest one with delay buffers ahead of its tap or gate, on
+# estimated wires, and routed the branches with the most of them came
+# latest. Each branch that ends later than the latest branch would without
+# its delay buffers gives buffers back, one at a time from the top of its
+# chain, while it stays within 0.6 of a buffer's delay under that target.
+# Each round measures again on its own routed wires.
+proc clock_input {inst} {
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc trim_clock_delays {} {
+  set block [ord::get_db_block]
+  set branches {}
+  foreach pin [all_registers -clock [get_clocks $::core_clock] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set net [[$block findITerm [get_full_name $pin]] getNet]
+    set root ""
+    set chain {}
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[string match clock_delay* [$inst getName]]} {
+        lappend chain $inst
+      } elseif {[llength $chain] || [regexp {^clock_(drop|spine|root)} [$inst getName]]} {
+        break
+      } else {
+        set root [$inst getName]
+      }
+      set input [clock_input $inst]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    if {$root eq ""} {
+      continue
+    }
+    if {![dict exists $branches $root] || $arrival > [lindex [dict get $branches $root] 0]} {
+      dict set branches $root [list $arrival $chain]
+    }
+  }
+
+  # each delay buffer's own delay, and the latest a branch would be without any
+  set target 0.0
+  set steps {}
+  dict for {root entry} $branches {
+    lassign $entry arrival chain
+    set delays [lmap inst $chain {
+      set input [sta::db_to_sta_pin [clock_input $inst]]
+      set output [sta::db_to_sta_pin [$inst findITerm X]]
+      expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}
+    }]
+    dict set steps $root $delays
+    set target [expr {max($target, $arrival - [tcl::mathop::+ 0.0 {*}$delays])}]
+  }
+
+  set removed 0
+  dict for {root entry} $branches {
+    lassign $entry arrival chain
+    # the chain was walked from the root upwards; buffers go from the top
+    foreach inst [lreverse $chain] delay [lreverse [dict get $steps $root]] {
+      if {$arrival - $delay < $target - 0.6 * $delay} {
+        break
+      }
+      set input [clock_input $inst]
+      set above [$input getNet]
+      set below [[$inst findITerm X] getNet]
+      set above_held [$above isDoNotTouch]
+      $above setDoNotTouch 0
+      $below setDoNotTouch 0
+      foreach iterm [$below getITerms] {
+        if {[$iterm getInst] eq $inst} {
+          continue
+        }
+        set load [$iterm getInst]
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $above
+        $load setDoNotTouch $held
+      }
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $below
+      if {[$above getWire] ne "NULL"} {
+        odb::dbWire_destroy [$above getWire]
+      }
+      $above setDoNotTouch $above_held
+      set arrival [expr {$arrival - $delay}]
+      incr removed
+    }
+  }
+  puts [format "eco: %d clock delay buffers taken out, branches aimed at %.3f ns" $removed $target]
+  return $removed
+}
+
 extract $dir before
 lassign [figures "routed"] setup hold slews antennas
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 > $dir/paths_before.txt
@@ -192,9 +298,16 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_
 # hold that the earlier stages aimed at. Cells that stand are locked, so that
 # only new and resized cells move, and the router takes up the nets that the
 # repair touched.
+source tools/layout_hooks.tcl
+keep_routing_layers [get_nets [lmap net [clock_trunk_nets] {$net getName}]] $clock_layers
+
 set rounds 0
-while {$rounds < $eco_rounds && ($rounds == 0 || $setup < 0 || $hold < 0 || $slews > 0 || $antennas > 0)} {
+set trimmed 1
+while {$rounds < $eco_rounds && ($rounds == 0 || $setup < 0 || $hold < 0 || $slews > 0 || $antennas > 0 || $trimmed > 0)} {
   incr rounds
+  global_route -start_incremental
+  set trimmed [trim_clock_delays]
+  global_route -end_incremental
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -187,7 +187,7 @@ set npc_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # ECO on the routed database
-set eco_rounds 2
+set eco_rounds 3
 # clock slews held 10% inside the limit, as repair holds slew and load
 set clock_slew_margin 10
 set antenna_diodes 2
