@@ -72,7 +72,7 @@ INPUTS_cts := $(BUILD)/detail/pfit.odb $(SDC_FILES) $(MACRO_LIBS) tools/layout_h
 INPUTS_groute := $(BUILD)/cts/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
 INPUTS_croute := $(BUILD)/groute/pfit.odb $(MACRO_LIBS) tools/layout_hooks.tcl
 INPUTS_route := $(BUILD)/groute/pfit.odb $(BUILD)/croute/pfit.odb $(SDC_FILES) $(MACRO_LIBS) tools/layout_hooks.tcl
-INPUTS_eco := $(BUILD)/route/pfit.odb $(SDC_FILES) $(MACRO_LIBS) flow/antenna_check.tcl $(MACRO_LEFS)
+INPUTS_eco := $(BUILD)/route/pfit.odb $(SDC_FILES) $(MACRO_LIBS) flow/antenna_check.tcl $(MACRO_LEFS) tools/layout_hooks.tcl
 INPUTS_final := $(BUILD)/eco/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
 
 define stage_rule
@@ -172,7 +172,7 @@ $(BUILD)/final/pfit.gds: $(BUILD)/final/pfit.odb flow/gds.py $(MACRO_LEFS)
 # layout checks on the final database: the rule report, and clock skew and
 # insertion in both modes at both corners, on sign-off's parasitics when they
 # are newer than the layout
-CHECK_ENV := BUILD=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
+CHECK_ENV := BUILD=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OPENROAD=$(OPENROAD)
 SIGNOFF_OUT := build/signoff/pfit
 SPEF_slow := $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
 SPEF_fast := $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef

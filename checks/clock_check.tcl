@@ -17,9 +17,7 @@ read_sdc [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]
 # flow's extraction with the kit's rules for the corner.
 set spef $::env(CHECK_SPEF)
 if {![file exists $spef]} {
-  extract_parasitics -ext_model_file $rcx_rules($corner)
-  set spef $dir/$corner.spef
-  write_spef $spef
+  set spef [lindex [extract_routed $dir ${mode}_$corner [list $corner]] 0]
 }
 read_spef $spef
 

@@ -63,9 +63,11 @@ while {[gets $file line] >= 0} {
 close $file
 puts "route: $nets clock trunk nets take their wires from the trunk's pass"
 
-# the router may move the trunk's wires to make way, but not below met4
+# The router may move the trunk's wires to make way, but not below met4, and
+# the trunk gives way last.
+set trunk_names [lmap net [clock_trunk_nets] {$net getName}]
 source tools/layout_hooks.tcl
-keep_routing_layers [get_nets [lmap net [clock_trunk_nets] {$net getName}]] $clock_layers
+keep_routing_layers [get_nets $trunk_names] $clock_layers
 
 # Signals reach the SRAM pins on the macro edges from met3. With the trunk in
 # place, the router took met5 down onto a few of those pins, where the via

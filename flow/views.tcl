@@ -36,9 +36,12 @@ proc corner_libraries {corner} {
   }
 }
 
+# parasitics from the same extraction as the ECO stage's, which agrees with
+# sign-off's
 proc read_parasitics {corner path} {
-  extract_parasitics -ext_model_file $::rcx_rules($corner)
-  write_spef $path
+  set work [file dirname $path]/extract
+  file mkdir $work
+  file rename -force [lindex [extract_routed $work parasitics [list $corner]] 0] $path
   read_spef $path
 }
 
@@ -65,8 +68,8 @@ if {$kind eq "model"} {
   set corner $::env(VIEW_CORNER)
   set conditions [dict get {slow "ss_100C_1v60 with maximum RC" fast "ff_n40C_1v95 with minimum RC"} $corner]
   corner_libraries $corner
-  read_sdc_checked $::env(VIEW_SDC)
   read_parasitics $corner $dir/pfit_$corner.spef
+  read_sdc_checked $::env(VIEW_SDC)
 
   write_timing_model -library_name pfit_$corner $dir/pfit_$corner.lib.part
   retitle $dir/pfit_$corner.lib [list \
