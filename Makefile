@@ -20,7 +20,7 @@ SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/pfit_shared.sdc /opt/signoff/s
 FLOW_FILES := flow/settings.tcl flow/common.tcl
 
 # The flow times shift paths too, so that they get hold repair.
-FLOW_ENV := BUILD=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) SCAN_EN_FREE=1 OPENROAD=$(OPENROAD)
+FLOW_ENV := BUILD=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) SCAN_EN_FREE=1 OPENROAD=$(OPENROAD) LAYOUT_COMMAND="$(PNR)"
 
 # run-time copies of the macros' views without their 0.04 ns pin limit,
 # which the SDC replaces
@@ -72,7 +72,7 @@ INPUTS_cts := $(BUILD)/detail/pfit.odb $(SDC_FILES) $(MACRO_LIBS) tools/layout_h
 INPUTS_groute := $(BUILD)/cts/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
 INPUTS_croute := $(BUILD)/groute/pfit.odb $(MACRO_LIBS) tools/layout_hooks.tcl
 INPUTS_route := $(BUILD)/groute/pfit.odb $(BUILD)/croute/pfit.odb $(SDC_FILES) $(MACRO_LIBS) tools/layout_hooks.tcl
-INPUTS_eco := $(BUILD)/route/pfit.odb $(SDC_FILES) $(MACRO_LIBS) flow/antenna_check.tcl $(MACRO_LEFS) tools/layout_hooks.tcl
+INPUTS_eco := $(BUILD)/route/pfit.odb $(SDC_FILES) $(MACRO_LIBS) flow/antenna_check.tcl $(MACRO_LEFS) tools/layout_hooks.tcl flow/clock_route.tcl
 INPUTS_final := $(BUILD)/eco/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
 
 define stage_rule

@@ -1,6 +1,13 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage groute
+# The routing stage runs it on the global routes; the ECO stage on its own
+# database, for the trunk nets that it left without wires.
+set given [info exists ::env(CLOCK_ROUTE_DB)]
+if {$given} {
+  read_db $::env(CLOCK_ROUTE_DB)
+} else {
+  load_stage groute
+}
 read_liberty $slow_lib
 foreach lib $macro_libs {
   read_liberty $lib
@@ -9,7 +16,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set dir [stage_dir croute]
+if {$given} {
+  set dir [file dirname $::env(CLOCK_ROUTE_WIRES)]
+  set wires $::env(CLOCK_ROUTE_WIRES)
+} else {
+  set dir [stage_dir croute]
+  set wires $dir/clock_wires.txt
+}
 
 # The router leaves the met4 and met5 guides of the clock trunk for met1 to
 # met3 wherever other nets compete for the way up to met5. The trunk is
@@ -18,6 +31,12 @@ set dir [stage_dir croute]
 # go lower. The routing stage takes these wires over before it routes the
 # rest.
 set trunk [clock_trunk_nets]
+set pending {}
+foreach net $trunk {
+  if {[$net getWire] eq "NULL"} {
+    lappend pending $net
+  }
+}
 set keep {}
 foreach net $trunk {
   dict set keep [$net getName] 1
@@ -41,18 +60,18 @@ foreach net [$block getNets] {
   }
   incr removed
 }
-puts "route: [llength $trunk] clock trunk nets routed alone, $removed other nets left out"
+puts "route: [llength $pending] clock trunk nets routed alone, $removed other nets left out"
 
 source tools/layout_hooks.tcl
 keep_routing_layers [get_nets [lmap net $trunk {$net getName}]] $clock_layers
 
-detailed_route -bottom_routing_layer $clock_bottom_layer -output_drc $dir/violations.rpt -droute_end_iter 64 -verbose 0
+detailed_route -bottom_routing_layer $clock_bottom_layer -output_drc $dir/clock_violations.rpt -droute_end_iter 64 -verbose 0
 
 # wires written as the operations of the database's wire encoding
-set file [open $dir/clock_wires.txt w]
+set file [open $wires w]
 set decoder [odb::dbWireDecoder]
 set shapes 0
-foreach net $trunk {
+foreach net $pending {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     error "clock trunk net [$net getName] was not routed"
@@ -81,6 +100,8 @@ foreach net $trunk {
   puts $file [list end]
 }
 close $file
-puts "route: clock trunk written, [llength $trunk] nets, $shapes wire operations"
+puts "route: clock trunk written, [llength $pending] nets, $shapes wire operations"
 
-save_stage croute
+if {!$given} {
+  save_stage croute
+}

@@ -696,3 +696,62 @@ proc clock_trunk_nets {} {
   }
   return $trunk
 }
+
+# wires of the clock trunk's own routing pass, written as the operations of
+# the database's wire encoding, back into the design
+proc read_clock_wires {path} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set file [open $path]
+  set nets 0
+  while {[gets $file line] >= 0} {
+    set args [lassign $line op]
+    switch $op {
+      net {
+        set net [$block findNet [lindex $args 0]]
+        if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+          error "clock trunk net [lindex $args 0] is missing or already routed"
+        }
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        set ids {}
+        incr nets
+      }
+      path {
+        $encoder newPath [$tech findLayer [lindex $args 0]] [lindex $args 1]
+      }
+      junction {
+        $encoder newPath [dict get $ids [lindex $args 0]] [lindex $args 1]
+      }
+      point {
+        lassign $args id x y
+        dict set ids $id [$encoder addPoint $x $y]
+      }
+      point_ext {
+        lassign $args id x y ext
+        dict set ids $id [$encoder addPoint $x $y $ext]
+      }
+      tech_via {
+        lassign $args id name
+        dict set ids $id [$encoder addTechVia [$tech findVia $name]]
+      }
+      rect {
+        $encoder addRect {*}$args
+      }
+      iterm {
+        $encoder addITerm [[$block findInst [lindex $args 0]] findITerm [lindex $args 1]]
+      }
+      bterm {
+        $encoder addBTerm [$block findBTerm [lindex $args 0]]
+      }
+      end {
+        $encoder end
+      }
+      default {
+        error "unknown wire operation $op"
+      }
+    }
+  }
+  close $file
+  return $nets
+}

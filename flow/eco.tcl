@@ -186,8 +186,8 @@ proc figures {label} {
 # clock to the latest one with delay buffers ahead of its tap or gate, on
 # estimated wires, and routed the branches with the most of them came
 # latest. Each branch that ends later than the latest branch would without
-# its delay buffers gives buffers back, one at a time from the top of its
-# chain, while it stays within 0.6 of a buffer's delay under that target.
+# its delay buffers gives buffers back, one at a time, while it stays within
+# 0.6 of a buffer's delay under that target.
 # Each round measures again on its own routed wires.
 proc clock_input {inst} {
   foreach name {CLK A} {
@@ -251,8 +251,10 @@ proc trim_clock_delays {} {
   set removed 0
   dict for {root entry} $branches {
     lassign $entry arrival chain
-    # the chain was walked from the root upwards; buffers go from the top
-    foreach inst [lreverse $chain] delay [lreverse [dict get $steps $root]] {
+    # The chain was walked from the root upwards. Buffers go from the bottom,
+    # and the top one stays, so that only the short nets beside the root
+    # change and the drop keeps its wires.
+    foreach inst [lrange $chain 0 end-1] delay [lrange [dict get $steps $root] 0 end-1] {
       if {$arrival - $delay < $target - 0.6 * $delay} {
         break
       }
@@ -288,6 +290,26 @@ proc trim_clock_delays {} {
   return $removed
 }
 
+# Trunk nets that a round changed lose their wires, and the router would
+# take them below met4 among the other nets, so they are routed alone first,
+# in a copy of the design, as in the routing stage.
+proc route_clock_trunk {dir tag} {
+  set unrouted 0
+  foreach net [clock_trunk_nets] {
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  if {$unrouted == 0} {
+    return
+  }
+  write_db $dir/clock_$tag.odb
+  exec env CLOCK_ROUTE_DB=$dir/clock_$tag.odb CLOCK_ROUTE_WIRES=$dir/clock_$tag.txt \
+    {*}$::env(LAYOUT_COMMAND) [file join [file dirname [info script]] clock_route.tcl] > $dir/clock_$tag.log 2>@1
+  file delete $dir/clock_$tag.odb
+  puts "eco: [read_clock_wires $dir/clock_$tag.txt] clock trunk nets routed alone"
+}
+
 extract $dir before
 lassign [figures "routed"] setup hold slews antennas
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 > $dir/paths_before.txt
@@ -303,7 +325,7 @@ keep_routing_layers [get_nets [lmap net [clock_trunk_nets] {$net getName}]] $clo
 
 set rounds 0
 set trimmed 1
-while {$rounds < $eco_rounds && ($rounds == 0 || $setup < 0 || $hold < 0 || $slews > 0 || $antennas > 0 || $trimmed > 0)} {
+while {$rounds < $eco_rounds && ($rounds == 0 || $setup < 0 || $hold < $hold_margin || $slews > 0 || $antennas > 0 || $trimmed > 0)} {
   incr rounds
   global_route -start_incremental
   set trimmed [trim_clock_delays]
@@ -317,11 +339,17 @@ while {$rounds < $eco_rounds && ($rounds == 0 || $setup < 0 || $hold < 0 || $sle
   }
   global_route -start_incremental
   upsize_clock_drivers
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  # Repairs run only for what misses, since every cell they add makes the
+  # router move wires, the clock trunk's among them.
+  if {$slews > 0} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  }
   if {$setup < 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   }
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_pin_swap
+  if {$hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_pin_swap
+  }
   detailed_placement
   foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -339,6 +367,7 @@ while {$rounds < $eco_rounds && ($rounds == 0 || $setup < 0 || $hold < 0 || $sle
     detailed_placement
     global_connect
   }
+  route_clock_trunk $dir $rounds
   detailed_route -output_drc $dir/violations_$rounds.rpt -droute_end_iter 64 -verbose 0
   extract $dir round_$rounds
   set before [list $setup $hold $slews $antennas]
@@ -410,6 +439,7 @@ for {set pass 0} {$pass <= 3} {incr pass} {
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
+  route_clock_trunk $dir antenna_$pass
   detailed_route -output_drc $dir/violations_antenna_$pass.rpt -droute_end_iter 64 -verbose 0
 }
 puts "eco: $resized clock buffers resized and $diodes diodes for the open antenna check"

@@ -10,57 +10,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # clock trunk wires from the trunk's own routing pass
-set file [open $build/croute/clock_wires.txt]
-set nets 0
-while {[gets $file line] >= 0} {
-  set args [lassign $line op]
-  switch $op {
-    net {
-      set net [$block findNet [lindex $args 0]]
-      if {$net eq "NULL" || [$net getWire] ne "NULL"} {
-        error "clock trunk net [lindex $args 0] is missing or already routed"
-      }
-      set encoder [odb::dbWireEncoder]
-      $encoder begin [odb::dbWire_create $net]
-      set ids {}
-      incr nets
-    }
-    path {
-      $encoder newPath [$tech findLayer [lindex $args 0]] [lindex $args 1]
-    }
-    junction {
-      $encoder newPath [dict get $ids [lindex $args 0]] [lindex $args 1]
-    }
-    point {
-      lassign $args id x y
-      dict set ids $id [$encoder addPoint $x $y]
-    }
-    point_ext {
-      lassign $args id x y ext
-      dict set ids $id [$encoder addPoint $x $y $ext]
-    }
-    tech_via {
-      lassign $args id name
-      dict set ids $id [$encoder addTechVia [$tech findVia $name]]
-    }
-    rect {
-      $encoder addRect {*}$args
-    }
-    iterm {
-      $encoder addITerm [[$block findInst [lindex $args 0]] findITerm [lindex $args 1]]
-    }
-    bterm {
-      $encoder addBTerm [$block findBTerm [lindex $args 0]]
-    }
-    end {
-      $encoder end
-    }
-    default {
-      error "unknown wire operation $op"
-    }
-  }
-}
-close $file
+set nets [read_clock_wires $build/croute/clock_wires.txt]
 puts "route: $nets clock trunk nets take their wires from the trunk's pass"
 
 # The router may move the trunk's wires to make way, but not below met4, and
