@@ -360,17 +360,36 @@ handoff-refresh: handoff
 	mkdir -p handoff
 	cp $(HANDOFF)/pfit.lef $(HANDOFF)/pfit_slow.lib $(HANDOFF)/pfit_fast.lib handoff/
 
-# layout picture for the documents, from the final DEF
+# layout picture for the documents, from the final DEF, with the run that
+# made it in its caption
+TREE_STATE ?= $(if $(shell git status --porcelain --untracked-files=no),work tree on,commit) $(shell git rev-parse --short HEAD)
+LAYOUT_RUN ?= final stage, $(TREE_STATE)
 .PHONY: layout-picture
 layout-picture: doc/layout.png
 
 doc/layout.png: $(BUILD)/final/pfit.odb flow/layout_picture.tcl flow/settings.tcl
+	rm -f $(BUILD)/layout.png
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/pfit.def PICTURE=$(BUILD)/layout.png PICTURE_WIDTH=640 \
-		$(OPENROAD) -no_init -no_splash -exit flow/layout_picture.tcl > $(BUILD)/layout_picture.log 2>&1 \
-		|| { tail -20 $(BUILD)/layout_picture.log; exit 1; }
+		PICTURE_RUN="$(LAYOUT_RUN)" $(OPENROAD) -gui -exit -no_init -no_splash flow/layout_picture.tcl \
+		> $(BUILD)/layout_picture.log 2>&1 || { tail -20 $(BUILD)/layout_picture.log; exit 1; }
 	test -s $(BUILD)/layout.png
 	test $$(stat -c %s $(BUILD)/layout.png) -lt 300000 || { echo "the picture is over 300 kB"; exit 1; }
 	cp $(BUILD)/layout.png $@
+
+# chosen nets of a routed DEF, each layer in its own colour, for run records:
+# make net-picture NETS="clock_drop_*" or NET_FILE=names.txt
+NET_DEF ?= $(BUILD)/final/pfit.def
+NET_PICTURE ?= $(BUILD)/nets.png
+NET_RUN ?= $(notdir $(patsubst %/,%,$(dir $(NET_DEF)))) stage, $(TREE_STATE)
+.PHONY: net-picture
+net-picture:
+	rm -f $(NET_PICTURE) $(basename $(NET_PICTURE)).txt
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(NET_DEF) PICTURE=$(NET_PICTURE) PICTURE_WIDTH=1200 \
+		PICTURE_NETS="$(NETS)" PICTURE_NET_FILE="$(NET_FILE)" PICTURE_RUN="$(NET_RUN)" \
+		$(OPENROAD) -gui -exit -no_init -no_splash flow/net_picture.tcl > $(BUILD)/net_picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/net_picture.log; exit 1; }
+	test -s $(NET_PICTURE)
+	cat $(basename $(NET_PICTURE)).txt
 
 # Sign-off: every stage to GDS and the views, the sign-off command, then the
 # layout checks and the verification checks. Each part runs even when one
