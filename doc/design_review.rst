@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix now in the
 plan or the specification, and the test or run that covers it. Rows DR-1 to
-DR-15 come from the review of the first plan, and rows R2-1 to R2-4 from a
-second review.
+DR-15 come from the review of the first plan, rows R2-1 to R2-4 from a
+second review, and rows R3-1 to R3-4 from the review of the changed fix for
+DR-7: stubs on reserved tracks within 1.2 um of a macro edge at a used pin,
+and every reserved track that meets a macro closed in the abstract.
 
 .. list-table::
    :header-rows: 1
@@ -71,9 +73,9 @@ second review.
      - The rule applies outside the macro footprints. Such pins are reached
        by a via inside the footprint. Offsets are chosen by script.
      - rule report on the routed database. It misses: the via inside the
-       footprint cannot clear the macros' own met3 obstruction, so 180 stubs
-       of at most 1.01 um lie on reserved tracks at those pins. Listed as
-       open.
+       footprint cannot clear the macros' own met3 obstruction by 5 nm, so
+       stubs of at most 1.13 um lie on reserved tracks at those pins. Listed
+       as open, and reviewed again as R3-1 to R3-4.
    * - DR-8
      - high
      - The macros' address and mask pins carry a 0.04 ns slew limit that no
@@ -154,3 +156,43 @@ second review.
      - Every core reset voids all four phases, and pulse records are
        discarded until all four are loaded again.
      - testbench run ``test=core_reset``
+   * - R3-1
+     - high
+     - With these macros no x offset and no orientation that the rows allow
+       (R0 or MY south, MX or R180 north) takes every used met4 pin off the
+       reserved tracks: 70 pins lie on them now, and at best 58 would off
+       the site grid. Each needs met4 outside the footprint, so the
+       allowance relaxes the rule report's target.
+     - None within the block. A via straddling the footprint edge would
+       shorten a stub to 0.085 um but cannot remove it, so no further
+       attempt was made. The rule stays open in ``signoff/pending``; only
+       the owner of the limits can rule that the reserved tracks are those
+       that cross the block clear of the macros.
+     - rule report on the routed database (177 shapes of 79 nets, at most
+       1.13 um)
+   * - R3-2
+     - medium
+     - The technology LEF sets ``USEMINSPACING OBS OFF``, so a chip router
+       spaces a wire from an obstruction 3 um or wider by 0.4 um, and the
+       0.9 um openings beside such stretches leave no legal wire on the 8
+       open tracks at the ends of the five runs.
+     - The abstract's met4 obstruction carries ``DESIGNRULEWIDTH 0.3``,
+       which holds since no block shape within 0.4 um of an open track is
+       3 um wide.
+     - ``make abstract-trial`` (one met4 net down each open track: 8
+       violations before, none after), ``make lef-check``
+   * - R3-3
+     - low
+     - The x offsets still minimise the used pins on reserved tracks, which
+       no longer matters once those tracks are closed. Shifts of 0, 0, +1
+       and +1 sites would give 68 open tracks and three equal channels of
+       52.90 um, against 65 now.
+     - Not done: it moves every macro and channel of the frozen floorplan.
+     - floorplan check (65 open tracks)
+   * - R3-4
+     - low
+     - The allowance names pins on a reserved track, but 39 of the stubs
+       serve pins beside one (within a spacing).
+     - The obstruction is opened for pins on or within a spacing of a
+       track, and the pending row names both.
+     - rule report on the routed database

@@ -274,10 +274,17 @@ The flow scripts three rules from the installed kit at build time:
 - Every fourth met4 track, counted from the technology's met4 track grid, is
   reserved for the chip's north-south routing. No block wire, via or strap
   outside the macro footprints uses it. Inside a footprint the macro's own
-  met4 fills every track. A macro pin on a reserved track is reached from
-  met3 by a via on the pin, inside the footprint, and the macros' x offsets
-  are chosen to put as few pins as possible on reserved tracks.
-- Clock nets above the leaf buffers are routed on met4 and met5 only.
+  met4 fills every track, and the macros' x offsets are chosen to put as
+  few used pins as possible on reserved tracks. A via inside the footprint
+  cannot clear the macros' met3 obstruction, so a used pin on a reserved
+  track, or within a spacing of one, is reached on met4 from outside the
+  macro, on a stub of at most 1.2 um beside the macro edge. The abstract
+  closes every reserved track that meets a macro over the whole block
+  height, and leaves open only the 65 that cross the block clear of the
+  macros.
+- Clock nets above the leaf buffers are routed on met4 and met5 only. They
+  are routed first, alone, with met4 as the lowest routing layer, and the
+  rest is routed around them.
 
 Power grid
 ~~~~~~~~~~
