@@ -109,20 +109,34 @@ signal net on met5.
 Result
 ------
 
-On the layout of commit 514e4bb (route stage):
-
-::
+After the route stage of commit 514e4bb (``croute`` and ``route``)::
 
    route: 441 clock trunk nets routed alone, 53864 other nets left out
    route: 441 clock trunk nets take their wires from the trunk's pass
    route: met5 closed over 8 macros
    route: 0 violations after detailed routing
 
-156 of 441 trunk nets keep 857 um below met4, against 292 and 13,910 um. Of
-that, 332 um belong to one drop (``clock_drop_north_0``), which the second
-pass moved in the west end strip. The rest are the ways into buffer pins: met1
-jogs of 1.5 to 2.5 um from the pin to the via stack, and via pads on met2 and
-met3 just beyond the 1.0 um allowance, 2 to 20 pieces a net. The router's
-via-in-pin and off-track options left them as they were (584 and 579 um in
-the trunk's own pass). The rule stays open in ``signoff/pending`` with this
-figure.
+156 of 441 trunk nets kept 857 um below met4 there, against 292 and 13,910
+um. Of that, 332 um belonged to one drop (``clock_drop_north_0``), which the
+second pass moved in the west end strip. The rest are the ways into buffer
+pins: met1 jogs of 1.5 to 2.5 um from the pin to the via stack, and via pads
+on met2 and met3 just beyond the 1.0 um allowance, 2 to 20 pieces a net.
+The router's via-in-pin and off-track options left them as they were (584
+and 579 um in the trunk's own pass), and the pins with such pieces lie on
+every phase of the met4 track grid alike, so moving the buffers by a site
+would not help.
+
+The ECO stage then balances the routed tree (``cts-2.rst``) and copies one
+drop for slew. The trunk nets it leaves without wires are routed alone in a
+copy of the design as in the route stage, but each of its detailed routes
+moves trunk wires to make way for the nets it changed: the router moves
+sound wires whatever their dont_touch or wire type. On the final layout of
+commit ee2f7fc the rule report reads::
+
+   miss: 159 of 427 clock nets above the leaf buffers have 2959.2 um of wire below met4
+
+Four drops carry 2,386 um of it, hopping along their row of loads on met1
+and met3 (``rules-2-drops.png``, made by ``make net-picture`` with
+``NETS="clock_drop_centre_321056 clock_drop_centre_121050
+clock_drop_north_221055"``). The rule stays open in ``signoff/pending`` with
+this figure.
