@@ -135,8 +135,8 @@ commit ee2f7fc the rule report reads::
 
    miss: 159 of 427 clock nets above the leaf buffers have 2959.2 um of wire below met4
 
-Four drops carry 2,386 um of it, hopping along their row of loads on met1
-and met3 (``rules-2-drops.png``, made by ``make net-picture`` with
+Three drops carry 2,218 um of it (two centre drops and the copy of a north
+drop), hopping along their row of loads on met1 and met3 (``rules-2-drops.png``, made by ``make net-picture`` with
 ``NETS="clock_drop_centre_321056 clock_drop_centre_121050
 clock_drop_north_221055"``). The rule stays open in ``signoff/pending`` with
 this figure.
