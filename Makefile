@@ -116,13 +116,14 @@ $(BUILD)/place/check.pass: $(BUILD)/place/pfit.odb checks/floorplan.tcl $(FLOW_F
 ci-flow: $(NETLIST) place sdc-check check
 
 # CI after the flow: the placed netlist against the RTL, and sign-off's
-# early checks on the placed design, and the handed-over constraints read
-# into a fresh timer session
+# early checks on the placed design, the handed-over constraints read into
+# a fresh timer session, and the proofs behind the mutant survivors
 .PHONY: ci
 ci: ci-function ci-flow
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/pfit.v
 	$(MAKE) early
 	$(MAKE) handoff-sdc-check
+	$(MAKE) -j 3 formal
 
 # testbench, coverage and mutants on the RTL
 .PHONY: ci-function
@@ -402,3 +403,4 @@ signoff: gds handoff
 	exit $$rc
 
 -include checks/checks.mk
+-include formal/formal.mk
