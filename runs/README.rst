@@ -285,6 +285,69 @@ record of each run that decided something is linked from the first column.
      -
      -
      -
+   * - `eco-7, eco-8 <correlation-1.rst>`_
+     - work tree on 02533e5, netlist 9e20972b
+     - eco (two rounds at a 20% clock slew margin, then 10%)
+     - 1.001
+     - 0
+     - 0.118
+     -
+     - 0
+     - 587,387
+   * - `signoff-6 <correlation-1.rst>`_ (slack, electrical)
+     - work tree on 02533e5, netlist 9e20972b
+     - sign-off (electrical open)
+     - 1.002
+     - 0
+     - 0.118
+     -
+     - 0
+     - 587,387
+   * - `route-4 <rules-2.rst>`_
+     - 514e4bb, netlist 9e20972b
+     - route, with the trunk routed alone first
+     - 1.133
+     - 0
+     - 0.075
+     - 22
+     - 0
+     -
+   * - `cts-12, eco-9 <cts-2.rst>`_
+     - ee2f7fc, netlist 9e20972b
+     - final, ring trunk and routed balance
+     - 0.774
+     - 0
+     - 0.083
+     - 22
+     - 0
+     - 581,080
+   * - `signoff-7 <cts-2.rst>`_ (slack, electrical)
+     - ee2f7fc, netlist 9e20972b
+     - sign-off (failed on the ring slew row, under which nothing failed)
+     - 0.777
+     - 0
+     - 0.083
+     - 22
+     - 0
+     - 581,080
+   * - signoff-8
+     - work tree on f54cdfd, netlist 9e20972b
+     - sign-off (pass), the whole run on the layout of ee2f7fc
+     - 0.777
+     - 0
+     - 0.083
+     - 22
+     - 0
+     - 581,080
+   * - `signoff-9 <release-1.0.rst>`_
+     - f538e58 from a clean checkout, netlist 9e20972b
+     - make signoff: sign-off pass, rule report two misses
+     - 0.777
+     - 0
+     - 0.083
+     - 22
+     - 0
+     - 581,080
 
 Netlists are named by the first eight digits of their SHA-256. The place-1
 figures are from global placement, before any repair of slew and load.
