@@ -4,15 +4,16 @@ Integration notes
 Aberfeldy-PFIT is a hard block in sky130hd, 2,770.12 um wide and 1,360.00 um
 high, with eight SRAM macros inside. It runs on two clocks, ``clk`` at
 80 MHz and ``ring_clk`` at 20 MHz, from one supply pair, ``VPWR`` and
-``VGND``. Signals inside it use met1 to met4, and met5 carries its power
-grid and clock trunks. The chip routes over it only on the reserved met4
-tracks that cross it clear of the macros.
+``VGND``. Signals inside it use met1 to met4. The power grid is on met5,
+and the clock trunks are routed on met4 and met5. The chip routes over the
+block only on the reserved met4 tracks that cross it clear of the macros.
 
-The figures below are taken from the current layout, the one signed off in
-run signoff-5 (flow runs cts-11 and eco-5). Each table names the make target
-or run that gives its figures, so that they can be renewed from the final
-layout. The final layout will change the clock tree and the routing but not
-the outline, the pins or the reserved tracks.
+The figures below are those of the release layout, built and checked from a
+clean checkout of commit f538e58 in the release run signoff-9
+(``runs/release-1.0.rst``). Each table names the run or the make target that
+gives its figures. The sign-off command passes on this layout, but two rules
+of the project's rule report are still open, so the block is not signed off
+against the requirements' exit criteria (see Not checked).
 
 Views
 -----
@@ -34,7 +35,7 @@ renews them. GDS, netlist and parasitics are not committed.
      - ``pfit.gds``
      - The final layout with the cells' and macros' own layouts merged in.
        Pin shapes are on the drawing datatype as well as the pin datatype.
-       DRC and LVS clean in run signoff-5.
+       DRC and LVS clean in release run signoff-9.
    * - abstract
      - ``pfit.lef``
      - Pins, outline and obstructions, checked against the routed database
@@ -173,10 +174,18 @@ crosses the whole block clear of every macro. Each opening is 0.90 um wide,
 centred on the track, which holds one met4 wire of the minimum 0.30 um width
 at the minimum spacing of 0.30 um.
 
+The abstract's met4 obstruction carries ``DESIGNRULEWIDTH 0.3``. The
+technology LEF sets ``USEMINSPACING OBS OFF``, so without the rule width a
+chip router keeps 0.4 um from any obstruction 3 um or wider and finds no
+legal wire on the open tracks at the ends of each run. The rule width is
+correct only while no block shape within 0.4 um of an opening is 3 um wide.
+The widest such shape on this layout is 2.76 um (``make lef-check``).
+
 A track that meets an SRAM is closed over the whole height of the block. The
-SRAMs' own met4 obstruction blocks it anyway, and the block has stubs of up
-to 1.01 um on some of these tracks at SRAM pins that sit on them (rule
-report, run signoff-5).
+SRAMs' own met4 obstruction blocks it anyway. The routed block has
+177 shapes of 79 nets on these closed tracks, each at most 1.13 um long, at
+SRAM pins that sit on or beside a reserved track just outside the macro
+(``make rule-report``, release run signoff-9).
 
 .. list-table:: Reserved met4 tracks open across the block (``make lef-check``)
    :header-rows: 1
@@ -218,29 +227,45 @@ everywhere else.
 a pin's name, direction, use, layer or rectangle differs from the layout's,
 when a layer is open anywhere but on a reserved track, when an opening is
 wider than a track's width and spacing or does not cross the block, when an
-open track meets a macro, and when any wire, via, strap, pin or cell shape
-of the block reaches into an opening. On the current layout it looked at
-992,167 shapes and passed. A copy of the abstract with the opening at
-x = 740.14 um widened to 737.69 to 742.59 um failed with 22 misses
-(``make lef-check CHECK_LEF=build/pfit/wide.lef``)::
+open track meets a macro, when any wire, via, strap, pin or cell shape of
+the block reaches into an opening, and when a block shape within 0.4 um of
+an opening is too wide for the rule width. On the release layout it looked
+at 996,587 shapes and passed::
 
-   miss: met4 from x 737.690 to 742.590 um is open beyond a reserved track's width and spacing
-   miss: net _0582_ on met4 at x 741.830 to 742.130, y 670.670 to 703.610 um lies in the opening from x 737.690 to 742.590 um
-   lef: wide.lef misses the layout in 22 places
+   lef: met4 obstructions carry a rule width of 0.300 um, and the widest of 4584 block shapes within 0.400 um of the chip's metal is 2.760 um (3.000 um would need more spacing)
+   lef: pfit.lef is true of the layout: pins and outline agree, every layer is closed but 65 of 753 reserved met4 tracks, and none of 996587 block shapes reaches into them
 
-An opening added at x = 99.82 um, over the first record store macro, failed
-on that macro and on the macro's own shapes in it.
+``CHECK_LEF`` names another abstract to check in its place. A copy with one
+opening widened beyond a track's width and spacing fails, and so does a copy
+with an opening over a macro.
+
+``make abstract-trial`` reads the abstract alone into a top level of its own
+and routes one minimum-width met4 net down each open track, with no bend
+allowed. On the release layout all 65 nets went straight across with no
+violation::
+
+   trial: 65 nets on open met4 tracks over pfit.lef, 2770.120 by 1360.000 um, 0 violations, 0 not straight
+
+A copy of the abstract without the rule width fails the trial.
 
 Clocks
 ------
 
-``clk`` enters on the south edge and ``ring_clk`` on the north edge. The port
-budgets of ``clk`` count from the mean arrival of ``clk`` at the block's
-registers, so the chip balances its tree against that insertion delay. The
-chip does not balance ``ring_clk``, and the ring ports count from the
-``ring_clk`` pin.
+``clk`` enters on the south edge and ``ring_clk`` on the north edge. Each
+clock has a trunk of its own. The ``clk`` trunk has 56 buffers and 33 taps
+over five columns. The ``ring_clk`` trunk has a buffer in each of the five
+columns, driven from buffers beside the ``ring_clk`` pin, 12 buffers in all.
+Both trunks are routed first, alone, on met4 and met5. After the detailed
+route the ECO stage balances the routed tree by taking out delay buffers
+(21 on this layout) and extracts the parasitics the same way as sign-off.
+The timing models and the clock check use that extraction.
 
-.. list-table:: Clock insertion and skew (``make handoff``, model sessions)
+The port budgets of ``clk`` count from the mean arrival of ``clk`` at the
+block's registers, so the chip balances its tree against that insertion
+delay. The chip does not balance ``ring_clk``, and the ring ports count from
+the ``ring_clk`` pin.
+
+.. list-table:: Clock insertion and skew (``make handoff``, model sessions, release run signoff-9)
    :header-rows: 1
 
    * - clock
@@ -252,35 +277,36 @@ chip does not balance ``ring_clk``, and the ring ports count from the
    * - ``clk``
      - slow
      - 7,855 registers, 16 SRAM clock pins
-     - 2.682 to 3.334
-     - 2.983
-     - 0.370
+     - 2.763 to 3.338
+     - 3.053
+     - 0.284
    * - ``clk``
      - fast
      - 7,855 registers, 16 SRAM clock pins
-     - 0.967 to 1.199
-     - 1.086
-     - 0.130
+     - 1.009 to 1.238
+     - 1.120
+     - 0.122
    * - ``ring_clk``
      - slow
      - 1,061 registers
-     - 2.754 to 3.223
-     - 2.992
-     - 0.179
+     - 2.191 to 2.743
+     - 2.503
+     - 0.321
    * - ``ring_clk``
      - fast
      - 1,061 registers
-     - 0.965 to 1.126
-     - 1.047
-     - 0.059
+     - 0.791 to 0.998
+     - 0.907
+     - 0.124
 
 These figures count from an ideal edge at the clock pin, as the timing
 models do. The block's own clock check drives ``clk`` through the
-constraints' ``clkbuf_4`` and reads 3.444 ns of insertion and 0.374 ns of
-skew at the slow corner, 1.266 and 0.128 ns at the fast corner
-(``make clock-check``), against limits of 3.5 and 0.6 ns. The SRAMs' clock
-pin loads come from their typical-only view, so the ``clk`` figures are
-estimates.
+constraints' ``clkbuf_4`` and reads 3.426 ns of insertion and 0.284 ns of
+skew at the slow corner, 1.268 and 0.122 ns at the fast corner
+(``make clock-check``), against limits of 3.5 and 0.6 ns. The slow
+insertion leaves 0.07 ns of margin, less than the 0.2 ns aimed at. The
+SRAMs' clock pin loads come from their typical-only view, so the ``clk``
+figures are estimates.
 
 Port budgets
 ------------
@@ -342,7 +368,7 @@ other side of the edge. An output changes between the early and the late
 figure after the edge, into 10 fF. Each figure is the worst of the
 interface's ports.
 
-.. list-table:: Port timing at the pins (``make model-check``)
+.. list-table:: Port timing at the pins (``make model-check``, release run signoff-9)
    :header-rows: 1
 
    * - interface
@@ -353,86 +379,89 @@ interface's ports.
      - output late (ns)
    * - records
      - slow
-     - 1.604
-     - 2.314
-     - 3.854
-     - 4.266
+     - -0.140
+     - 2.511
+     - 3.861
+     - 4.277
    * - events
      - slow
-     - 1.818
-     - 1.823
-     - 3.725
-     - 4.992
+     - 1.543
+     - 1.947
+     - 3.699
+     - 5.101
    * - pass-through in
      - slow
-     - -0.842
-     - 1.921
+     - -0.741
+     - 2.106
      -
      -
    * - pass-through out
      - slow
      -
      -
-     - 3.760
-     - 4.533
+     - 3.802
+     - 4.589
    * - ring
      - slow
-     - 4.345
-     - -1.684
-     - 3.771
-     - 5.820
+     - 4.023
+     - -1.651
+     - 3.317
+     - 5.367
    * - scan
      - slow
-     - -0.640
-     - 2.253
-     - 3.802
-     - 4.945
+     - -0.651
+     - 2.387
+     - 3.786
+     - 4.727
    * - records
      - fast
-     - 0.340
-     - 0.882
-     - 1.360
-     - 1.513
+     - -0.234
+     - 0.950
+     - 1.382
+     - 1.536
    * - events
      - fast
-     - 0.564
-     - 0.702
-     - 1.334
-     - 1.762
+     - 0.468
+     - 0.760
+     - 1.339
+     - 1.824
    * - pass-through in
      - fast
-     - -0.419
-     - 0.712
+     - -0.402
+     - 0.780
      -
      -
    * - pass-through out
      - fast
      -
      -
-     - 1.344
-     - 1.592
+     - 1.374
+     - 1.645
    * - ring
      - fast
-     - 1.404
-     - -0.603
-     - 1.301
-     - 1.964
+     - 1.316
+     - -0.547
+     - 1.178
+     - 1.857
    * - scan
      - fast
-     - -0.336
-     - 0.836
-     - 1.335
-     - 1.707
+     - -0.359
+     - 0.885
+     - 1.363
+     - 1.673
 
-The models give the same figures. ``make model-check`` found every port's
-setup, hold, early and late figure within 4.4 ps (slow) and 1.5 ps (fast) of
-the routed block's, and every pin load equal to the block's net load at that
-corner. Given the slow model in place of the fast one
-(``make model-check MODEL_LIB_fast=build/pfit/handoff/pfit_slow.lib``), it
-failed on 1,016 figures::
+The models give the same figures. ``make model-check`` allows each setup,
+hold, early and late figure to differ from the routed block's by 1% of the
+figure or 5 ps, whichever is larger, and each pin load by 2%. It found every
+figure of the 343 ports within 51.0 ps (slow) and 14.2 ps (fast) of the
+block's, and every pin load equal to the block's net load at that corner::
 
-   miss: trace_out_data[1] late is 4.4177 in the model and 1.5576 in the block
-   model: fast model misses the block in 1016 figures; 343 ports, timing within 3859.6 ps ...
+   model: slow model agrees with the routed block: 343 ports, timing within 51.0 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
+   model: fast model agrees with the routed block: 343 ports, timing within 14.2 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
+
+Given the slow model in place of the fast one
+(``make model-check MODEL_LIB_fast=build/pfit/handoff/pfit_slow.lib``), the
+check fails.
 
 Resets
 ------
@@ -521,7 +550,7 @@ both clocks run at 25 MHz. ``scan_en`` enables every clock gate, and
 ``rst_n`` and ``ring_rst_n`` high itself. In functional mode both are 0. The
 SRAMs' content is not defined after scan.
 
-.. list-table:: Chains of the handed-over netlist (``make handoff``, chain trace)
+.. list-table:: Chains of the handed-over netlist (``make handoff``, chain trace, release run signoff-9)
    :header-rows: 1
    :widths: 8 14 14 10 8 23 23
 
@@ -595,9 +624,9 @@ appears at ``scan_out`` after as many shift edges as the chain has flops.
 Repair put buffers and pairs of inverters into some links, and no link
 inverts. The chain trace, run by ``make handoff`` on the final database,
 follows every link from port to port and holds the order to the stitch list
-of the placement stage. A copy of that list with two flops of chain 3
-swapped failed it. The scan shift test then ran 512 bits through every
-chain of ``build/pfit/handoff/pfit.v`` with no bit wrong
+of the placement stage, and a copy of that list with two flops swapped fails
+it. In release run signoff-9 the scan shift test then ran 512 bits through
+every chain of ``build/pfit/handoff/pfit.v`` with no bit wrong
 (``make scan-shift SCAN_NETLIST=build/pfit/handoff/pfit.v``).
 
 Power
@@ -611,14 +640,17 @@ Power
      - value
      - source
    * - power at the testbench workload, typical corner, 80 MHz
-     - 128.5 mW, of which 80.8 mW in the SRAMs (estimate)
-     - run signoff-5, check power
-   * - static drop on each rail, fed at the met5 pins
+     - 128.7 mW, of which 80.8 mW in the SRAMs (estimate)
+     - release run signoff-9, check power
+   * - static drop, fed at the met5 pins, on ``VGND``
      - 0.38% (6.9 mV), against 3% (estimate)
-     - run signoff-5, check ir
+     - release run signoff-9, check ir
+   * - static drop, fed at the met5 pins, on ``VPWR``
+     - 0.37% (6.7 mV), against 3% (estimate)
+     - release run signoff-9, check ir
 
-The SRAMs have a typical view only, and each is counted at 6 mW, so both
-figures are estimates.
+The SRAMs have a typical view only. Each is counted at its Liberty power
+plus 6 mW, so both figures are estimates.
 
 Not checked
 -----------
@@ -636,7 +668,20 @@ Not checked
 - The constraints were read into a fresh session on the placed and on the
   final netlist. Timing them together with the chip's own constraints was
   not tried.
-- The rule report is handed over with its two open items: clock nets with
-  wire below met4, and stubs on reserved tracks inside the SRAM footprints.
-- The block is not signed off. Run signoff-5 left one electrical item open
-  (seven ring clock leaf buffer inputs at 0.511 ns of slew against 0.5 ns).
+- The failing trials of the hand-off checks were made on earlier layouts
+  and not repeated on the release layout. These are the widened opening and
+  the opening over a macro for ``make lef-check``, the abstract without its
+  rule width for ``make abstract-trial``, the slow model in place of the
+  fast one for ``make model-check``, and the swapped stitch list for the
+  chain trace.
+- The rule report is handed over with two open items. 159 of 427 clock nets
+  above the leaf buffers have 2,959 um of wire below met4. Three trunk drops
+  that the ECO stage's detailed routes moved carry 2,218 um of it, and the
+  rest are short ways into buffer pins. 177 shapes of 79 nets lie on closed
+  reserved tracks at SRAM pins (see Reserved tracks). ``make signoff``
+  therefore ends in an error, although the sign-off command gives
+  SIGNOFF PASS in release run signoff-9.
+- The block is not signed off against the requirements' exit criteria while
+  these two rules stay open. The ``clk`` insertion delay meets its 3.5 ns
+  limit with 0.07 ns of margin at the slow corner, short of the 0.2 ns aimed
+  at.
