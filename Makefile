@@ -378,7 +378,8 @@ doc/layout.png: $(BUILD)/final/pfit.odb flow/layout_picture.tcl flow/settings.tc
 	cp $(BUILD)/layout.png $@
 
 # chosen nets of a routed DEF, each layer in its own colour, for run records:
-# make net-picture NETS="clock_drop_*" or NET_FILE=names.txt
+# make net-picture NETS="clock_drop_*" or NET_FILE=names.txt, or windows
+# around pins with what lies below met4 beside them: PINS="inst/pin ..."
 NET_DEF ?= $(BUILD)/final/pfit.def
 NET_PICTURE ?= $(BUILD)/nets.png
 NET_RUN ?= $(notdir $(patsubst %/,%,$(dir $(NET_DEF)))) stage, $(TREE_STATE)
@@ -386,7 +387,7 @@ NET_RUN ?= $(notdir $(patsubst %/,%,$(dir $(NET_DEF)))) stage, $(TREE_STATE)
 net-picture:
 	rm -f $(NET_PICTURE) $(basename $(NET_PICTURE)).txt
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(NET_DEF) PICTURE=$(NET_PICTURE) PICTURE_WIDTH=1200 \
-		PICTURE_NETS="$(NETS)" PICTURE_NET_FILE="$(NET_FILE)" PICTURE_RUN="$(NET_RUN)" \
+		PICTURE_NETS="$(NETS)" PICTURE_NET_FILE="$(NET_FILE)" PICTURE_PINS="$(PINS)" PICTURE_RUN="$(NET_RUN)" \
 		$(OPENROAD) -gui -exit -no_init -no_splash flow/net_picture.tcl > $(BUILD)/net_picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/net_picture.log; exit 1; }
 	test -s $(NET_PICTURE)
