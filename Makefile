@@ -44,7 +44,7 @@ $(BUILD)/lef/%.lef: $(MACRO_LEF_DIR)/%.lef
 
 # Stages run in this order, each from the database of the one before. A
 # stage is redone when the content of one of its inputs changes.
-STAGES := floorplan rules scan tap pdn gplace place detail cts groute croute route eco final
+STAGES := floorplan rules scan tap pdn gplace place detail cts groute croute cbal route eco final
 SCRIPT_floorplan := flow/floorplan.tcl
 SCRIPT_rules := flow/rules.tcl
 SCRIPT_scan := flow/scan_swap.tcl
@@ -56,6 +56,7 @@ SCRIPT_detail := flow/detail_place.tcl
 SCRIPT_cts := flow/cts.tcl
 SCRIPT_groute := flow/global_route.tcl
 SCRIPT_croute := flow/clock_route.tcl
+SCRIPT_cbal := flow/clock_balance.tcl
 SCRIPT_route := flow/route.tcl
 SCRIPT_eco := flow/eco.tcl
 SCRIPT_final := flow/final.tcl
@@ -71,8 +72,9 @@ INPUTS_detail := $(BUILD)/place/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
 INPUTS_cts := $(BUILD)/detail/pfit.odb $(SDC_FILES) $(MACRO_LIBS) tools/layout_hooks.tcl
 INPUTS_groute := $(BUILD)/cts/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
 INPUTS_croute := $(BUILD)/groute/pfit.odb $(MACRO_LIBS) tools/layout_hooks.tcl
-INPUTS_route := $(BUILD)/groute/pfit.odb $(BUILD)/croute/pfit.odb $(SDC_FILES) $(MACRO_LIBS) tools/layout_hooks.tcl
-INPUTS_eco := $(BUILD)/route/pfit.odb $(SDC_FILES) $(MACRO_LIBS) flow/antenna_check.tcl $(MACRO_LEFS) tools/layout_hooks.tcl flow/clock_route.tcl
+INPUTS_cbal := $(BUILD)/groute/pfit.odb $(BUILD)/croute/pfit.odb $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS) tools/layout_hooks.tcl flow/clock_route.tcl
+INPUTS_route := $(BUILD)/cbal/pfit.odb $(SDC_FILES) $(MACRO_LIBS) tools/layout_hooks.tcl
+INPUTS_eco := $(BUILD)/route/pfit.odb $(SDC_FILES) $(MACRO_LIBS) flow/antenna_check.tcl $(MACRO_LEFS) tools/layout_hooks.tcl
 INPUTS_final := $(BUILD)/eco/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
 
 define stage_rule
@@ -82,7 +84,7 @@ $(BUILD)/$(1)/inputs.sha256: FORCE $(INPUTS_$(1))
 $(BUILD)/$(1)/pfit.odb: $(BUILD)/$(1)/inputs.sha256
 	rm -f $$@
 	$(FLOW_ENV) $$(PNR) $(SCRIPT_$(1)) > $(BUILD)/$(1)/log.txt 2>&1 || { tail -30 $(BUILD)/$(1)/log.txt; exit 1; }
-	@grep -h '^\(floorplan\|macro\|rules\|scan\|pdn\|stitch\|check\|timing\|utilization\|detail\|cts\|route\|eco\|final\):' $(BUILD)/$(1)/log.txt || true
+	@grep -h '^\(floorplan\|macro\|rules\|scan\|pdn\|stitch\|check\|timing\|utilization\|detail\|cts\|clock\|route\|eco\|final\):' $(BUILD)/$(1)/log.txt || true
 
 .PHONY: $(1)
 $(1): $(BUILD)/$(1)/pfit.odb

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# The routing stage runs it on the global routes; the ECO stage on its own
-# database, for the trunk nets that it left without wires.
+# The trunk's own stage runs it on the global routes, and the clock balance
+# on its own database, for the trunk nets that it left without wires.
 set given [info exists ::env(CLOCK_ROUTE_DB)]
 if {$given} {
   read_db $::env(CLOCK_ROUTE_DB)
@@ -13,6 +13,19 @@ foreach lib $macro_libs {
   read_liberty $lib
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# To measure the tree, the clock balance has every other net routed around
+# the trunk here, as the routing stage will route them, and the design
+# extracted, since the signal wires beside the clock nets add a quarter to
+# a half to their load.
+if {[info exists ::env(CLOCK_MEASURE)]} {
+  set dir [file dirname $::env(CLOCK_ROUTE_WIRES)]
+  detailed_route_around_trunk $dir $::env(CLOCK_MEASURE) -output_drc $dir/$::env(CLOCK_MEASURE)_violations.rpt \
+    -droute_end_iter 64 -verbose 0
+  set spefs [extract_routed $dir $::env(CLOCK_MEASURE) {slow fast}]
+  puts "route: the design routed around the trunk and extracted into $spefs"
+  exit
+}
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -41,6 +54,7 @@ set keep {}
 foreach net $trunk {
   dict set keep [$net getName] 1
 }
+
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
@@ -67,40 +81,10 @@ keep_routing_layers [get_nets [lmap net $trunk {$net getName}]] $clock_layers
 
 detailed_route -bottom_routing_layer $clock_bottom_layer -output_drc $dir/clock_violations.rpt -droute_end_iter 64 -verbose 0
 
-# wires written as the operations of the database's wire encoding
-set file [open $wires w]
-set decoder [odb::dbWireDecoder]
-set shapes 0
-foreach net $pending {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    error "clock trunk net [$net getName] was not routed"
-  }
-  puts $file [list net [$net getName]]
-  $decoder begin $wire
-  while {1} {
-    set op [$decoder next]
-    switch $op {
-      0 { puts $file [list path [[$decoder getLayer] getName] [$decoder getWireType]] }
-      1 { puts $file [list junction [$decoder getJunctionValue] [$decoder getWireType]] }
-      4 { puts $file [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
-      5 { puts $file [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
-      7 { puts $file [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]] }
-      8 { puts $file [list rect {*}[$decoder getRect]] }
-      9 {
-        set iterm [$decoder getITerm]
-        puts $file [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-      }
-      10 { puts $file [list bterm [[$decoder getBTerm] getName]] }
-      12 { break }
-      default { error "clock trunk net [$net getName]: wire operation $op is not written" }
-    }
-    incr shapes
-  }
-  puts $file [list end]
-}
-close $file
-puts "route: clock trunk written, [llength $pending] nets, $shapes wire operations"
+# The router may move the wires of the trunk nets that it was given with
+# their wires to make way for the others, so every trunk net is written.
+set shapes [write_clock_wires $trunk $wires]
+puts "route: clock trunk written, [llength $trunk] nets, $shapes wire operations"
 
 if {!$given} {
   save_stage croute

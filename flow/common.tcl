@@ -755,3 +755,842 @@ proc read_clock_wires {path} {
   close $file
   return $nets
 }
+
+# Met4 that a via landing keeps clear of: straps, obstructions and macros,
+# as {x0 y0 x1 y1}
+proc met4_blockages {} {
+  set block [ord::get_db_block]
+  set met4 [[ord::get_db_tech] findLayer met4]
+  set boxes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $met4} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $met4} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# A pin box moved by dx has a landing when a met4 track clear of every
+# blockage lies within the rule's allowance around it, less half a pad.
+proc pin_has_landing {box dx blockages} {
+  lassign $box x0 y0 x1 y1
+  set met4 [[ord::get_db_tech] findLayer met4]
+  set pitch [$met4 getPitchX]
+  set offset [expr {[[[ord::get_db_block] getDieArea] xMin] + [$met4 getOffsetX]}]
+  set reach [dbu $::rule_pin_access]
+  set inset [dbu $::clock_landing_inset]
+  set clear [expr {[dbu $::clock_landing_half_width] + [$met4 getSpacing]}]
+  set low [expr {$x0 + $dx - $reach + $inset}]
+  set high [expr {$x1 + $dx + $reach - $inset}]
+  for {set track [expr {$offset + int(ceil(double($low - $offset) / $pitch)) * $pitch}]} {$track <= $high} {incr track $pitch} {
+    set free 1
+    foreach blockage $blockages {
+      lassign $blockage bx0 by0 bx1 by1
+      if {$by1 < $y0 - $reach || $by0 > $y1 + $reach} {
+        continue
+      }
+      if {$track + $clear > $bx0 && $track - $clear < $bx1} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Trunk cells move by whole sites until a free met4 track lies over each of
+# their trunk pins, since a pin under a strap or beside a reserved track
+# otherwise reaches its via stack on met1 to met3, beyond the allowance.
+# They are then locked, and the legalizer moves the other cells around them.
+proc align_trunk_cells {insts} {
+  set block [ord::get_db_block]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set all_blockages [met4_blockages]
+  set trunk {}
+  foreach net [clock_trunk_nets] {
+    dict set trunk [$net getName] 1
+  }
+
+  # places that stay taken: fixed and locked cells, and every trunk cell,
+  # each with the sites that its padding keeps free
+  set padded {}
+  foreach name [concat [padded_masters] $::npc_masters [list $::diode_master]] {
+    dict set padded $name $site
+  }
+  set movers {}
+  foreach inst $insts {
+    dict set movers [$inst getName] 1
+  }
+  set taken {}
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {[[$inst getMaster] isBlock] || !($status in {FIXED LOCKED FIRM} || [dict exists $movers [$inst getName]])} {
+      continue
+    }
+    set box [$inst getBBox]
+    set pad [expr {[dict exists $padded [[$inst getMaster] getName]] ? $site : 0}]
+    dict set taken [$box yMin] [$inst getName] [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+
+  set kept 0
+  set moved 0
+  set missed {}
+  foreach inst $insts {
+    # a new cell takes the orientation of its row
+    set y [[$inst getBBox] yMin]
+    if {[dict exists $rows $y]} {
+      set orient [lindex [dict get $rows $y] 0 2]
+      if {[$inst getOrient] ni [expr {$orient eq "R0" ? {R0 MY} : {MX R180}}]} {
+        set location [$inst getLocation]
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+      }
+    }
+    set pad [expr {[dict exists $padded [[$inst getMaster] getName]] ? $site : 0}]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $trunk [$net getName]]} {
+        set box [$iterm getBBox]
+        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set box [$inst getBBox]
+    set y [$box yMin]
+    set left [$box xMin]
+    set right [$box xMax]
+    set span [dbu 30.0]
+    set blockages [lmap blockage $all_blockages {
+      if {[lindex $blockage 2] < $left - $span || [lindex $blockage 0] > $right + $span} continue
+      set blockage
+    }]
+    # a free place over a landing, or failing that the nearest free place
+    set found ""
+    set landed 0
+    for {set step 0} {$step <= 4 * $::clock_align_sites && !$landed} {incr step} {
+      foreach sign [expr {$step ? "1 -1" : "1"}] {
+        set dx [expr {$sign * $step * $site}]
+        set x0 [expr {$left + $dx}]
+        set x1 [expr {$right + $dx}]
+        set inside 0
+        foreach row [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}] {
+          if {$x0 >= [lindex $row 0] && $x1 <= [lindex $row 1]} {
+            set inside 1
+          }
+        }
+        if {!$inside} {
+          continue
+        }
+        set free 1
+        dict for {name span_x} [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+          if {$name ne [$inst getName] && $x0 - $pad < [lindex $span_x 1] && $x1 + $pad > [lindex $span_x 0]} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} {
+          continue
+        }
+        if {$found eq ""} {
+          set found $dx
+        }
+        if {$step > $::clock_align_sites} {
+          continue
+        }
+        set landed 1
+        foreach pin $pins {
+          if {![pin_has_landing $pin $dx $blockages]} {
+            set landed 0
+            break
+          }
+        }
+        if {$landed} {
+          set found $dx
+          break
+        }
+      }
+      if {$found ne "" && $step >= $::clock_align_sites} {
+        break
+      }
+    }
+    if {!$landed} {
+      lappend missed [$inst getName]
+    } elseif {$found == 0} {
+      incr kept
+    } else {
+      incr moved
+    }
+    # with no free place near, the legalizer finds one
+    if {$found eq ""} {
+      $inst setPlacementStatus PLACED
+      continue
+    }
+    if {$found != 0} {
+      lassign [$inst getLocation] x y0
+      $inst setLocation [expr {$x + $found}] $y0
+      dict set taken $y [$inst getName] [list [expr {$left + $found - $pad}] [expr {$right + $found + $pad}]]
+    }
+    $inst setPlacementStatus LOCKED
+  }
+  puts "clock: [llength $insts] trunk cells, $kept over a free met4 track, $moved moved to one, [llength $missed] without"
+  if {[llength $missed]} {
+    puts "clock: without a free met4 track: [lrange $missed 0 9]"
+  }
+  return [llength $missed]
+}
+
+# cells with a pin on the clock trunk
+proc trunk_cells {} {
+  set cells {}
+  foreach net [clock_trunk_nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && $inst ni $cells} {
+        lappend cells $inst
+      }
+    }
+  }
+  return $cells
+}
+
+# routed shapes of a net as {layer xMin yMin xMax yMax}, a via by the box
+# of each of its routing layers
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] eq "ROUTING"} {
+          lappend shapes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    } else {
+      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+
+# The trunk's wires, net by net, and its length below met4 beyond the
+# allowance at its own pins, counted as the rule report counts it
+proc trunk_wires {} {
+  set wires {}
+  foreach net [clock_trunk_nets] {
+    dict set wires [$net getName] [lsort [wire_shapes $net]]
+  }
+  return $wires
+}
+
+proc trunk_low_length {wires} {
+  set block [ord::get_db_block]
+  set access [dbu $::rule_pin_access]
+  set nets 0
+  set total 0
+  dict for {name shapes} $wires {
+    set net [$block findNet $name]
+    set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        lappend pins [$bpin getBBox]
+      }
+    }
+    set length 0
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      if {$layer ni {li1 met1 met2 met3}} {
+        continue
+      }
+      set near 0
+      foreach box $pins {
+        if {$x0 >= [$box xMin] - $access && $x1 <= [$box xMax] + $access
+            && $y0 >= [$box yMin] - $access && $y1 <= [$box yMax] + $access} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        incr length [expr {max($x1 - $x0, $y1 - $y0)}]
+      }
+    }
+    if {$length} {
+      incr nets
+      incr total $length
+    }
+  }
+  return [list $nets [um $total]]
+}
+
+# Trunk nets left without wires are routed alone in a copy of the design,
+# as in the routing stage, and their wires written back.
+proc route_clock_trunk {dir tag} {
+  set unrouted 0
+  foreach net [clock_trunk_nets] {
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  if {$unrouted == 0} {
+    return 0
+  }
+  write_db $dir/clock_$tag.odb
+  exec env CLOCK_ROUTE_DB=$dir/clock_$tag.odb CLOCK_ROUTE_WIRES=$dir/clock_$tag.txt \
+    {*}$::env(LAYOUT_COMMAND) [file join [file dirname [info script]] clock_route.tcl] > $dir/clock_$tag.log 2>@1
+  file delete $dir/clock_$tag.odb
+  foreach net [clock_trunk_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  read_clock_wires $dir/clock_$tag.txt
+  puts "clock: $unrouted trunk nets routed alone, beside the others"
+  return $unrouted
+}
+
+# wires of the given nets, written as the operations of the database's wire
+# encoding, which read_clock_wires takes back
+proc write_clock_wires {nets path} {
+  set file [open $path w]
+  set decoder [odb::dbWireDecoder]
+  set operations 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "clock trunk net [$net getName] was not routed"
+    }
+    puts $file [list net [$net getName]]
+    $decoder begin $wire
+    while {1} {
+      set op [$decoder next]
+      switch $op {
+        0 { puts $file [list path [[$decoder getLayer] getName] [$decoder getWireType]] }
+        1 { puts $file [list junction [$decoder getJunctionValue] [$decoder getWireType]] }
+        4 { puts $file [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
+        5 { puts $file [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
+        7 { puts $file [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]] }
+        8 { puts $file [list rect {*}[$decoder getRect]] }
+        9 {
+          set iterm [$decoder getITerm]
+          puts $file [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+        10 { puts $file [list bterm [[$decoder getBTerm] getName]] }
+        12 { break }
+        default { error "clock trunk net [$net getName]: wire operation $op is not written" }
+      }
+      incr operations
+    }
+    puts $file [list end]
+  }
+  close $file
+  return $operations
+}
+
+# The detailed router moves the wires of any net in its way, whatever their
+# type, so the trunk leaves the design while the other nets are routed. Its
+# wires stand in as obstructions of the same shapes, cut layers included,
+# and its pins stay unconnected. The nets then take their pins and wires
+# back, and the obstructions go.
+proc detailed_route_around_trunk {dir tag args} {
+  with_trunk_aside $dir $tag [list detailed_route {*}$args]
+}
+
+proc with_trunk_aside {dir tag body} {
+  set block [ord::get_db_block]
+  set trunk [lmap net [clock_trunk_nets] {
+    if {[$net getWire] eq "NULL"} {
+      error "clock trunk net [$net getName] has no wire"
+    }
+    set net
+  }]
+  write_clock_wires $trunk $dir/trunk_$tag.txt
+  set before [trunk_wires]
+
+  # a port's own pin keeps its wire's shapes off it, since the pin, left
+  # without its net, would meet them
+  set obstructions {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net $trunk {
+    set ports {}
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend ports [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set boxes {}
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      } else {
+        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    foreach box $boxes {
+      set on_port 0
+      foreach port $ports {
+        if {[touches [lrange $box 1 end] $port]} {
+          set on_port 1
+        }
+      }
+      if {!$on_port} {
+        lappend obstructions [odb::dbObstruction_create $block {*}$box]
+      }
+    }
+  }
+  set connections {}
+  set held_nets {}
+  foreach net $trunk {
+    lappend held_nets [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $inst setDoNotTouch $held
+      lappend connections iterm $iterm $net
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      lappend connections bterm $bterm $net
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "route: [llength $trunk] clock trunk nets stand aside as [llength $obstructions] obstructions"
+
+  uplevel #0 $body
+
+  foreach {kind term net} $connections {
+    if {$kind eq "bterm"} {
+      $term connect $net
+      continue
+    }
+    set inst [$term getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $term connect $net
+    $inst setDoNotTouch $held
+  }
+  foreach net $trunk held $held_nets {
+    if {[$net getWire] ne "NULL"} {
+      error "the router gave clock trunk net [$net getName] a wire while it stood aside"
+    }
+    $net setDoNotTouch $held
+  }
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  read_clock_wires $dir/trunk_$tag.txt
+  if {[trunk_wires] ne $before} {
+    error "the clock trunk's wires did not come back unchanged"
+  }
+}
+
+# violations in a report of the router
+proc route_violations {report} {
+  set count 0
+  if {[file exists $report]} {
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr count
+      }
+    }
+    close $file
+  }
+  return $count
+}
+
+# trunk nets whose wires differ between two snapshots
+proc moved_trunk_nets {before after} {
+  set moved {}
+  dict for {name shapes} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $shapes} {
+      lappend moved $name
+    }
+  }
+  dict for {name shapes} $before {
+    if {![dict exists $after $name]} {
+      lappend moved $name
+    }
+  }
+  return $moved
+}
+
+proc pin_iterm {name} {
+  regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no instance $inst_name"
+  }
+  return [$inst findITerm $pin_name]
+}
+
+# pins that the open antenna checker, which sign-off runs, fails on the
+# routed DEF
+proc open_antenna_pins {dir tag} {
+  write_def $dir/$tag.def
+  exec env ANTENNA_DEF=$dir/$tag.def ANTENNA_REPORT=$dir/$tag.rpt \
+    $::env(OPENROAD) -no_init -no_splash -exit [file join [file dirname [info script]] antenna_check.tcl] \
+    > $dir/$tag.log 2>@1
+  set pins {}
+  set file [open $dir/$tag.rpt]
+  set pin ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  file delete $dir/$tag.def
+  return [lsort -unique $pins]
+}
+
+# A clock buffer that fails the antenna check takes the largest clock
+# buffer, whose input has four times the gate area, and a delay buffer the
+# smallest clock buffer, since diodes raise the allowed ratio of a long met4
+# wire too little. Any other pin gets diodes beside its cell. Returns the
+# cells changed or added, and the number of diodes.
+proc mend_antenna_pins {pins} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::diode_master]
+  set largest [lindex $::clock_buffers end]
+  set changed {}
+  set added 0
+  foreach name $pins {
+    set iterm [pin_iterm $name]
+    set inst [$iterm getInst]
+    set size ""
+    if {[[$inst getMaster] getName] eq $::clock_delay_buffer} {
+      set size [lindex $::clock_buffers 0]
+    } elseif {[[$inst getMaster] getName] in $::clock_buffers && [[$inst getMaster] getName] ne $largest} {
+      set size $largest
+    }
+    if {$size ne ""} {
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      $inst setDoNotTouch $held
+      $inst setPlacementStatus PLACED
+      lappend changed $inst
+      continue
+    }
+    # a dont_touch net also refuses a new pin; a macro pin's diodes stand
+    # outside the macro's nearer edge, below or above the pin
+    set net [$iterm getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    lassign [$inst getLocation] x y
+    if {[[$inst getMaster] isBlock]} {
+      set pin [$iterm getBBox]
+      set box [$inst getBBox]
+      set row_height [[lindex [$block getRows] 0] getBBox]
+      set x [$pin xMin]
+      if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+        set y [expr {[$box yMin] - 2 * [$row_height dy]}]
+      } else {
+        set y [expr {[$box yMax] + [$row_height dy]}]
+      }
+    }
+    for {set copy 0} {$copy < $::antenna_diodes} {incr copy} {
+      set diode [odb::dbInst_create $block $master [free_name antenna_diode]]
+      [$diode findITerm DIODE] connect $net
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      lappend changed $diode
+      incr added
+    }
+    $net setDoNotTouch $held
+  }
+  return [list $changed $added]
+}
+
+# an instance and net name that the block has not used yet
+proc copy_name {base} {
+  set block [ord::get_db_block]
+  set name ${base}_copy
+  for {set index 2} {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {incr index} {
+    set name ${base}_copy$index
+  }
+  return $name
+}
+
+proc free_name {base} {
+  set block [ord::get_db_block]
+  for {set index 0} {[$block findInst ${base}_$index] ne "NULL" || [$block findNet ${base}_$index] ne "NULL"} {incr index} {}
+  return ${base}_$index
+}
+
+# vias into the macro pins on or beside reserved tracks, as the global route
+# stage placed them: {iterm x y}
+proc read_pin_vias {} {
+  set block [ord::get_db_block]
+  set pin_vias {}
+  set file [open $::build/groute/pin_vias.txt]
+  while {[gets $file line] >= 0} {
+    lassign $line inst_name pin_name x y
+    lappend pin_vias [list [[$block findInst $inst_name] findITerm $pin_name] $x $y]
+  }
+  close $file
+  return $pin_vias
+}
+
+# Each net without a wire takes its vias as fixed wire, which the router
+# connects to and cannot move. Returns the vias drawn, by net.
+proc draw_pin_vias {pin_vias} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set via [$tech findVia $::reserved_via]
+  set met4 [$tech findLayer $::reserved_layer]
+  set by_net {}
+  foreach entry $pin_vias {
+    set net [[lindex $entry 0] getNet]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+      dict lappend by_net [$net getName] $entry
+    }
+  }
+  set drawn {}
+  dict for {name vias} $by_net {
+    set net [$block findNet $name]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach entry $vias {
+      lassign $entry iterm x y
+      $encoder newPath $met4 FIXED
+      $encoder addPoint $x $y
+      $encoder addITerm $iterm
+      $encoder addTechVia $via
+    }
+    $encoder end
+    dict set drawn $name $vias
+  }
+  return $drawn
+}
+
+proc touches {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}
+}
+
+# Each routed net is written again with its drawn vias as routed wire, so
+# that antenna repair reaches it. A via that the router did not reach is
+# left out, with the met3 patch on it. Returns the vias left out.
+proc release_pin_vias {pin_vias} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set via [$tech findVia $::reserved_via]
+  set met3 [$tech findLayer met3]
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $met3} {
+      set landing [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set half_width [expr {[$met3 getWidth] / 2}]
+  set unused 0
+  dict for {name vias} $pin_vias {
+    set net [$block findNet $name]
+
+    # the wire's operations, by path, each point with its layer
+    set groups {}
+    set group {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {1} {
+      set op [$decoder next]
+      if {$op in {0 1 12} && [llength $group]} {
+        lappend groups $group
+        set group {}
+      }
+      switch $op {
+        0 { lappend group [list path [$decoder getLayer] [$decoder getWireType]] }
+        1 { lappend group [list junction [$decoder getJunctionValue] [$decoder getWireType]] }
+        4 { lappend group [list point [$decoder getJunctionId] {*}[$decoder getPoint] [$decoder getLayer]] }
+        5 { lappend group [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext] [$decoder getLayer]] }
+        7 { lappend group [list tech_via [$decoder getJunctionId] [$decoder getTechVia]] }
+        8 { lappend group [list rect {*}[$decoder getRect]] }
+        9 { lappend group [list iterm [$decoder getITerm]] }
+        10 { lappend group [list bterm [$decoder getBTerm]] }
+        12 { break }
+        default { error "net $name: wire operation $op is not handled" }
+      }
+    }
+    $decoder -delete
+
+    # met3 of each path that can join a landing, and the points each path starts from
+    set reaches {}
+    set starts {}
+    set places {}
+    foreach group $groups {
+      set boxes {}
+      set last {}
+      foreach record $group {
+        switch [lindex $record 0] {
+          junction {
+            lappend starts [lindex $record 1]
+            set last [dict get $places [lindex $record 1]]
+          }
+          point - point_ext {
+            lassign $record kind id x y
+            if {[lindex $record end] eq $met3 && [llength $last]} {
+              lassign $last lx ly
+              lappend boxes [list [expr {min($x, $lx) - $half_width}] [expr {min($y, $ly) - $half_width}] \
+                [expr {max($x, $lx) + $half_width}] [expr {max($y, $ly) + $half_width}]]
+            }
+            set last [list $x $y]
+            dict set places $id $last
+          }
+          tech_via {
+            dict set places [lindex $record 1] $last
+            lassign $last x y
+            foreach box [[lindex $record 2] getBoxes] {
+              if {[$box getTechLayer] eq $met3} {
+                lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                  [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+              }
+            }
+          }
+        }
+      }
+      lappend reaches $boxes
+    }
+
+    # a drawn via is needed when another path's met3 or a junction reaches it
+    set dropped {}
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set group [lindex $groups $index]
+      if {[lindex $group 0 0] ne "path" || [lindex $group 0 2] ne "FIXED"} {
+        continue
+      }
+      lassign [lindex $group 1] kind id x y
+      lassign $landing lx0 ly0 lx1 ly1
+      set box [list [expr {$x + $lx0}] [expr {$y + $ly0}] [expr {$x + $lx1}] [expr {$y + $ly1}]]
+      set needed 0
+      foreach record $group {
+        if {[lindex $record 0] in {point point_ext tech_via} && [lindex $record 1] in $starts} {
+          set needed 1
+        }
+      }
+      set patches {}
+      for {set other 0} {$other < [llength $groups]} {incr other} {
+        if {$other == $index} {
+          continue
+        }
+        foreach reach [lindex $reaches $other] {
+          if {[touches $reach $box]} {
+            set needed 1
+          }
+        }
+        set records [lindex $groups $other]
+        set kinds [lsort -unique [lmap record [lrange $records 1 end] {lindex $record 0}]]
+        if {[lindex $records 0 0] eq "path" && [lindex $records 0 1] eq $met3
+            && [lindex $records 1 0] eq "point" && [lrange [lindex $records 1] 2 3] eq [list $x $y]
+            && $kinds in {point {point rect}} && [llength [lsearch -all $records {point *}]] == 1} {
+          lappend patches $other
+          if {[lindex $records 1 1] in $starts} {
+            set needed 1
+          }
+        }
+      }
+      if {!$needed} {
+        lappend dropped $index {*}$patches
+        incr unused
+      }
+    }
+
+    odb::dbWire_destroy [$net getWire]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    set ids {}
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      if {$index in $dropped} {
+        continue
+      }
+      foreach record [lindex $groups $index] {
+        set args [lassign $record kind]
+        switch $kind {
+          path {
+            lassign $args layer type
+            $encoder newPath $layer [expr {$type eq "FIXED" ? "ROUTED" : $type}]
+          }
+          junction {
+            lassign $args id type
+            $encoder newPath [dict get $ids $id] $type
+          }
+          point {
+            lassign $args id x y
+            dict set ids $id [$encoder addPoint $x $y]
+          }
+          point_ext {
+            lassign $args id x y ext
+            dict set ids $id [$encoder addPoint $x $y $ext]
+          }
+          tech_via {
+            lassign $args id tech_via
+            dict set ids $id [$encoder addTechVia $tech_via]
+          }
+          rect {
+            $encoder addRect {*}$args
+          }
+          iterm {
+            $encoder addITerm [lindex $args 0]
+          }
+          bterm {
+            $encoder addBTerm [lindex $args 0]
+          }
+        }
+      }
+    }
+    $encoder end
+  }
+  return $unused
+}

@@ -591,6 +591,10 @@ read_sdc_checked $func_sdc
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_pin_swap
 detailed_placement
+
+# trunk pins over free met4 tracks
+align_trunk_cells [trunk_cells]
+detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

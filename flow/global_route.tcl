@@ -9,21 +9,41 @@ read_sdc_checked $func_sdc
 set dir [stage_dir groute]
 set block [ord::get_db_block]
 
-# A used macro pin on a reserved track cannot take a via inside the
-# footprint, since the macro's met3 obstruction starts 0.62 um from its edge
-# and leaves no room for the landing. The track's obstruction then stops
-# short of that edge by the length that a via beside the pin needs, so the
-# router reaches the pin on met4 from outside. The placed design keeps the
-# whole obstruction, which the floorplan check holds it to.
-set met4 [[ord::get_db_tech] findLayer $reserved_layer]
+# A used macro pin on or beside a reserved track is reached by a via set into
+# the pin as far as the macro's met3 obstruction allows: its met3 landing
+# keeps the met3 spacing to that obstruction, which starts 0.62 um inside the
+# edge, so its met4 landing reaches just past the edge. The route stage draws
+# these vias from the list written here. The track's obstruction stops one
+# met4 spacing short of the landing, which leaves the router no other legal
+# met4 outside the footprint. The placed design keeps the whole obstruction,
+# which the floorplan check holds it to.
+set tech [ord::get_db_tech]
+set met3 [$tech findLayer met3]
+set met4 [$tech findLayer $reserved_layer]
+set half_width [expr {[$met4 getWidth] / 2}]
 set spacing [$met4 getSpacing]
-set access [dbu $reserved_pin_access]
+foreach box [[$tech findVia $reserved_via] getBoxes] {
+  set half([[$box getTechLayer] getName]) [expr {[$box dy] / 2}]
+  if {[$box getTechLayer] eq $met3} {
+    set reach [expr {[$met3 getSpacing] + [$box dx] / 2}]
+  }
+}
+set tracks [reserved_tracks]
 set edge_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
+  set transform [$inst getTransform]
+  set met3_obstructions {}
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    if {[$obstruction getTechLayer] eq $met3} {
+      set rect [odb::Rect [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+      $transform apply $rect
+      lappend met3_obstructions [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}
@@ -40,14 +60,40 @@ foreach inst [$block getInsts] {
     if {$layers ne $reserved_layer} {
       continue
     }
-    if {[$pin yMin] == [$box yMin]} {
-      lappend edge_pins [list [$pin xMin] [$pin xMax] [expr {[$box yMin] - $spacing}] below]
+    set near 0
+    foreach x $tracks {
+      if {[$pin xMax] + $spacing > $x - $half_width && [$pin xMin] - $spacing < $x + $half_width} {
+        set near 1
+      }
     }
-    if {[$pin yMax] == [$box yMax]} {
-      lappend edge_pins [list [$pin xMin] [$pin xMax] [expr {[$box yMax] + $spacing}] above]
+    if {!$near} {
+      continue
+    }
+    foreach side {below above} {
+      if {$side eq "below" && [$pin yMin] == [$box yMin]} {
+        set edge [$box yMin]
+        set inward 1
+      } elseif {$side eq "above" && [$pin yMax] == [$box yMax]} {
+        set edge [$box yMax]
+        set inward -1
+      } else {
+        continue
+      }
+      set inset [$box dy]
+      foreach rect $met3_obstructions {
+        lassign $rect x0 y0 x1 y1
+        if {$x1 > [$pin xMin] - $reach && $x0 < [$pin xMax] + $reach} {
+          set inset [expr {min($inset, $inward > 0 ? $y0 - $edge : $edge - $y1)}]
+        }
+      }
+      set depth [expr {$inset - [$met3 getSpacing] - $half(met3)}]
+      set overhang [expr {max(0, $half($reserved_layer) - $depth)}]
+      lappend edge_pins [list $iterm [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {$edge + $inward * $depth}] \
+        $overhang $edge $side]
     }
   }
 }
+
 set opened 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -57,14 +103,15 @@ foreach obstruction [$block getObstructions] {
   set y0 [$box yMin]
   set y1 [$box yMax]
   foreach pin $edge_pins {
-    lassign $pin px0 px1 y side
-    if {$px1 + $spacing <= [$box xMin] || $px0 - $spacing >= [$box xMax]} {
+    lassign $pin iterm x y overhang edge side
+    set pin_box [$iterm getBBox]
+    if {[$pin_box xMax] + $spacing <= [$box xMin] || [$pin_box xMin] - $spacing >= [$box xMax]} {
       continue
     }
-    if {$side eq "below" && $y1 == $y} {
-      set y1 [expr {$y - $access}]
-    } elseif {$side eq "above" && $y0 == $y} {
-      set y0 [expr {$y + $access}]
+    if {$side eq "below" && [$box yMax] == $edge - $spacing} {
+      set y1 [expr {min($y1, $edge - $overhang - $spacing)}]
+    } elseif {$side eq "above" && [$box yMin] == $edge + $spacing} {
+      set y0 [expr {max($y0, $edge + $overhang + $spacing)}]
     }
   }
   if {$y0 != [$box yMin] || $y1 != [$box yMax]} {
@@ -77,7 +124,16 @@ foreach obstruction [$block getObstructions] {
     incr opened
   }
 }
-puts "route: $opened reserved-track obstructions stop short of a macro edge for a used pin"
+set file [open $dir/pin_vias.txt w]
+set longest 0
+foreach pin $edge_pins {
+  lassign $pin iterm x y overhang
+  puts $file [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $x $y]
+  set longest [expr {max($longest, $overhang)}]
+}
+close $file
+puts [format "route: %d vias into macro pins on or beside reserved tracks, at most %.3f um of met4 past the edge, %d obstructions opened" \
+  [llength $edge_pins] [um $longest] $opened]
 
 # Capacity is cut most on the lower layers, where pin access and the rails
 # crowd the tracks, and only here, because the placer read the same setting
@@ -96,9 +152,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $dir/congestion_repair.rpt
 
-# antennas, with the margin that the SRAM inputs need
+# antennas, with the margin that the SRAM inputs need, and the trunk's
+# diodes over free met4 tracks
 repair_antennas $diode_master -ratio_margin $antenna_margin
 global_route -start_incremental
+align_trunk_cells [trunk_cells]
 detailed_placement
 global_route -end_incremental -congestion_report_file $dir/congestion_antenna.rpt
 check_placement -verbose

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage groute
+load_stage cbal
 load_corners $func_sdc
 set ::clock_tree_built 1
 read_sdc_checked $func_sdc
@@ -9,15 +9,7 @@ set dir [stage_dir route]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# clock trunk wires from the trunk's own routing pass
-set nets [read_clock_wires $build/croute/clock_wires.txt]
-puts "route: $nets clock trunk nets take their wires from the trunk's pass"
-
-# The router may move the trunk's wires to make way, but not below met4, and
-# the trunk gives way last.
-set trunk_names [lmap net [clock_trunk_nets] {$net getName}]
 source tools/layout_hooks.tcl
-keep_routing_layers [get_nets $trunk_names] $clock_layers
 
 # Signals reach the SRAM pins on the macro edges from met3. With the trunk in
 # place, the router took met5 down onto a few of those pins, where the via
@@ -70,18 +62,36 @@ foreach inst [$block getInsts] {
 }
 puts "route: met5 closed over $closed macros"
 
-detailed_route -output_drc $dir/violations.rpt -droute_end_iter 64 -verbose 1
-set violations 0
-if {[file exists $dir/violations.rpt]} {
-  set file [open $dir/violations.rpt]
-  while {[gets $file line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $file
+# vias into the macro pins on or beside reserved tracks, from the global
+# route's list, for the router to reach on met3
+set pin_vias [draw_pin_vias [read_pin_vias]]
+puts "route: [dict size $pin_vias] nets take vias into macro pins on or beside reserved tracks"
+
+# The vias stay fixed through the first route, or the router moves them off
+# their pins, but fixed wire gets no antenna repair. Each of these nets is
+# then written again with its vias as routed wire, and routed once more.
+detailed_route_around_trunk $dir route_fixed -output_drc $dir/violations_fixed.rpt -droute_end_iter 64 -verbose 1
+puts "route: [route_violations $dir/violations_fixed.rpt] violations with the clock trunk aside and the vias fixed"
+set unused [release_pin_vias $pin_vias]
+puts "route: $unused drawn vias left out, since the router reached their pins without them"
+
+detailed_route_around_trunk $dir route -output_drc $dir/violations_aside.rpt -droute_end_iter 64 -verbose 1
+set violations [route_violations $dir/violations_aside.rpt]
+puts "route: $violations violations with the clock trunk aside"
+
+# Where a trunk wire from the trunk's own pass stands in the way into
+# another cell's pin, the router is let loose on the whole design once
+# more, and the trunk nets that it moves are named.
+set trunk_before [trunk_wires]
+puts [format "route: clock trunk, %d nets with %.1f um below met4 beyond the pin allowance" {*}[trunk_low_length $trunk_before]]
+if {$violations} {
+  detailed_route -output_drc $dir/violations.rpt -droute_end_iter 64 -verbose 1
+  set violations [route_violations $dir/violations.rpt]
+  set trunk_after [trunk_wires]
+  set moved [moved_trunk_nets $trunk_before $trunk_after]
+  puts [format "route: after mending, %d violations, %d clock trunk nets moved (%s), %d nets with %.1f um below met4" \
+    $violations [llength $moved] [lrange $moved 0 4] {*}[trunk_low_length $trunk_after]]
 }
-puts "route: $violations violations after detailed routing"
 
 check_flow
 save_stage route def

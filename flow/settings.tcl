@@ -99,8 +99,8 @@ set reserved_layer met4
 set reserved_period 4
 set reserved_phase 0
 set padding_sites 1
-# way into a macro pin that sits on a reserved track, from outside the macro
-set reserved_pin_access 1.2
+# via into a macro pin on or beside a reserved track, one of the kit's defaults
+set reserved_via M3M4_PR
 # the rule report's allowance for the way into a pin below met4
 set rule_pin_access 1.0
 set signal_layers met1-met4
@@ -152,10 +152,15 @@ set trace_repeater sky130_fd_sc_hd__buf_6
 set trace_repeater_pitch 450.0
 
 # clock tree
-set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
+# The trunk's stages drive 0.15 to 0.25 pF of met4 and met5 each. There buf_16
+# is 0.06 ns faster than clkbuf_16 at the slow corner for the same output
+# slew, and rises and falls within 0.02 ns of each other.
+set clock_root_buffer sky130_fd_sc_hd__buf_16
+set clock_trunk_buffer sky130_fd_sc_hd__buf_16
+set clock_tap_buffer sky130_fd_sc_hd__buf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# sizes that a clock driver with a slew miss steps through
+set clock_driver_sizes [concat $clock_buffers sky130_fd_sc_hd__buf_16]
 set clock_max_skew 0.25
 set port_buffer sky130_fd_sc_hd__buf_4
 set clock_tap_sinks 200
@@ -179,6 +184,15 @@ set clock_slew_limit 0.5
 # the clock trunk is routed alone first, with no wire below this layer but
 # the ways into its pins
 set clock_bottom_layer met4
+# a trunk pin's via stack lands on met4 within the rule's allowance when a
+# free met4 track lies this far inside the grown pin box (half the met3 pad)
+set clock_landing_inset 0.2
+# met4 landing of a via3, half its width, and its spacing
+set clock_landing_half_width 0.165
+# farthest a trunk cell moves to find a free met4 track, in sites
+set clock_align_sites 16
+# rounds of the balance on the routed tree
+set clock_balance_rounds 3
 set route_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.05}
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30

@@ -1,0 +1,331 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage groute
+load_corners $func_sdc
+apply_padding
+set ::clock_tree_built 1
+read_sdc_checked $func_sdc
+
+set block [ord::get_db_block]
+set dir [stage_dir cbal]
+
+puts "clock: [read_clock_wires $build/croute/clock_wires.txt] trunk nets take their wires from the trunk's pass"
+foreach inst [trunk_cells] {
+  $inst setPlacementStatus LOCKED
+}
+
+# The tree is measured on the whole design, routed in a copy around the
+# trunk as the routing stage will route it, and extracted at both corners,
+# since the signal wires beside the clock nets add a quarter to a half to
+# their load. Only the trunk's routes are kept.
+proc clock_parasitics {dir tag} {
+  write_db $dir/measure_$tag.odb
+  exec env CLOCK_ROUTE_DB=$dir/measure_$tag.odb CLOCK_ROUTE_WIRES=$dir/measure_$tag.txt CLOCK_MEASURE=measure_$tag \
+    {*}$::env(LAYOUT_COMMAND) [file join [file dirname [info script]] clock_route.tcl] > $dir/measure_$tag.log 2>@1
+  file delete $dir/measure_$tag.odb
+  foreach corner {slow fast} {
+    read_spef -corner $corner $dir/measure_${tag}_$corner.spef
+  }
+  read_sdc_checked $::func_sdc
+}
+
+proc clock_input {inst} {
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Balance on the routed tree. The tree stage brought every branch of the
+# core clock to the latest one with delay buffers ahead of its tap or gate,
+# on estimated wires. Each branch that ends later than the latest branch
+# would without its delay buffers gives buffers back, one at a time from the
+# bottom of its chain, while it stays within 0.6 of a buffer's delay under
+# that target.
+proc trim_clock_delays {} {
+  set block [ord::get_db_block]
+  set branches {}
+  foreach pin [all_registers -clock [get_clocks $::core_clock] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set net [[$block findITerm [get_full_name $pin]] getNet]
+    set root ""
+    set chain {}
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[string match clock_delay* [$inst getName]]} {
+        lappend chain $inst
+      } elseif {[llength $chain] || [regexp {^clock_(drop|spine|root)} [$inst getName]]} {
+        break
+      } else {
+        set root [$inst getName]
+      }
+      set input [clock_input $inst]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    if {$root eq ""} {
+      continue
+    }
+    if {![dict exists $branches $root] || $arrival > [lindex [dict get $branches $root] 0]} {
+      dict set branches $root [list $arrival $chain]
+    }
+  }
+
+  # each delay buffer's own delay, and the latest a branch would be without any
+  set target 0.0
+  set latest ""
+  set steps {}
+  dict for {root entry} $branches {
+    lassign $entry arrival chain
+    set delays [lmap inst $chain {
+      set input [sta::db_to_sta_pin [clock_input $inst]]
+      set output [sta::db_to_sta_pin [$inst findITerm X]]
+      expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}
+    }]
+    dict set steps $root $delays
+    set bare [expr {$arrival - [tcl::mathop::+ 0.0 {*}$delays]}]
+    if {$bare > $target} {
+      set target $bare
+      set latest $root
+    }
+  }
+
+  set removed 0
+  dict for {root entry} $branches {
+    lassign $entry arrival chain
+    foreach inst $chain delay [dict get $steps $root] {
+      if {$arrival - $delay < $target - 0.6 * $delay} {
+        break
+      }
+      set input [clock_input $inst]
+      set above [$input getNet]
+      set below [[$inst findITerm X] getNet]
+      set above_held [$above isDoNotTouch]
+      $above setDoNotTouch 0
+      $below setDoNotTouch 0
+      foreach iterm [$below getITerms] {
+        if {[$iterm getInst] eq $inst} {
+          continue
+        }
+        set load [$iterm getInst]
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $above
+        $load setDoNotTouch $held
+      }
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $below
+      if {[$above getWire] ne "NULL"} {
+        odb::dbWire_destroy [$above getWire]
+      }
+      $above setDoNotTouch $above_held
+      set arrival [expr {$arrival - $delay}]
+      incr removed
+    }
+  }
+  puts [format "clock: %d delay buffers taken out, branches aimed at %.3f ns, the latest %s" $removed $target $latest]
+  return $removed
+}
+
+# A driver at the largest size gets a copy beside it, which takes the loads
+# on one side of it along their wider spread. Its wire only gets shorter
+# where the loads lie on both sides, so the shorter side must reach a
+# quarter of the spread, or the driver stays. Antenna diodes stay with the
+# wire they guard.
+proc copy_clock_driver {driver} {
+  set block [ord::get_db_block]
+  set net [[$driver findITerm X] getNet]
+  set feed [[$driver findITerm A] getNet]
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+    set iterm
+  }]
+  if {$feed eq "NULL" || [llength $loads] < 2} {
+    puts "clock: [$driver getName] is at the largest size with loads that cannot be split"
+    return ""
+  }
+  set xs [lmap iterm $loads {lindex [centre [$iterm getInst]] 0}]
+  set ys [lmap iterm $loads {lindex [centre [$iterm getInst]] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set places [expr {$axis ? $ys : $xs}]
+  set middle [lindex [centre $driver] $axis]
+  set low [expr {$middle - min($middle, [tcl::mathfunc::min {*}$places])}]
+  set high [expr {max($middle, [tcl::mathfunc::max {*}$places]) - $middle}]
+  if {min($low, $high) < 0.25 * ($low + $high)} {
+    puts "clock: [$driver getName] is at the largest size with its loads to one side, so it stays"
+    return ""
+  }
+  set half [lmap iterm $loads place $places {
+    if {($place < $middle) != ($low > $high)} continue
+    set iterm
+  }]
+
+  set copy [odb::dbInst_create $block [$driver getMaster] [copy_name [$driver getName]]]
+  set copy_net [odb::dbNet_create $block [copy_name [$net getName]]]
+  if {$copy eq "NULL" || $copy_net eq "NULL"} {
+    error "no copy of [$driver getName] could be made"
+  }
+  $copy_net setSigType CLOCK
+  foreach held_net [list $feed $net] {
+    $held_net setDoNotTouch 0
+    if {[$held_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$held_net getWire]
+    }
+  }
+  [$copy findITerm A] connect $feed
+  [$copy findITerm X] connect $copy_net
+  foreach iterm $half {
+    set load [$iterm getInst]
+    set load_held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $copy_net
+    $load setDoNotTouch $load_held
+  }
+  $copy setOrient [$driver getOrient]
+  $copy setLocation {*}[$driver getLocation]
+  $copy setPlacementStatus PLACED
+  $copy setDoNotTouch 1
+  foreach held_net [list $feed $net $copy_net] {
+    $held_net setDoNotTouch 1
+  }
+  return $copy
+}
+
+# Clock nets are left alone by repair_design, so a clock driver with a slew
+# over the limit, less the slew margin, takes the next size, and one at the
+# largest size gets a copy.
+proc upsize_clock_drivers {} {
+  set_max_transition [expr {$::clock_slew_limit * (1 - $::clock_slew_margin / 100.0)}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  read_sdc_checked $::func_sdc
+  set block [ord::get_db_block]
+
+  set drivers {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} {
+      continue
+    }
+    set net [$block findNet [get_full_name $net]]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] in $::clock_driver_sizes && $driver ni $drivers} {
+      lappend drivers $driver
+    }
+  }
+
+  set resized {}
+  set copies {}
+  foreach driver $drivers {
+    set index [lsearch $::clock_driver_sizes [[$driver getMaster] getName]]
+    if {$index < [llength $::clock_driver_sizes] - 1} {
+      $driver setDoNotTouch 0
+      $driver swapMaster [[ord::get_db] findMaster [lindex $::clock_driver_sizes [expr {$index + 1}]]]
+      $driver setDoNotTouch 1
+      $driver setPlacementStatus PLACED
+      foreach iterm [$driver getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      lappend resized $driver
+      continue
+    }
+    set copy [copy_clock_driver $driver]
+    if {$copy ne ""} {
+      lappend copies $copy
+    }
+  }
+  puts "clock: [llength $resized] clock drivers resized and [llength $copies] copied for slew"
+  return [concat $resized $copies]
+}
+
+# Long met4 and met5 trunk wires into small gates fail the open antenna
+# check, which reads each net's own wires, so the trunk is mended here,
+# before any other net is routed. New and larger cells stand over free met4
+# tracks too, and the changed nets are routed alone again.
+proc mend_trunk_antennas {dir tag} {
+  set total 0
+  for {set pass 0} {1} {incr pass} {
+    set pins [open_antenna_pins $dir ${tag}_antenna_$pass]
+    puts "clock: open antenna check on the trunk, [llength $pins] pins"
+    if {[llength $pins] == 0} {
+      return $total
+    }
+    if {$pass == 6} {
+      error "the open antenna check still fails [llength $pins] trunk pins, the first [lindex $pins 0]"
+    }
+    global_route -start_incremental
+    lassign [mend_antenna_pins $pins] changed added
+    foreach inst $changed {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    align_trunk_cells $changed
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    global_route -end_incremental
+    route_clock_trunk $dir ${tag}_antenna_$pass
+    incr total [llength $changed]
+  }
+}
+
+mend_trunk_antennas $dir start
+clock_parasitics $dir before
+report_clock_skew -digits 3 > $dir/skew_before.txt
+
+set rounds 0
+set changed 1
+while {$changed && $rounds < $clock_balance_rounds} {
+  incr rounds
+  global_route -start_incremental
+  set trimmed [trim_clock_delays]
+  set moved [upsize_clock_drivers]
+  if {[llength $moved]} {
+    align_trunk_cells $moved
+    detailed_placement
+    check_placement -verbose
+  }
+  global_connect
+  global_route -end_incremental
+  set changed [expr {$trimmed + [llength $moved]}]
+  if {$changed} {
+    route_clock_trunk $dir $rounds
+    mend_trunk_antennas $dir round_$rounds
+    clock_parasitics $dir round_$rounds
+  }
+}
+
+report_clock_skew -digits 3 > $dir/skew.txt
+lassign [trunk_low_length [trunk_wires]] nets length
+puts [format "clock: %d balance rounds, %d trunk nets with %.1f um below met4 beyond the pin allowance" $rounds $nets $length]
+
+check_flow
+save_stage cbal
