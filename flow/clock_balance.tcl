@@ -43,8 +43,10 @@ proc clock_input {inst} {
 # core clock to the latest one with delay buffers ahead of its tap or gate,
 # on estimated wires. Each branch that ends later than the latest branch
 # would without its delay buffers gives buffers back, one at a time from the
-# bottom of its chain, while it stays within 0.6 of a buffer's delay under
-# that target.
+# bottom of its chain, while it stays within a share of a buffer's delay
+# under that target. The share sets how far a branch may end above the
+# target, which adds to the insertion delay, and below it, which adds to
+# the skew.
 proc trim_clock_delays {} {
   set block [ord::get_db_block]
   set branches {}
@@ -75,8 +77,10 @@ proc trim_clock_delays {} {
     if {$root eq ""} {
       continue
     }
-    if {![dict exists $branches $root] || $arrival > [lindex [dict get $branches $root] 0]} {
-      dict set branches $root [list $arrival $chain]
+    # roots that share a chain are one branch
+    set key [expr {[llength $chain] ? [[lindex $chain end] getName] : $root}]
+    if {![dict exists $branches $key] || $arrival > [lindex [dict get $branches $key] 0]} {
+      dict set branches $key [list $arrival $chain]
     }
   }
 
@@ -103,7 +107,7 @@ proc trim_clock_delays {} {
   dict for {root entry} $branches {
     lassign $entry arrival chain
     foreach inst $chain delay [dict get $steps $root] {
-      if {$arrival - $delay < $target - 0.6 * $delay} {
+      if {$arrival - $delay < $target - $::clock_trim_share * $delay} {
         break
       }
       set input [clock_input $inst]

@@ -1324,23 +1324,34 @@ proc mend_antenna_pins {pins} {
       lappend changed $inst
       continue
     }
-    # a dont_touch net also refuses a new pin; a macro pin's diodes stand
-    # outside the macro's nearer edge, below or above the pin
+    # A macro pin's gate is small and its met4 long, and diodes beside it
+    # left the open checker's ratio where it was, so a buffer outside the
+    # macro's nearer edge takes the pin on a short net of its own.
+    if {[[$inst getMaster] isBlock]} {
+      set pin [$iterm getBBox]
+      set box [$inst getBBox]
+      set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+      set x [$pin xMin]
+      if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+        set y [expr {[$box yMin] - 2 * $row_height}]
+      } else {
+        set y [expr {[$box yMax] + $row_height}]
+      }
+      set net [$iterm getNet]
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      set buffer [insert_buffer -buffer_cell $::antenna_buffer -load_pins [list [sta::db_to_sta_pin $iterm]] \
+        -location [list [um $x] [um $y]] -buffer_name antenna_buffer -net_name antenna_wire]
+      $net setDoNotTouch $held
+      lappend changed [$block findInst [get_full_name $buffer]]
+      continue
+    }
+
+    # a dont_touch net also refuses a new pin
     set net [$iterm getNet]
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
     lassign [$inst getLocation] x y
-    if {[[$inst getMaster] isBlock]} {
-      set pin [$iterm getBBox]
-      set box [$inst getBBox]
-      set row_height [[lindex [$block getRows] 0] getBBox]
-      set x [$pin xMin]
-      if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
-        set y [expr {[$box yMin] - 2 * [$row_height dy]}]
-      } else {
-        set y [expr {[$box yMax] + [$row_height dy]}]
-      }
-    }
     for {set copy 0} {$copy < $::antenna_diodes} {incr copy} {
       set diode [odb::dbInst_create $block $master [free_name antenna_diode]]
       [$diode findITerm DIODE] connect $net

@@ -387,6 +387,8 @@ foreach root [concat $branch_roots $ring_copies] {
 }
 puts "cts: $removed root buffers of leaf trees taken out"
 
+set far_macro_pins {}
+
 # each SRAM clock pin joins the net of the free-running leaf buffer nearest
 # to it, one that clocks registers
 proc behind_tap {net} {
@@ -440,6 +442,9 @@ foreach iterm $macro_pins {
     }
   }
   $iterm connect $best
+  if {$distance > [dbu $sram_clock_reach]} {
+    lappend far_macro_pins $iterm
+  }
   puts [format "cts: %s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [um $distance]]
 }
@@ -511,6 +516,34 @@ proc balance {clock roots} {
 }
 balance $core_clock $branch_roots
 balance $ring_clock $ring_roots
+
+# An SRAM clock pin far from every leaf buffer gets a buffer of its own
+# beside the driver of the net that it joined, fed from that driver's input,
+# so that its long wire stays off the registers' net and its clock keeps
+# their depth. On a tap's net, 374 um of wire to one such pin gave the tap's
+# 29 registers 169 ps of slew at the typical corner, against sign-off's
+# 150 ps.
+foreach iterm $far_macro_pins {
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  set feed [[input_of $driver] getNet]
+  # the net's name differs from the buffer's, or the parasitics file reads
+  # the net's nodes as the buffer's pins
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sram_buffer] [free_name clock_sram]]
+  set net [odb::dbNet_create $block [free_name clock_sram_wire]]
+  set name [$buffer getName]
+  $net setSigType CLOCK
+  set held [$feed isDoNotTouch]
+  $feed setDoNotTouch 0
+  [$buffer findITerm A] connect $feed
+  $feed setDoNotTouch $held
+  [$buffer findITerm X] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend trunk_cells $buffer
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name beside [$driver getName]"
+}
 lappend trunk_cells $ring_tap {*}$ring_buffers
 
 foreach inst $trunk_cells {

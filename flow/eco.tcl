@@ -155,10 +155,10 @@ while {$rounds < $eco_rounds && ($setup < 0 || $hold < $hold_margin || $slews > 
 # signal net.
 set diodes 0
 set resized 0
-for {set pass 0} {$pass <= 3} {incr pass} {
+for {set pass 0} {$pass <= $antenna_passes} {incr pass} {
   set pins [open_antenna_pins $dir antenna_open]
   puts "eco: open antenna check, [llength $pins] pins"
-  if {[llength $pins] == 0 || $pass == 3} {
+  if {[llength $pins] == 0 || $pass == $antenna_passes} {
     break
   }
   set trunk {}
@@ -187,7 +187,7 @@ for {set pass 0} {$pass <= 3} {incr pass} {
     detailed_route -output_drc $dir/violations_antenna_${pass}_mended.rpt -droute_end_iter 64 -verbose 0
   }
 }
-puts "eco: $resized clock buffers resized and $diodes diodes for the open antenna check"
+puts "eco: $resized cells resized or buffered and $diodes diodes for the open antenna check"
 if {$diodes || $resized} {
   extract $dir antenna
   figures "after the antenna fixes"

@@ -172,6 +172,9 @@ set clock_balance_step 0.12
 set clock_sink_cluster 30
 set clock_sink_diameter 150
 set macro_clock_pins {clk0 clk1}
+# an SRAM clock pin farther than this from every leaf buffer gets its own
+set sram_clock_reach 200
+set clock_sram_buffer sky130_fd_sc_hd__buf_16
 set hold_margin 0.05
 set setup_margin 0.05
 # slew and load kept 10% inside their limits
@@ -193,6 +196,10 @@ set clock_landing_half_width 0.165
 set clock_align_sites 16
 # rounds of the balance on the routed tree
 set clock_balance_rounds 3
+# A branch keeps a delay buffer while it would then end more than this share
+# of the buffer's delay under the latest branch. At 0.6 a branch ended up to
+# 0.12 ns above it, and the insertion delay with it.
+set clock_trim_share 0.8
 set route_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.05}
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30
@@ -205,3 +212,6 @@ set eco_rounds 3
 # clock slews held 10% inside the limit, as repair holds slew and load
 set clock_slew_margin 10
 set antenna_diodes 2
+# passes of the open antenna check, each with new diodes and a route
+set antenna_passes 6
+set antenna_buffer sky130_fd_sc_hd__buf_2
