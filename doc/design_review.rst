@@ -74,8 +74,8 @@ and every reserved track that meets a macro closed in the abstract.
        by a via inside the footprint. Offsets are chosen by script.
      - rule report on the routed database. It misses: the via inside the
        footprint cannot clear the macros' own met3 obstruction by 5 nm, so
-       stubs of at most 1.13 um lie on reserved tracks at those pins. Listed
-       as open, and reviewed again as R3-1 to R3-4.
+       each such pin keeps a 0.005 um met4 landing on its reserved track
+       (56 shapes). Listed as open, and reviewed again as R3-1 to R3-4.
    * - DR-8
      - high
      - The macros' address and mask pins carry a 0.04 ns slew limit that no
@@ -163,13 +163,13 @@ and every reserved track that meets a macro closed in the abstract.
        reserved tracks: 70 pins lie on them now, and at best 58 would off
        the site grid. Each needs met4 outside the footprint, so the
        allowance relaxes the rule report's target.
-     - None within the block. A via straddling the footprint edge would
-       shorten a stub to 0.085 um but cannot remove it, so no further
-       attempt was made. The rule stays open in ``signoff/pending``; only
-       the owner of the limits can rule that the reserved tracks are those
-       that cross the block clear of the macros.
-     - rule report on the routed database (177 shapes of 79 nets, at most
-       1.13 um)
+     - A via into each such pin straddles the footprint edge, as deep as
+       the macro's met3 obstruction allows, so its met4 landing reaches
+       0.005 um past the edge (``runs/rules-4.rst``). It cannot remove the
+       shape, and the reserved set stays as the specification words it. The
+       rule stays open in ``signoff/pending``.
+     - rule report on the routed database (56 shapes of 54 nets, each
+       0.005 um; 177 of 79, up to 1.13 um, before)
    * - R3-2
      - medium
      - The technology LEF sets ``USEMINSPACING OBS OFF``, so a chip router
@@ -193,6 +193,6 @@ and every reserved track that meets a macro closed in the abstract.
      - low
      - The allowance names pins on a reserved track, but 39 of the stubs
        serve pins beside one (within a spacing).
-     - The obstruction is opened for pins on or within a spacing of a
-       track, and the pending row names both.
+     - Pins on or within a spacing of a track take the straddling via, and
+       no shape serves a pin beside a track any more.
      - rule report on the routed database

@@ -182,10 +182,11 @@ correct only while no block shape within 0.4 um of an opening is 3 um wide.
 The widest such shape on this layout is 2.76 um (``make lef-check``).
 
 A track that meets an SRAM is closed over the whole height of the block. The
-SRAMs' own met4 obstruction blocks it anyway. The routed block has
-177 shapes of 79 nets on these closed tracks, each at most 1.13 um long, at
-SRAM pins that sit on or beside a reserved track just outside the macro
-(``make rule-report``, release run signoff-9).
+SRAMs' own met4 obstruction blocks it anyway. A used SRAM pin on such a
+track is reached by a via set into the pin, whose met4 landing reaches
+0.005 um past the macro edge, so the routed block has 56 shapes of 54 nets
+on these closed tracks, each 0.005 um long (``make rule-report``,
+release 1.1).
 
 .. list-table:: Reserved met4 tracks open across the block (``make lef-check``)
    :header-rows: 1
@@ -255,17 +256,19 @@ Clocks
 clock has a trunk of its own. The ``clk`` trunk has 56 buffers and 33 taps
 over five columns. The ``ring_clk`` trunk has a buffer in each of the five
 columns, driven from buffers beside the ``ring_clk`` pin, 12 buffers in all.
-Both trunks are routed first, alone, on met4 and met5. After the detailed
-route the ECO stage balances the routed tree by taking out delay buffers
-(21 on this layout) and extracts the parasitics the same way as sign-off.
-The timing models and the clock check use that extraction.
+Both trunks are routed first, alone, on met4 and met5, and no later route
+moves them. Before the signal nets are routed, the tree is balanced by taking
+out delay buffers (83 on this layout), measured on the whole design routed in
+a copy and extracted the same way as sign-off. An SRAM clock pin far from
+every leaf buffer has a buffer of its own (one on this layout). The timing
+models and the clock check use the final extraction.
 
 The port budgets of ``clk`` count from the mean arrival of ``clk`` at the
 block's registers, so the chip balances its tree against that insertion
 delay. The chip does not balance ``ring_clk``, and the ring ports count from
 the ``ring_clk`` pin.
 
-.. list-table:: Clock insertion and skew (``make handoff``, model sessions, release run signoff-9)
+.. list-table:: Clock insertion and skew (``make handoff``, model sessions, release 1.1)
    :header-rows: 1
 
    * - clock
@@ -277,36 +280,35 @@ the ``ring_clk`` pin.
    * - ``clk``
      - slow
      - 7,855 registers, 16 SRAM clock pins
-     - 2.763 to 3.338
-     - 3.053
-     - 0.284
+     - 2.462 to 3.112
+     - 2.850
+     - 0.390
    * - ``clk``
      - fast
      - 7,855 registers, 16 SRAM clock pins
-     - 1.009 to 1.238
-     - 1.120
-     - 0.122
+     - 0.910 to 1.172
+     - 1.046
+     - 0.166
    * - ``ring_clk``
      - slow
      - 1,061 registers
-     - 2.191 to 2.743
-     - 2.503
-     - 0.321
+     - 2.096 to 2.501
+     - 2.301
+     - 0.184
    * - ``ring_clk``
      - fast
      - 1,061 registers
-     - 0.791 to 0.998
-     - 0.907
-     - 0.124
+     - 0.757 to 0.911
+     - 0.836
+     - 0.075
 
 These figures count from an ideal edge at the clock pin, as the timing
 models do. The block's own clock check drives ``clk`` through the
-constraints' ``clkbuf_4`` and reads 3.426 ns of insertion and 0.284 ns of
-skew at the slow corner, 1.268 and 0.122 ns at the fast corner
-(``make clock-check``), against limits of 3.5 and 0.6 ns. The slow
-insertion leaves 0.07 ns of margin, less than the 0.2 ns aimed at. The
-SRAMs' clock pin loads come from their typical-only view, so the ``clk``
-figures are estimates.
+constraints' ``clkbuf_4`` and reads 3.236 ns of insertion and 0.390 ns of
+skew at the slow corner, 1.217 and 0.166 ns at the fast corner
+(``make clock-check``), against limits of 3.5 and 0.6 ns. The SRAMs' clock
+pin loads come from their typical-only view, so the ``clk`` figures are
+estimates.
 
 Port budgets
 ------------
@@ -674,14 +676,11 @@ Not checked
   rule width for ``make abstract-trial``, the slow model in place of the
   fast one for ``make model-check``, and the swapped stitch list for the
   chain trace.
-- The rule report is handed over with two open items. 159 of 427 clock nets
-  above the leaf buffers have 2,959 um of wire below met4. Three trunk drops
-  that the ECO stage's detailed routes moved carry 2,218 um of it, and the
-  rest are short ways into buffer pins. 177 shapes of 79 nets lie on closed
-  reserved tracks at SRAM pins (see Reserved tracks). ``make signoff``
-  therefore ends in an error, although the sign-off command gives
-  SIGNOFF PASS in release run signoff-9.
+- The rule report is handed over with two open items. 30 of 350 clock nets
+  above the leaf buffers have 92.0 um of wire below met4, all of it short
+  ways into trunk buffer pins. 56 shapes of 54 nets, each 0.005 um long,
+  lie on closed reserved tracks at SRAM pins (see Reserved tracks).
+  ``make signoff`` therefore ends in an error, although the sign-off command
+  gives SIGNOFF PASS in the release run.
 - The block is not signed off against the requirements' exit criteria while
-  these two rules stay open. The ``clk`` insertion delay meets its 3.5 ns
-  limit with 0.07 ns of margin at the slow corner, short of the 0.2 ns aimed
-  at.
+  these two rules stay open.

@@ -275,16 +275,18 @@ The flow scripts three rules from the installed kit at build time:
   reserved for the chip's north-south routing. No block wire, via or strap
   outside the macro footprints uses it. Inside a footprint the macro's own
   met4 fills every track, and the macros' x offsets are chosen to put as
-  few used pins as possible on reserved tracks. A via inside the footprint
-  cannot clear the macros' met3 obstruction, so a used pin on a reserved
-  track, or within a spacing of one, is reached on met4 from outside the
-  macro, on a stub of at most 1.2 um beside the macro edge. The abstract
-  closes every reserved track that meets a macro over the whole block
-  height, and leaves open only the 65 that cross the block clear of the
-  macros.
+  few used pins as possible on reserved tracks. A used pin on a reserved
+  track, or within a spacing of one, is reached from met3 by a via set into
+  the pin as deep as the macros' met3 obstruction allows, so its met4
+  landing reaches 0.005 um past the macro edge. The abstract closes every
+  reserved track that meets a macro over the whole block height, and leaves
+  open only the 65 that cross the block clear of the macros.
 - Clock nets above the leaf buffers are routed on met4 and met5 only. They
-  are routed first, alone, with met4 as the lowest routing layer, and the
-  rest is routed around them.
+  are routed first, alone, with met4 as the lowest routing layer. Every
+  later route runs with the trunk's wires standing as obstructions, so no
+  stage moves them. The trunk's cells stand where a free met4 track lies
+  over each trunk pin, so that the via stack into the pin stays within the
+  rule report's 1.0 um allowance.
 
 Power grid
 ~~~~~~~~~~
@@ -310,6 +312,14 @@ and met5 branches over the macro rows with met4 drops in the channels feed
 the leaf buffers. The ring clock has its own small tree in the north band.
 The limits are 0.6 ns of skew and at most 3.5 ns of insertion delay on the
 core clock.
+
+Each trunk stage drives 0.15 to 0.25 pF of met4 and met5, so the trunk uses
+buf_16, which is about 0.06 ns a stage faster than clkbuf_16 at the slow
+corner for the same output slew. Every branch is brought to the latest one
+by delay buffers ahead of its tap or gate. They are set on placement
+estimates and then trimmed on the routed tree, measured with every other net
+routed beside it, since the signal wires add a quarter to a half to a clock
+net's load.
 
 Timing budgets
 --------------

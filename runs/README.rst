@@ -17,8 +17,10 @@ The flow runs from the synthesized netlist through these stages, each from
 the database of the one before: ``floorplan``, ``rules``, ``scan``, ``tap``,
 ``pdn``, ``gplace``, ``place`` (scan stitch, the end of the CI flow) and
 ``detail`` (detailed placement), then ``cts`` (clock tree and timing repair),
-``groute`` (global route and antenna repair), ``route`` (detailed route),
-``eco`` (repair on the extracted routed database) and ``final`` (fill). The
+``groute`` (global route and antenna repair), ``croute`` (the clock trunk
+routed alone), ``cbal`` (balance, slew and antennas of the routed tree),
+``route`` (detailed route around the trunk), ``eco`` (repair on the
+extracted routed database) and ``final`` (fill). The
 record of each run that decided something is linked from the first column.
 
 .. list-table::
@@ -348,6 +350,29 @@ record of each run that decided something is linked from the first column.
      - 22
      - 0
      - 581,080
+
+   * - `cts-13, eco-10 <rules-3.rst>`_ (also `rules-4 <rules-4.rst>`_,
+       `cts-3 <cts-3.rst>`_)
+     - 4d1f735, netlist 9e20972b
+     - final, trunk kept as routed, trunk cells over free met4, vias into
+       SRAM pins at the edge
+     - 1.047
+     - 0
+     - 0.091
+     - 23
+     - 0
+     - 586,271
+
+   * - `signoff-10 <cts-3.rst>`_
+     - work tree on 4d1f735, netlist 9e20972b
+     - sign-off fail: clock slew at the typical corner on one tap's
+       registers; the committed views and the record not renewed
+     - 1.162
+     - 0
+     - 0.092
+     - 23
+     - 0
+     - 586,271
 
 Netlists are named by the first eight digits of their SHA-256. The place-1
 figures are from global placement, before any repair of slew and load.
