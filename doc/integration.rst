@@ -9,8 +9,8 @@ and the clock trunks are routed on met4 and met5. The chip routes over the
 block only on the reserved met4 tracks that cross it clear of the macros.
 
 The figures below are those of the release layout, built and checked from a
-clean checkout of commit f538e58 in the release run signoff-9
-(``runs/release-1.0.rst``). Each table names the run or the make target that
+clean checkout of commit 2514a16 in the release run signoff-11
+(``runs/release-1.1.rst``). Each table names the run or the make target that
 gives its figures. The sign-off command passes on this layout, but two rules
 of the project's rule report are still open, so the block is not signed off
 against the requirements' exit criteria (see Not checked).
@@ -35,7 +35,7 @@ renews them. GDS, netlist and parasitics are not committed.
      - ``pfit.gds``
      - The final layout with the cells' and macros' own layouts merged in.
        Pin shapes are on the drawing datatype as well as the pin datatype.
-       DRC and LVS clean in release run signoff-9.
+       DRC and LVS clean in release run signoff-11.
    * - abstract
      - ``pfit.lef``
      - Pins, outline and obstructions, checked against the routed database
@@ -370,7 +370,7 @@ other side of the edge. An output changes between the early and the late
 figure after the edge, into 10 fF. Each figure is the worst of the
 interface's ports.
 
-.. list-table:: Port timing at the pins (``make model-check``, release run signoff-9)
+.. list-table:: Port timing at the pins (``make model-check``, release run signoff-11)
    :header-rows: 1
 
    * - interface
@@ -381,85 +381,85 @@ interface's ports.
      - output late (ns)
    * - records
      - slow
-     - -0.140
-     - 2.511
-     - 3.861
-     - 4.277
+     - 0.229
+     - 2.367
+     - 3.815
+     - 4.226
    * - events
      - slow
-     - 1.543
-     - 1.947
-     - 3.699
-     - 5.101
+     - 1.807
+     - 1.909
+     - 3.688
+     - 5.079
    * - pass-through in
      - slow
-     - -0.741
-     - 2.106
+     - -1.146
+     - 2.287
      -
      -
    * - pass-through out
      - slow
      -
      -
-     - 3.802
-     - 4.589
+     - 3.657
+     - 4.493
    * - ring
      - slow
-     - 4.023
-     - -1.651
-     - 3.317
-     - 5.367
+     - 3.688
+     - -1.838
+     - 3.154
+     - 4.888
    * - scan
      - slow
-     - -0.651
-     - 2.387
-     - 3.786
-     - 4.727
+     - -0.491
+     - 2.207
+     - 3.278
+     - 4.352
    * - records
      - fast
-     - -0.234
-     - 0.950
-     - 1.382
-     - 1.536
+     - -0.109
+     - 0.907
+     - 1.367
+     - 1.519
    * - events
      - fast
-     - 0.468
-     - 0.760
-     - 1.339
-     - 1.824
+     - 0.582
+     - 0.753
+     - 1.335
+     - 1.827
    * - pass-through in
      - fast
-     - -0.402
-     - 0.780
+     - -0.513
+     - 0.873
      -
      -
    * - pass-through out
      - fast
      -
      -
-     - 1.374
-     - 1.645
+     - 1.310
+     - 1.593
    * - ring
      - fast
-     - 1.316
-     - -0.547
-     - 1.178
-     - 1.857
+     - 1.203
+     - -0.620
+     - 1.129
+     - 1.689
    * - scan
      - fast
-     - -0.359
-     - 0.885
-     - 1.363
-     - 1.673
+     - -0.245
+     - 0.825
+     - 1.177
+     - 1.544
 
 The models give the same figures. ``make model-check`` allows each setup,
 hold, early and late figure to differ from the routed block's by 1% of the
 figure or 5 ps, whichever is larger, and each pin load by 2%. It found every
-figure of the 343 ports within 51.0 ps (slow) and 14.2 ps (fast) of the
+figure of the 343 ports within 4.6 ps (slow) and 1.9 ps (fast) of the
 block's, and every pin load equal to the block's net load at that corner::
 
-   model: slow model agrees with the routed block: 343 ports, timing within 51.0 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
-   model: fast model agrees with the routed block: 343 ports, timing within 14.2 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
+   model: slow model agrees with the routed block: 343 ports, timing within 4.6 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
+   model: fast model agrees with the routed block: 343 ports, timing within 1.9 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
 
 Given the slow model in place of the fast one
 (``make model-check MODEL_LIB_fast=build/pfit/handoff/pfit_slow.lib``), the
@@ -552,7 +552,7 @@ both clocks run at 25 MHz. ``scan_en`` enables every clock gate, and
 ``rst_n`` and ``ring_rst_n`` high itself. In functional mode both are 0. The
 SRAMs' content is not defined after scan.
 
-.. list-table:: Chains of the handed-over netlist (``make handoff``, chain trace, release run signoff-9)
+.. list-table:: Chains of the handed-over netlist (``make handoff``, chain trace, release run signoff-11)
    :header-rows: 1
    :widths: 8 14 14 10 8 23 23
 
@@ -627,7 +627,7 @@ Repair put buffers and pairs of inverters into some links, and no link
 inverts. The chain trace, run by ``make handoff`` on the final database,
 follows every link from port to port and holds the order to the stitch list
 of the placement stage, and a copy of that list with two flops swapped fails
-it. In release run signoff-9 the scan shift test then ran 512 bits through
+it. In release run signoff-11 the scan shift test then ran 512 bits through
 every chain of ``build/pfit/handoff/pfit.v`` with no bit wrong
 (``make scan-shift SCAN_NETLIST=build/pfit/handoff/pfit.v``).
 
@@ -642,14 +642,14 @@ Power
      - value
      - source
    * - power at the testbench workload, typical corner, 80 MHz
-     - 128.7 mW, of which 80.8 mW in the SRAMs (estimate)
-     - release run signoff-9, check power
+     - 129.3 mW, of which 80.8 mW in the SRAMs (estimate)
+     - release run signoff-11, check power
    * - static drop, fed at the met5 pins, on ``VGND``
-     - 0.38% (6.9 mV), against 3% (estimate)
-     - release run signoff-9, check ir
+     - 0.39% (7.0 mV), against 3% (estimate)
+     - release run signoff-11, check ir
    * - static drop, fed at the met5 pins, on ``VPWR``
      - 0.37% (6.7 mV), against 3% (estimate)
-     - release run signoff-9, check ir
+     - release run signoff-11, check ir
 
 The SRAMs have a typical view only. Each is counted at its Liberty power
 plus 6 mW, so both figures are estimates.
@@ -670,12 +670,14 @@ Not checked
 - The constraints were read into a fresh session on the placed and on the
   final netlist. Timing them together with the chip's own constraints was
   not tried.
-- The failing trials of the hand-off checks were made on earlier layouts
-  and not repeated on the release layout. These are the widened opening and
-  the opening over a macro for ``make lef-check``, the abstract without its
-  rule width for ``make abstract-trial``, the slow model in place of the
-  fast one for ``make model-check``, and the swapped stitch list for the
-  chain trace.
+- The failing trials of the hand-off checks were repeated on the release
+  layout, built in the work tree from the same flow: a copy of the abstract
+  without the ``evt_ready`` pin fails ``make lef-check``, a copy without its
+  rule width fails ``make abstract-trial`` (8 violations, 13 nets not
+  straight), the slow model in place of the fast one fails
+  ``make model-check``, and a stitch list with two flops of chain 0 swapped
+  fails the chain trace. The widened opening and the opening over a macro
+  for ``make lef-check`` were tried on earlier layouts only.
 - The rule report is handed over with two open items. 30 of 350 clock nets
   above the leaf buffers have 92.0 um of wire below met4, all of it short
   ways into trunk buffer pins. 56 shapes of 54 nets, each 0.005 um long,

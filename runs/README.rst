@@ -374,5 +374,16 @@ record of each run that decided something is linked from the first column.
      - 0
      - 586,271
 
+   * - `signoff-11 <release-1.1.rst>`_
+     - 2514a16 from a clean checkout, netlist 9e20972b
+     - make signoff: sign-off pass (and the release bars), rule report two
+       misses
+     - 0.944
+     - 0
+     - 0.088
+     - 23
+     - 0
+     - 586,698
+
 Netlists are named by the first eight digits of their SHA-256. The place-1
 figures are from global placement, before any repair of slew and load.

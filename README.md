@@ -12,38 +12,46 @@ ring. It is one flat level in sky130hd at 80 MHz with eight SRAM macros.
 
 ![layout](doc/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit f538e58. Its design, constraints, flow and checks
+Release 1.1 is commit 2514a16. Its design, constraints, flow and checks
 were built and judged from a clean checkout with an empty build folder by
-`make signoff` (run signoff-9, `runs/release-1.0.rst`). The commits after it
-hold records and documents only.
+`make signoff` (run signoff-11, `runs/release-1.1.rst`), and
+`signoff run signoff/pfit.toml --release` passed in the same clone. The
+commits after it hold records, documents and the picture only. The RTL is
+that of release 1.0.
 
-The block is not signed off. The sign-off command gives SIGNOFF PASS on the
-release run in both modes at all corners, but two rules of the project's
-rule report miss, so the requirements' exit criteria are not all met. Both
-stand in `signoff/pending` with their figures and causes:
+The block is not signed off. The sign-off command gives SIGNOFF PASS in
+both modes at all corners, but two rules of the project's rule report still
+miss, so the requirements' exit criteria are not all met. Both stand in
+`signoff/pending` with their figures and causes, each after three
+attempts:
 
-- 159 of 427 clock nets above the leaf buffers keep 2,959 um of wire below
-  met4. The trunk is routed first on met4 and met5 (from 292 nets and
-  13,910 um); what remains are the ways into buffer pins just beyond the
-  1.0 um allowance and three drops that the ECO stage's detailed routes
-  moved (`runs/rules-2.rst`).
-- 177 shapes of 79 nets, each at most 1.13 um long, lie on reserved met4
-  tracks at SRAM pins that sit on or beside those tracks. No macro offset or
-  orientation takes every used pin off them, and a via inside the footprint
-  cannot clear the macros' met3 obstruction (`doc/design_review.rst`, R3-1).
-  The hand-off LEF closes every reserved track that meets a macro; 65 of 753
-  cross the block clear of the macros and are open.
+- 30 of 350 clock nets above the leaf buffers keep 92.0 um of wire below
+  met4 (2,959 um in release 1.0), all of it short ways into trunk buffer
+  pins. The drops now stay on met4 and met5, since no stage after the
+  trunk's own routing pass routes a trunk net with other nets. The trunk's
+  cells stand over free met4 tracks; where a pin's piece remains, another
+  trunk net's met4 takes the free track, or the router passed a clear one
+  (`runs/rules-2.rst`, `runs/rules-3.rst`; the attempts were the router's
+  settings, the trunk's own pass, and the cells placed over free tracks).
+- 56 shapes of 54 nets lie on reserved met4 tracks, each 0.005 um long (177
+  of up to 1.13 um in release 1.0). Each is the met4 landing of a via into
+  an SRAM pin that sits on a reserved track, one grid step past the macro
+  edge, on a track that the macro's own met4 and the hand-off LEF close
+  (`runs/rules-4.rst`, `doc/design_review.rst` R3-1; the attempts were a via
+  inside the footprint, the offset and orientation search, and the via
+  straddling the edge). 65 of 753 reserved tracks cross the block clear of
+  the macros and are open.
 
-The core clock's insertion delay meets its 3.5 ns limit with 0.07 ns of
-margin at the slow corner, short of the 0.2 ns aimed at (`runs/cts-2.rst`).
+The core clock's insertion delay is 3.236 ns at the slow corner, 0.264 ns
+inside its 3.5 ns limit (`runs/cts-3.rst`).
 
 ## Targets
 
 Every timing figure that involves the SRAMs rests on their typical-only
 Liberty view, derated by 10%, and is an estimate. Sign-off figures are from
-the release run signoff-9 on commit f538e58; the project's own checks ran
+the release run signoff-11 on commit 2514a16; the project's own checks ran
 in the same `make signoff`.
 
 | target | limit | measured | source |
@@ -52,22 +60,22 @@ in the same `make signoff`.
 | four-pulse fit time, three iterations | 32 pass times | 18.66 (4,777 cycles) | sign-off bench, `test=workload` |
 | events against the reference model | bit for bit | every run matches | sign-off bench (16 items) |
 | size | about 38,000 cells | 33,732 synthesized cells at four lanes | synthesis, `runs/synthesis.rst` |
-| setup slack, `func` and `shift`, ss with 5% OCV | 0 ns or more | 0.777 ns (`func`), 9.781 ns (`shift`), estimate | sign-off slack |
-| hold slack, ss and ff | 0 ns or more | 0.083 ns (`func`, ff), 0.117 ns (`shift`, ff), estimate | sign-off slack |
+| setup slack, `func` and `shift`, ss with 5% OCV | 0 ns or more | 0.944 ns (`func`), 10.031 ns (`shift`), estimate | sign-off slack |
+| hold slack, ss and ff | 0 ns or more | 0.088 ns (`func` and `shift`, ff), estimate | sign-off slack |
 | uncertainty, derates, port budgets | as the specification | met | sign-off sdc, constrained, clocks |
-| core clock skew | 0.6 ns | 0.284 ns (ss), 0.122 ns (ff) | `make clock-check` |
-| core clock insertion delay | 3.5 ns | 3.426 ns (ss), 1.268 ns (ff) | `make clock-check` |
-| static IR drop per rail, 6 mW per SRAM | 3% | 0.38% (6.9 mV), estimate | sign-off ir |
+| core clock skew | 0.6 ns | 0.390 ns (ss), 0.166 ns (ff) | `make clock-check` |
+| core clock insertion delay | 3.5 ns | 3.236 ns (ss), 1.217 ns (ff) | `make clock-check` |
+| static IR drop per rail, 6 mW per SRAM | 3% | 0.39% (7.0 mV), estimate | sign-off ir |
 | slew, capacitance, fanout | Liberty and SDC | met | sign-off electrical |
-| rule report: no clock trunk below met4 | none | 159 of 427 trunk nets, 2,959 um below met4 | rule report, **open** |
+| rule report: no clock trunk below met4 | none | 30 of 350 trunk nets, 92.0 um below met4 | rule report, **open** |
 | rule report: listed cells padded | all | all 13,664 padded | rule report |
-| rule report: reserved met4 tracks free | no block wiring | 177 stubs of at most 1.13 um at SRAM pins | rule report, **open** |
+| rule report: reserved met4 tracks free | no block wiring | 56 via landings of 0.005 um at SRAM pins | rule report, **open** |
 | die area, outline at RTL freeze | at most 3,770,000 um2 | 3,767,363 um2 (2,770.12 x 1,360.00 um) | sign-off goals |
-| outline | about 2:1 at 45% | 2.05:1, 44.8% placed, 47.0% routed | rule report |
+| outline | about 2:1 at 45% | 2.05:1, 44.8% placed, 47.4% routed | rule report |
 | DRC and LVS | clean | 0 markers, clean | sign-off drc, lvs |
 | coverage | 90% lines and branches | 97.1% and 94.8% | sign-off coverage |
 | mutants | 85% and 70% | 96.7% and 85%; the four survivors are proved to change no output | sign-off mutants, `make formal` |
-| power, typical corner, workload | recorded | 128.7 mW (80.8 mW in the SRAMs), estimate | sign-off power |
+| power, typical corner, workload | recorded | 129.3 mW (80.8 mW in the SRAMs), estimate | sign-off power |
 
 RTL freeze is declared at commit a0741e3 (`runs/rtl-freeze.rst`); the RTL
 has not changed since.
@@ -98,7 +106,7 @@ sign-off command `signoff`, which judges the design.
 | `make handoff` | GDS, LEF with the reserved tracks, Liberty at the slow and fast corners, the scan-inserted netlist, SPEF, SDC of each mode and the rule report in `build/pfit/handoff`, with their checks (`lef-check`, `abstract-trial`, `model-check`, `handoff-sdc-check`) |
 | `make handoff-refresh` | the committed LEF and Liberty models in `handoff/` renewed from the build |
 | `make formal` | the proofs that the four mutant survivors change no output |
-| `make layout-picture`, `make net-picture NETS=...` | the picture above, and chosen nets of a routed DEF by layer |
+| `make layout-picture`, `make net-picture NETS=...` or `PINS=...` | the picture above, and chosen nets of a routed DEF by layer, or windows around chosen pins |
 
 `build/` is the build folder. Every stage saves its database there and is
 redone only when the content of its inputs changes.
