@@ -362,9 +362,13 @@ Events
 A record whose table is not empty at the end gives one event for each pulse,
 in table order, with the final amplitudes and the energy of the final
 residual. A record whose table is empty at the end (no trigger, or every
-pulse dropped) gives one event with the ``empty`` bit set, onset, phase and
+pulse dropped) gives one event with the ``empty`` bit set, phase and
 amplitude zero, and the energy of the record itself
-(``E = sum over n of x[n]^2``).
+(``E = sum over n of x[n]^2``). In place of the onset it carries the number
+of triggers that the detect pass found, 0 to 4. A table can only empty in
+its first iteration, so a count above zero is the number of pulses that the
+solver dropped, which the host's live-time accounting needs. The netlist of
+release 1.1 gives zero in this field, and ECO 1 adds the count.
 
 .. list-table:: Event word
    :header-rows: 1
@@ -376,8 +380,8 @@ amplitude zero, and the energy of the record itself
      - pixel
      - from the record's ``tuser``
    * - 57:48
-     - onset
-     - ``o_j``
+     - onset, or count
+     - ``o_j``; in an empty event, the detect pass's trigger count
    * - 47:46
      - phase
      - ``p_j``
