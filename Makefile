@@ -1,5 +1,7 @@
 BUILD = build/pfit
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# an ECO build names its patched copy here
+DESIGN ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
 include tools/tools.mk
 
@@ -43,7 +45,9 @@ $(BUILD)/lef/%.lef: $(MACRO_LEF_DIR)/%.lef
 	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
 # Stages run in this order, each from the database of the one before. A
-# stage is redone when the content of one of its inputs changes.
+# stage is redone when the content of one of its inputs changes. An ECO
+# build (ECO=name) has stages of its own, on the base's final database.
+ifeq ($(ECO),)
 STAGES := floorplan rules scan tap pdn gplace place detail cts groute croute cbal route eco final
 SCRIPT_floorplan := flow/floorplan.tcl
 SCRIPT_rules := flow/rules.tcl
@@ -76,6 +80,9 @@ INPUTS_cbal := $(BUILD)/groute/pfit.odb $(BUILD)/croute/pfit.odb $(SDC_FILES) $(
 INPUTS_route := $(BUILD)/cbal/pfit.odb $(SDC_FILES) $(MACRO_LIBS) tools/layout_hooks.tcl
 INPUTS_eco := $(BUILD)/route/pfit.odb $(SDC_FILES) $(MACRO_LIBS) flow/antenna_check.tcl $(MACRO_LEFS) tools/layout_hooks.tcl
 INPUTS_final := $(BUILD)/eco/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
+else
+include eco/$(ECO).mk
+endif
 
 define stage_rule
 $(BUILD)/$(1)/inputs.sha256: FORCE $(INPUTS_$(1))
@@ -126,6 +133,7 @@ ci: ci-function ci-flow
 	$(MAKE) early
 	$(MAKE) handoff-sdc-check
 	$(MAKE) -j 3 formal
+	$(MAKE) eco1-function
 
 # testbench, coverage and mutants on the RTL
 .PHONY: ci-function
@@ -176,14 +184,18 @@ $(BUILD)/final/pfit.gds: $(BUILD)/final/pfit.odb flow/gds.py $(MACRO_LEFS)
 # insertion in both modes at both corners, on sign-off's parasitics when they
 # are newer than the layout
 CHECK_ENV := BUILD=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OPENROAD=$(OPENROAD)
-SIGNOFF_OUT := build/signoff/pfit
+SIGNOFF_OUT ?= build/signoff/pfit
 SPEF_slow := $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
 SPEF_fast := $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
 
-$(BUILD)/checks/rule_report.txt: $(BUILD)/final/pfit.odb $(BUILD)/detail/pfit.odb checks/rule_report.tcl $(FLOW_FILES) $(MACRO_LIBS)
+# the utilization after detailed placement; an ECO build reads the base's
+PLACED_DB ?= $(BUILD)/detail/pfit.odb
+PLACED_UTILIZATION ?= $(BUILD)/detail/utilization.txt
+
+$(BUILD)/checks/rule_report.txt: $(BUILD)/final/pfit.odb $(PLACED_DB) checks/rule_report.tcl $(FLOW_FILES) $(MACRO_LIBS)
 	@mkdir -p $(@D)
 	rm -f $@
-	$(CHECK_ENV) RULE_DB=$(BUILD)/final/pfit.odb RULE_REPORT=$@ PLACED_UTILIZATION=$(BUILD)/detail/utilization.txt \
+	$(CHECK_ENV) RULE_DB=$(BUILD)/final/pfit.odb RULE_REPORT=$@ PLACED_UTILIZATION=$(PLACED_UTILIZATION) \
 		$(PNR) checks/rule_report.tcl > $(BUILD)/checks/rule_report.log 2>&1 || true
 	test -s $@
 
@@ -333,9 +345,11 @@ abstract-trial: $(HANDOFF_CHECKS)/trial_$(notdir $(CHECK_LEF)).pass
 
 # The netlist is the one that the scan shift test runs, with its chains
 # traced and held to the stitch list.
-$(HANDOFF)/pfit.v: $(BUILD)/final/pfit.odb $(VIEW_FILES) $(BUILD)/place/pfit.odb
+SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
+
+$(HANDOFF)/pfit.v: $(BUILD)/final/pfit.odb $(VIEW_FILES) $(SCAN_CHAINS)
 	@mkdir -p $(HANDOFF_CHECKS)
-	$(CHECK_ENV) VIEW_KIND=chains VIEW_STAGE=final VIEW_DIR=$(HANDOFF_CHECKS) VIEW_CHAINS=$(BUILD)/place/scan_chains.txt \
+	$(CHECK_ENV) VIEW_KIND=chains VIEW_STAGE=final VIEW_DIR=$(HANDOFF_CHECKS) VIEW_CHAINS=$(SCAN_CHAINS) \
 		$(PNR) flow/views.tcl > $(HANDOFF_CHECKS)/views_chains.log 2>&1 || { tail -20 $(HANDOFF_CHECKS)/views_chains.log; exit 1; }
 	grep -h '^views:' $(HANDOFF_CHECKS)/views_chains.log
 	cp $(BUILD)/final/pfit.v $@
@@ -403,7 +417,9 @@ signoff: gds handoff
 	rc=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
 	$(MAKE) --no-print-directory layout-checks || rc=1; \
 	$(MAKE) --no-print-directory own-checks || rc=1; \
+	$(if $(ECO),,$(MAKE) --no-print-directory eco1-signoff || rc=1;) \
 	exit $$rc
 
 -include checks/checks.mk
 -include formal/formal.mk
+include eco/eco.mk

@@ -3,7 +3,7 @@
 
 include tools/sim.mk
 
-CHECK_DIR := build/checks
+CHECK_DIR := $(BUILD)/checks
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 MACRO_MODELS := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
