@@ -8,9 +8,12 @@ high, with eight SRAM macros inside. It runs on two clocks, ``clk`` at
 and the clock trunks are routed on met4 and met5. The chip routes over the
 block only on the reserved met4 tracks that cross it clear of the macros.
 
-The figures below are those of the release layout, built and checked from a
-clean checkout of commit 2514a16 in the release run signoff-11
-(``runs/release-1.1.rst``). Each table names the run or the make target that
+The figures below are those of the release layout of release 1.2, which is
+release 1.1's layout with ECO 1, built and checked from a clean checkout of
+commit 3fd33c4 in the release run signoff-12 (``runs/release-1.2.rst``).
+ECO 1 makes an empty event carry the detect pass's trigger count in bits
+57:48 (``doc/interface.rst``, Events), adds 13 cells and changes no port,
+pin or timing model. Each table names the run or the make target that
 gives its figures. The sign-off command passes on this layout, but two rules
 of the project's rule report are still open, so the block is not signed off
 against the requirements' exit criteria (see Not checked).
@@ -18,11 +21,11 @@ against the requirements' exit criteria (see Not checked).
 Views
 -----
 
-``make handoff`` builds every view from the final database into
-``build/pfit/handoff`` and checks it. The abstract and the two timing models
-are also committed under ``handoff/``. The sign-off command compares the
-committed copies with the ones just built, and ``make handoff-refresh``
-renews them. GDS, netlist and parasitics are not committed.
+``make eco1-handoff`` builds every view from the ECO's final database into
+``build/pfit_eco1/handoff`` and checks it. The abstract and the two timing
+models are also committed under ``handoff/``. The ECO's sign-off
+configuration compares the committed copies with the ones just built, and
+``make eco1-handoff-refresh`` renews them. GDS, netlist and parasitics are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +38,7 @@ renews them. GDS, netlist and parasitics are not committed.
      - ``pfit.gds``
      - The final layout with the cells' and macros' own layouts merged in.
        Pin shapes are on the drawing datatype as well as the pin datatype.
-       DRC and LVS clean in release run signoff-11.
+       DRC and LVS clean in release run signoff-12.
    * - abstract
      - ``pfit.lef``
      - Pins, outline and obstructions, checked against the routed database
@@ -186,7 +189,7 @@ SRAMs' own met4 obstruction blocks it anyway. A used SRAM pin on such a
 track is reached by a via set into the pin, whose met4 landing reaches
 0.005 um past the macro edge, so the routed block has 56 shapes of 54 nets
 on these closed tracks, each 0.005 um long (``make rule-report``,
-release 1.1).
+release 1.2).
 
 .. list-table:: Reserved met4 tracks open across the block (``make lef-check``)
    :header-rows: 1
@@ -268,7 +271,7 @@ block's registers, so the chip balances its tree against that insertion
 delay. The chip does not balance ``ring_clk``, and the ring ports count from
 the ``ring_clk`` pin.
 
-.. list-table:: Clock insertion and skew (``make handoff``, model sessions, release 1.1)
+.. list-table:: Clock insertion and skew (``make eco1-handoff``, model sessions, release 1.2)
    :header-rows: 1
 
    * - clock
@@ -279,13 +282,13 @@ the ``ring_clk`` pin.
      - skew (ns)
    * - ``clk``
      - slow
-     - 7,855 registers, 16 SRAM clock pins
+     - 7,858 registers, 16 SRAM clock pins
      - 2.462 to 3.112
      - 2.850
      - 0.390
    * - ``clk``
      - fast
-     - 7,855 registers, 16 SRAM clock pins
+     - 7,858 registers, 16 SRAM clock pins
      - 0.910 to 1.172
      - 1.046
      - 0.166
@@ -370,7 +373,7 @@ other side of the edge. An output changes between the early and the late
 figure after the edge, into 10 fF. Each figure is the worst of the
 interface's ports.
 
-.. list-table:: Port timing at the pins (``make model-check``, release run signoff-11)
+.. list-table:: Port timing at the pins (``make model-check`` in the ECO's build, release run signoff-12)
    :header-rows: 1
 
    * - interface
@@ -462,7 +465,7 @@ block's, and every pin load equal to the block's net load at that corner::
    model: fast model agrees with the routed block: 343 ports, timing within 1.9 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
 
 Given the slow model in place of the fast one
-(``make model-check MODEL_LIB_fast=build/pfit/handoff/pfit_slow.lib``), the
+(``make model-check MODEL_LIB_fast=build/pfit/handoff/pfit_slow.lib`` on the base), the
 check fails.
 
 Resets
@@ -552,7 +555,7 @@ both clocks run at 25 MHz. ``scan_en`` enables every clock gate, and
 ``rst_n`` and ``ring_rst_n`` high itself. In functional mode both are 0. The
 SRAMs' content is not defined after scan.
 
-.. list-table:: Chains of the handed-over netlist (``make handoff``, chain trace, release run signoff-11)
+.. list-table:: Chains of the handed-over netlist (``make eco1-handoff``, chain trace, release run signoff-12)
    :header-rows: 1
    :widths: 8 14 14 10 8 23 23
 
@@ -581,7 +584,7 @@ SRAMs' content is not defined after scan.
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
-     - 1,120
+     - 1,123
      - ``u_ring.thr[941]$_DFF_PP1_``
      - ``u_ring.thr[6]$_DFF_PP1_``
    * - 3
@@ -624,12 +627,12 @@ Each chain runs from its ``scan_in`` port through the scan data pin of every
 flop, in the order of the list above, to its ``scan_out`` port, and a bit
 appears at ``scan_out`` after as many shift edges as the chain has flops.
 Repair put buffers and pairs of inverters into some links, and no link
-inverts. The chain trace, run by ``make handoff`` on the final database,
-follows every link from port to port and holds the order to the stitch list
-of the placement stage, and a copy of that list with two flops swapped fails
-it. In release run signoff-11 the scan shift test then ran 512 bits through
-every chain of ``build/pfit/handoff/pfit.v`` with no bit wrong
-(``make scan-shift SCAN_NETLIST=build/pfit/handoff/pfit.v``).
+inverts. The chain trace, run by ``make eco1-handoff`` on the final database,
+follows every link from port to port and holds the order to the stitch list,
+which is that of the placement stage with the ECO's three registers in
+chain 2. A copy of the list with two flops swapped failed it on the base. In
+release run signoff-12 the scan shift test then ran 512 bits through every
+chain of ``build/pfit_eco1/handoff/pfit.v`` with no bit wrong.
 
 Power
 -----
@@ -643,13 +646,13 @@ Power
      - source
    * - power at the testbench workload, typical corner, 80 MHz
      - 129.3 mW, of which 80.8 mW in the SRAMs (estimate)
-     - release run signoff-11, check power
+     - release run signoff-12, check power
    * - static drop, fed at the met5 pins, on ``VGND``
      - 0.39% (7.0 mV), against 3% (estimate)
-     - release run signoff-11, check ir
+     - release run signoff-12, check ir
    * - static drop, fed at the met5 pins, on ``VPWR``
-     - 0.37% (6.7 mV), against 3% (estimate)
-     - release run signoff-11, check ir
+     - 0.37% (6.8 mV), against 3% (estimate)
+     - release run signoff-12, check ir
 
 The SRAMs have a typical view only. Each is counted at its Liberty power
 plus 6 mW, so both figures are estimates.

@@ -20,7 +20,10 @@ the database of the one before: ``floorplan``, ``rules``, ``scan``, ``tap``,
 ``groute`` (global route and antenna repair), ``croute`` (the clock trunk
 routed alone), ``cbal`` (balance, slew and antennas of the routed tree),
 ``route`` (detailed route around the trunk), ``eco`` (repair on the
-extracted routed database) and ``final`` (fill). The
+extracted routed database) and ``final`` (fill). ECO 1 has two stages of its
+own on the base's final database, ``edit`` and ``final``, in
+``build/pfit_eco1``; its rows give the ECO layout's figures, and the
+overflow column does not apply to them. The
 record of each run that decided something is linked from the first column.
 
 .. list-table::
@@ -384,6 +387,30 @@ record of each run that decided something is linked from the first column.
      - 23
      - 0
      - 586,698
+
+   * - `eco1-a, eco1-b, eco1-c <eco1-trigger-count.rst>`_
+     - work tree on 3fd33c4, ECO on the base's final database, patched
+       netlist b8382cde
+     - ECO final: sign-off of the ECO without the function checks, then
+       frozen and gate-level runs; the first run stopped on a name clash
+     - 0.944
+     - 0
+     - 0.088
+     -
+     - 0
+     - 586,857
+
+   * - `signoff-12 <release-1.2.rst>`_
+     - 3fd33c4 from a clean checkout, base netlist 9e20972b, patched
+       netlist b8382cde
+     - make signoff on the base and ECO 1: sign-off pass on both (and the
+       release bars), rule report two misses on both
+     - 0.944
+     - 0
+     - 0.088
+     -
+     - 0
+     - 586,857
 
 Netlists are named by the first eight digits of their SHA-256. The place-1
 figures are from global placement, before any repair of slew and load.
