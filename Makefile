@@ -134,6 +134,7 @@ ci: ci-function ci-flow
 	$(MAKE) handoff-sdc-check
 	$(MAKE) -j 3 formal
 	$(MAKE) eco1-function
+	$(MAKE) eco1-formal
 
 # testbench, coverage and mutants on the RTL
 .PHONY: ci-function

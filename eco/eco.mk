@@ -39,6 +39,11 @@ eco1-signoff: eco1
 eco1-handoff-refresh: eco1
 	$(ECO1_MAKE) handoff-refresh
 
+# the proofs behind the mutant survivors, on the patched RTL
+.PHONY: eco1-formal
+eco1-formal: eco1-source
+	$(ECO1_MAKE) -j 3 formal
+
 # the patched testbench on the patched RTL, which CI runs so that the patch
 # cannot fall behind the base
 .PHONY: eco1-function

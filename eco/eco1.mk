@@ -15,3 +15,4 @@ INPUTS_final := $(BUILD)/edit/pfit.odb $(BASE_BUILD)/groute/pin_vias.txt $(SDC_F
 PLACED_DB := $(BASE_BUILD)/detail/pfit.odb
 PLACED_UTILIZATION := $(BASE_BUILD)/detail/utilization.txt
 SCAN_CHAINS := $(BUILD)/edit/scan_chains.txt
+RTL_SOURCE := $(BUILD)/source/rtl

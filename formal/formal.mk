@@ -6,12 +6,14 @@ FORMAL_PROOFS := seq_equal detect_reset detect_start ingest_stale template_reads
 MUTANTS := $(FORMAL_DIR)/mutants
 
 # RTL copies without the concurrent assertions, which the formal front end
-# does not read
-$(FORMAL_DIR)/rtl/%.sv: rtl/%.sv
+# does not read. An ECO build takes them from its patched copy.
+RTL_SOURCE ?= rtl
+
+$(FORMAL_DIR)/rtl/%.sv: $(RTL_SOURCE)/%.sv
 	@mkdir -p $(@D)
 	sed -e '/^ *\([a-z_]*: *\)\?assert property/d' $< > $@
 
-FORMAL_RTL := $(patsubst rtl/%,$(FORMAL_DIR)/rtl/%,$(RTL_FILES))
+FORMAL_RTL := $(patsubst $(RTL_SOURCE)/%,$(FORMAL_DIR)/rtl/%,$(RTL_FILES))
 
 # A mutant is a copy of one RTL file with changes made by sed, under its own
 # module name or renamed to NAME_mutant to sit beside the original. The rule

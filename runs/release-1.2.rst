@@ -99,8 +99,10 @@ excepted), ``goals`` (the four ECO goals besides the specification's),
 
 Timing through the SRAMs rests on their typical-only view and is an
 estimate. The mutant survivors on the patched RTL are the four of the base,
-at the same statements. ``make formal`` proves them on the base's RTL; on
-the patched copy they were not proved again.
+at the same statements. ``make formal`` proves them on the base's RTL. The
+release run did not prove them on the patched copy; ``make eco1-formal``,
+added after it, proves all five properties there (each with its
+counter-check failing as it must), in the work tree and in CI.
 
 The project's own checks in signoff-12
 --------------------------------------

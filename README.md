@@ -85,7 +85,7 @@ shown, except where a cell gives both.
 | outline | about 2:1 at 45% | 2.05:1, 44.8% placed, 47.4% routed | rule report |
 | DRC and LVS | clean | 0 markers, clean | sign-off drc, lvs |
 | coverage | 90% lines and branches | 97.1% and 94.8% | sign-off coverage |
-| mutants | 85% and 70% | 96.7% and 85%; the four survivors are proved to change no output on the base's RTL | sign-off mutants, `make formal` |
+| mutants | 85% and 70% | 96.7% and 85%; the four survivors are proved to change no output, on the base's RTL and on the patched copy | sign-off mutants, `make formal`, `make eco1-formal` |
 | power, typical corner, workload | recorded | 129.3 mW (80.8 mW in the SRAMs), estimate | sign-off power |
 | ECO 1 frozen figures | 40 cells added, 10 removed, 0 moved, 200 nets rerouted at most | 13 added, 0 removed, 0 moved, 43 nets rerouted | sign-off frozen and goals |
 
@@ -113,7 +113,7 @@ sign-off command `signoff`, which judges the design.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: the testbench, coverage and mutants under `signoff run --only`, the flow through placement, the floorplan and scan check, the equivalence of the placed netlist with the RTL, `signoff run --early` on the placed design, the handed-over constraints read into a fresh timer session, the proofs behind the mutant survivors, and the patched testbench on the patched RTL (`signoff run signoff/pfit_eco1.toml --only lock,design,bench`) |
+| `make ci` | the test command of CI: the testbench, coverage and mutants under `signoff run --only`, the flow through placement, the floorplan and scan check, the equivalence of the placed netlist with the RTL, `signoff run --early` on the placed design, the handed-over constraints read into a fresh timer session, the proofs behind the mutant survivors, and the patched testbench and those proofs on the patched RTL (`signoff run signoff/pfit_eco1.toml --only lock,design,bench`, `make eco1-formal`) |
 | `make signoff` | every stage from the RTL to GDS and the hand-off views, the whole `signoff run signoff/pfit.toml`, then the project's own checks (rule report, clock skew and insertion, scan shift through every chain, four-state reset check); then the same for ECO 1 (`make eco1-signoff`) |
 | `make eco1` | ECO 1: the patch applied to a copy in `build/pfit_eco1/source`, its synthesis, and the ECO's stages on the base's final database, to GDS |
 | `make eco1-handoff`, `make eco1-handoff-refresh` | the hand-off views of the ECO layout in `build/pfit_eco1/handoff`, and the committed LEF and Liberty models renewed from them |
