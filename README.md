@@ -30,7 +30,9 @@ ECO's.
 and judged both (run signoff-12, `runs/release-1.2.rst`). The sign-off
 command gave SIGNOFF PASS on the base and on the ECO in both modes at all
 corners, and `--release` passed on both configurations in the same clone.
-The commits after 3fd33c4 hold records, documents and pictures, and `make eco1-formal`, which CI runs since: the proofs behind the mutant survivors on the patched RTL.
+The commits after 3fd33c4 hold records, documents and pictures, and
+`make eco1-formal` (the proofs behind the mutant survivors on the patched
+RTL), which CI runs since.
 
 The block is not signed off. Two rules of the project's rule report still
 miss on both layouts, so the requirements' exit criteria are not all met.
