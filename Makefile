@@ -19,7 +19,7 @@ NETLIST := $(BUILD)/synth/pfit.v
 FUNC_SDC := constraints/pfit_func.sdc
 SHIFT_SDC := constraints/pfit_shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/pfit_shared.sdc /opt/signoff/sdc.tcl
-FLOW_FILES := flow/settings.tcl flow/common.tcl
+FLOW_FILES := flow/settings.tcl flow/common.tcl flow/clock_trunk.tcl
 
 # The flow times shift paths too, so that they get hold repair.
 FLOW_ENV := BUILD=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) SCAN_EN_FREE=1 OPENROAD=$(OPENROAD) LAYOUT_COMMAND="$(PNR)"
