@@ -67,7 +67,7 @@
       "+test=extremes",
       "+test=malformed",
       "+test=passthrough",
-      "+test=amplitude"
+      "+test=amplitude,empty_counts"
     ]
   },
   "spec": "doc/interface.rst",

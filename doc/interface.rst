@@ -367,8 +367,9 @@ amplitude zero, and the energy of the record itself
 (``E = sum over n of x[n]^2``). In place of the onset it carries the number
 of triggers that the detect pass found, 0 to 4. A table can only empty in
 its first iteration, so a count above zero is the number of pulses that the
-solver dropped, which the host's live-time accounting needs. The netlist of
-release 1.1 gives zero in this field, and ECO 1 adds the count.
+solver dropped, which the host's live-time accounting needs. Releases 1.0
+and 1.1 give zero in this field; release 1.2 adds the count by ECO, and
+release 1.3 has it in the RTL.
 
 .. list-table:: Event word
    :header-rows: 1

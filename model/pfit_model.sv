@@ -468,9 +468,11 @@ package pfit_model;
       res.edge_excluded = edge_excluded;
       res.late_triggers = late_triggers;
       res.energy = (size == 0) ? energy_x : energy;
+      // a table empties only in its first iteration, so the detect pass's triggers are the
+      // pulses dropped, and the empty event carries their count in the onset field
       if (size == 0) begin
         res.empty = 1;
-        res.words.push_back(event_word(pixel, 0, 0, 1, 1, 0, energy_x));
+        res.words.push_back(event_word(pixel, res.found[0], 0, 1, 1, 0, energy_x));
       end else begin
         for (int j = 0; j < size; j++) begin
           res.onset[j] = onset[j];

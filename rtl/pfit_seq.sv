@@ -98,6 +98,7 @@ module pfit_seq
   logic [3:0]               keep;
 
   logic [40:10]             record_energy;
+  logic [2:0]               trigger_count;
   logic [40:10]             residual_energy;
   logic                     energy_known;
   logic                     empty;
@@ -606,6 +607,7 @@ module pfit_seq
     if ((state == S_PASS) && pass_complete) begin
       if (step == STEP_DETECT) begin
         record_energy <= energy[40:10];
+        trigger_count <= found;
       end
       if (((step == STEP_SUB_LAST) && pass_energy) || (step == STEP_ENERGY)) begin
         residual_energy <= energy[40:10];
@@ -623,8 +625,10 @@ module pfit_seq
       push_word[45] <= (event_index == event_count - 3'd1);
       push_word[44] <= empty;
       push_word[23:0] <= energy_field;
+      // an empty event counts the triggers of the detect pass, all dropped
       if (empty) begin
-        push_word[57:46] <= '0;
+        push_word[57:48] <= {7'd0, trigger_count};
+        push_word[47:46] <= '0;
         push_word[43:24] <= '0;
       end else begin
         push_word[57:48] <= onset[event_index[1:0]];

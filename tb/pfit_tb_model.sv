@@ -230,6 +230,18 @@ module pfit_tb_model;
     $display("model: malformed records checked");
   endtask
 
+  // an empty event carries the detect pass's trigger count, with phase and amplitude zero
+  function automatic void expect_empty_word(string label, int count);
+    bit [63:0] word;
+    if (!model.result.empty || model.result.words.size() != 1) begin
+      fail($sformatf("%s: not one empty event: %s", label, model.outcome));
+      return;
+    end
+    word = model.result.words[0];
+    if (word[57:48] != count || word[47:46] != 0 || word[43:24] != 0 || !word[45] || !word[44])
+      fail($sformatf("%s: empty event %s, expected count %0d", label, event_text(word), count));
+  endfunction
+
   task automatic zero_template();
     pulse_set pulses;
     record_t zero;
@@ -243,6 +255,20 @@ module pfit_tb_model;
     $display("model: zero template %s", model.outcome);
     if (!model.result.empty || model.result.dropped_floor != 1)
       fail("zero template did not drop the pulse");
+    expect_empty_word("zero template", 1);
+
+    // every pulse drops, and the detect pass stops at four
+    for (int count = 0; count <= 5; count++) begin
+      pulses = new();
+      pulses.noise = 3.0;
+      for (int i = 0; i < count; i++) pulses.add(100.0 + 180.0 * real'(i) + 0.3, 4000.0);
+      pulses.render(record, rng);
+      void'(send(record, pulse_user(count), BEATS));
+      $display("model: %0d pulses, zero templates %s", count, model.outcome);
+      expect_empty_word($sformatf("%0d pulses, zero templates", count), (count > 4) ? 4 : count);
+      if (model.result.dropped_floor != ((count > 4) ? 4 : count))
+        fail($sformatf("%0d pulses, zero templates: %s", count, model.outcome));
+    end
     load_templates(scale);
   endtask
 
@@ -257,6 +283,7 @@ module pfit_tb_model;
     $display("model: pulse at the record end %s", model.outcome);
     if (!model.result.empty || model.result.dropped_floor != 1)
       fail("pulse at the record end not dropped by the pivot floor");
+    expect_empty_word("pulse at the record end", 1);
   endtask
 
   initial begin
