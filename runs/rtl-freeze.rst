@@ -26,3 +26,23 @@ by the CI floorplan check and the rule report:
    * - utilization
      - 44.8% placed (after the scan swap and taps, before the clock tree),
        47.5% routed
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - commit
+     - change
+     - reason and checks
+   * - d2196f1
+     - trigger count in empty events (``rtl/pfit_seq.sv``, the model and
+       the bench)
+     - Released as ECO 1 of release 1.2, since the host's live-time
+       accounting needs the count (``doc/interface.rst``, Events).
+       The patch of that release was applied as it stood, so the RTL equals
+       the copy that release 1.2's sign-off ran (bench, coverage, mutants,
+       equiv and rtl on the ECO). The bench runs ``empty_counts`` after
+       ``amplitude``. The netlist has 33,434 cells (``synthesis-2.rst``).
