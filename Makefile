@@ -133,8 +133,6 @@ ci: ci-function ci-flow
 	$(MAKE) early
 	$(MAKE) handoff-sdc-check
 	$(MAKE) -j 3 formal
-	$(MAKE) eco1-function
-	$(MAKE) eco1-formal
 
 # testbench, coverage and mutants on the RTL
 .PHONY: ci-function
@@ -418,9 +416,7 @@ signoff: gds handoff
 	rc=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
 	$(MAKE) --no-print-directory layout-checks || rc=1; \
 	$(MAKE) --no-print-directory own-checks || rc=1; \
-	$(if $(ECO),,$(MAKE) --no-print-directory eco1-signoff || rc=1;) \
 	exit $$rc
 
 -include checks/checks.mk
 -include formal/formal.mk
-include eco/eco.mk

@@ -13,7 +13,7 @@ proc clock_source {iterm} {
       break
     }
     set inst [$driver getInst]
-    set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
     if {$cell eq ""} {
       break
     }
