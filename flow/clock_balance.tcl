@@ -327,6 +327,143 @@ while {$changed && $rounds < $clock_balance_rounds} {
   }
 }
 
+# wire below met4 beyond the allowance, by trunk net
+proc low_length_by_net {wires} {
+  set lengths {}
+  dict for {name shapes} $wires {
+    lassign [trunk_low_length [dict create $name $shapes]] nets length
+    if {$nets} {
+      dict set lengths $name $length
+    }
+  }
+  return $lengths
+}
+
+# Drops, spines and taps are routed along with the whole trunk, and routed
+# again alone beside it they take met1 to met3 for hundreds of um, so a cell
+# on a trunk net whose pins span more than this stays where it is.
+set landing_span [dbu 100.0]
+proc on_long_trunk_net {inst wires} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![dict exists $wires [$net getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      set box [$other getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      return 1
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $::landing_span} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A trunk pin whose free met4 track another trunk net took is reached from
+# met1 to met3 beyond the allowance. Its cell moves to a place where a track
+# clear of the other trunk wires lies over the pin, and its nets are routed
+# again. A round that leaves more nets or more wire below met4 ends the
+# mending, and is taken back unless the antenna check changed cells in it.
+proc mend_trunk_landings {dir} {
+  for {set round 0} {$round < $::clock_landing_rounds} {incr round} {
+    set wires [trunk_wires]
+    lassign [trunk_low_length $wires] nets length
+    set before [low_length_by_net $wires]
+    set cells [lmap inst [low_landing_cells $wires] {
+      if {[on_long_trunk_net $inst $wires]} continue
+      set inst
+    }]
+    puts [format "clock: landing round %d, %d trunk nets with %.1f um below met4, %d cells to move" $round $nets $length [llength $cells]]
+    if {[llength $cells] == 0} {
+      return
+    }
+    write_clock_wires [clock_trunk_nets] $dir/landing_${round}_before.txt
+    set places [lmap inst $cells {list $inst [$inst getLocation]}]
+    foreach inst $cells {
+      $inst setPlacementStatus PLACED
+    }
+    global_route -start_incremental
+    set own {}
+    foreach inst $cells {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $wires [$net getName]]} {
+          dict set own [$net getName] 1
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+      }
+    }
+    set others {}
+    dict for {name shapes} $wires {
+      if {[dict exists $own $name]} {
+        continue
+      }
+      foreach shape $shapes {
+        if {[lindex $shape 0] eq "met4"} {
+          lappend others [lrange $shape 1 end]
+        }
+      }
+    }
+    align_trunk_cells $cells $others
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    global_route -end_incremental
+    route_clock_trunk $dir landing_$round
+    set mended [mend_trunk_antennas $dir landing_$round]
+    set after_wires [trunk_wires]
+    lassign [trunk_low_length $after_wires] after_nets after_length
+    set after [low_length_by_net $after_wires]
+    set grown {}
+    dict for {name um} $after {
+      set was [expr {[dict exists $before $name] ? [dict get $before $name] : 0}]
+      if {$um > $was + 1.0} {
+        lappend grown [format "%s %.1f to %.1f um" $name $was $um]
+      }
+    }
+    if {[llength $grown]} {
+      puts "clock: landing round $round, longer below met4: [join [lrange $grown 0 9] {, }]"
+    }
+    set better [expr {($after_length < $length && $after_nets <= $nets) || ($after_nets < $nets && $after_length <= $length)}]
+    if {!$better && $mended == 0} {
+      puts [format "clock: landing round %d left %d nets with %.1f um, so it is taken back" $round $after_nets $after_length]
+      global_route -start_incremental
+      foreach place $places {
+        lassign $place inst location
+        $inst setPlacementStatus PLACED
+        $inst setLocation {*}$location
+        $inst setPlacementStatus LOCKED
+      }
+      foreach net [clock_trunk_nets] {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      read_clock_wires $dir/landing_${round}_before.txt
+      detailed_placement
+      check_placement -verbose
+      global_connect
+      global_route -end_incremental
+      return
+    }
+    if {!$better} {
+      return
+    }
+  }
+}
+
+mend_trunk_landings $dir
+
 report_clock_skew -digits 3 > $dir/skew.txt
 lassign [trunk_low_length [trunk_wires]] nets length
 puts [format "clock: %d balance rounds, %d trunk nets with %.1f um below met4 beyond the pin allowance" $rounds $nets $length]

@@ -277,10 +277,10 @@ proc pin_has_landing {box dx blockages} {
 # their trunk pins, since a pin under a strap or beside a reserved track
 # otherwise reaches its via stack on met1 to met3, beyond the allowance.
 # They are then locked, and the legalizer moves the other cells around them.
-proc align_trunk_cells {insts} {
+proc align_trunk_cells {insts {extra {}}} {
   set block [ord::get_db_block]
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
-  set all_blockages [met4_blockages]
+  set all_blockages [concat [met4_blockages] $extra]
   set trunk {}
   foreach net [clock_trunk_nets] {
     dict set trunk [$net getName] 1
@@ -473,6 +473,42 @@ proc trunk_wires {} {
     dict set wires [$net getName] [lsort [wire_shapes $net]]
   }
   return $wires
+}
+
+# Trunk cells with a pin whose way in runs below met4 beyond the allowance,
+# each found as the pin nearest to such a piece of its net
+proc low_landing_cells {wires} {
+  set block [ord::get_db_block]
+  set access [dbu $::rule_pin_access]
+  set cells {}
+  dict for {name shapes} $wires {
+    set iterms [[$block findNet $name] getITerms]
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      if {$layer ni {li1 met1 met2 met3}} {
+        continue
+      }
+      set nearest ""
+      set best 1e18
+      foreach iterm $iterms {
+        set box [$iterm getBBox]
+        if {$x0 >= [$box xMin] - $access && $x1 <= [$box xMax] + $access
+            && $y0 >= [$box yMin] - $access && $y1 <= [$box yMax] + $access} {
+          set nearest ""
+          break
+        }
+        set gap [expr {max(0, [$box xMin] - $x1, $x0 - [$box xMax]) + max(0, [$box yMin] - $y1, $y0 - [$box yMax])}]
+        if {$gap < $best} {
+          set best $gap
+          set nearest [$iterm getInst]
+        }
+      }
+      if {$nearest ne "" && ![[$nearest getMaster] isBlock]} {
+        dict set cells [$nearest getName] $nearest
+      }
+    }
+  }
+  return [dict values $cells]
 }
 
 proc trunk_low_length {wires} {

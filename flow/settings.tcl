@@ -194,6 +194,8 @@ set clock_landing_inset 0.2
 set clock_landing_half_width 0.165
 # farthest a trunk cell moves to find a free met4 track, in sites
 set clock_align_sites 16
+# rounds of moving trunk cells whose way in runs below met4
+set clock_landing_rounds 3
 # rounds of the balance on the routed tree
 set clock_balance_rounds 3
 # A branch keeps a delay buffer while it would then end more than this share
