@@ -48,7 +48,7 @@ $(BUILD)/lef/%.lef: $(MACRO_LEF_DIR)/%.lef
 # stage is redone when the content of one of its inputs changes. An ECO
 # build (ECO=name) has stages of its own, on the base's final database.
 ifeq ($(ECO),)
-STAGES := floorplan rules scan tap pdn gplace place detail cts groute croute cbal route eco final
+STAGES := floorplan rules scan tap pdn gplace place detail cts spares groute croute cbal route eco final
 SCRIPT_floorplan := flow/floorplan.tcl
 SCRIPT_rules := flow/rules.tcl
 SCRIPT_scan := flow/scan_swap.tcl
@@ -56,6 +56,7 @@ SCRIPT_tap := flow/tap.tcl
 SCRIPT_pdn := flow/pdn.tcl
 SCRIPT_gplace := flow/global_place.tcl
 SCRIPT_place := flow/scan_stitch.tcl
+SCRIPT_spares := flow/spares.tcl
 SCRIPT_detail := flow/detail_place.tcl
 SCRIPT_cts := flow/cts.tcl
 SCRIPT_groute := flow/global_route.tcl
@@ -74,7 +75,8 @@ INPUTS_gplace := $(BUILD)/pdn/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
 INPUTS_place := $(BUILD)/gplace/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
 INPUTS_detail := $(BUILD)/place/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
 INPUTS_cts := $(BUILD)/detail/pfit.odb $(SDC_FILES) $(MACRO_LIBS) tools/layout_hooks.tcl
-INPUTS_groute := $(BUILD)/cts/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
+INPUTS_spares := $(BUILD)/cts/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
+INPUTS_groute := $(BUILD)/spares/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
 INPUTS_croute := $(BUILD)/groute/pfit.odb $(MACRO_LIBS) tools/layout_hooks.tcl
 INPUTS_cbal := $(BUILD)/groute/pfit.odb $(BUILD)/croute/pfit.odb $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS) tools/layout_hooks.tcl flow/clock_route.tcl
 INPUTS_route := $(BUILD)/cbal/pfit.odb $(SDC_FILES) $(MACRO_LIBS) tools/layout_hooks.tcl
@@ -91,7 +93,7 @@ $(BUILD)/$(1)/inputs.sha256: FORCE $(INPUTS_$(1))
 $(BUILD)/$(1)/pfit.odb: $(BUILD)/$(1)/inputs.sha256
 	rm -f $$@
 	$(FLOW_ENV) $$(PNR) $(SCRIPT_$(1)) > $(BUILD)/$(1)/log.txt 2>&1 || { tail -30 $(BUILD)/$(1)/log.txt; exit 1; }
-	@grep -h '^\(floorplan\|macro\|rules\|scan\|pdn\|stitch\|check\|timing\|utilization\|detail\|cts\|clock\|route\|eco\|final\):' $(BUILD)/$(1)/log.txt || true
+	@grep -h '^\(floorplan\|macro\|rules\|scan\|pdn\|stitch\|spares\|check\|timing\|utilization\|detail\|cts\|clock\|route\|eco\|final\):' $(BUILD)/$(1)/log.txt || true
 
 .PHONY: $(1)
 $(1): $(BUILD)/$(1)/pfit.odb
@@ -122,7 +124,7 @@ $(BUILD)/place/check.pass: $(BUILD)/place/pfit.odb checks/floorplan.tcl $(FLOW_F
 	touch $@
 
 .PHONY: ci-flow
-ci-flow: $(NETLIST) place sdc-check check
+ci-flow: $(NETLIST) place sdc-check check spares
 
 # CI after the flow: the placed netlist against the RTL, and sign-off's
 # early checks on the placed design, the handed-over constraints read into
@@ -179,9 +181,9 @@ $(BUILD)/final/pfit.gds: $(BUILD)/final/pfit.odb flow/gds.py $(MACRO_LEFS)
 	grep '^gds:' $(BUILD)/final/gds.log
 	mv $(BUILD)/final/pfit.part.gds $@
 
-# layout checks on the final database: the rule report, and clock skew and
+# layout checks on the final database: the rule report, clock skew and
 # insertion in both modes at both corners, on sign-off's parasitics when they
-# are newer than the layout
+# are newer than the layout, and the reach of the spare cells
 CHECK_ENV := BUILD=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OPENROAD=$(OPENROAD)
 SIGNOFF_OUT ?= build/signoff/pfit
 SPEF_slow := $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
@@ -216,14 +218,28 @@ clock-check: $(BUILD)/final/pfit.odb checks/clock_check.tcl $(FLOW_FILES) $(SDC_
 			|| { tail -5 $(BUILD)/checks/clock/$${mode}_$$corner.log; rc=1; }; \
 	done; done; exit $$rc
 
+# Every register must lie within SPARE_REACH_UM of a spare cell of each kind.
+# SPARE_DB names another database, such as a copy with a group taken out.
+SPARE_REACH_UM ?= 125
+SPARE_DB ?= $(BUILD)/final/pfit.odb
+
+.PHONY: spare-check
+spare-check: $(SPARE_DB) checks/spare_reach.tcl flow/settings.tcl
+	@mkdir -p $(BUILD)/checks
+	rc=0; $(CHECK_ENV) SPARE_DB=$(SPARE_DB) SPARE_REACH_UM=$(SPARE_REACH_UM) $(PNR) checks/spare_reach.tcl \
+		> $(BUILD)/checks/spare_reach.log 2>&1 || rc=1; \
+	grep -h '^\(spares\|miss\):' $(BUILD)/checks/spare_reach.log || { tail -5 $(BUILD)/checks/spare_reach.log; rc=1; }; \
+	exit $$rc
+
 .PHONY: layout-checks
 layout-checks:
 	rc=0; $(MAKE) --no-print-directory rule-report || rc=1; \
-	$(MAKE) --no-print-directory clock-check || rc=1; exit $$rc
+	$(MAKE) --no-print-directory clock-check || rc=1; \
+	$(MAKE) --no-print-directory spare-check || rc=1; exit $$rc
 
 # hand-off views: GDS, abstract, timing models at both corners, the
-# scan-inserted netlist, parasitics, constraints of each mode and the rule
-# report, all from the final database and each checked
+# scan-inserted netlist, parasitics, constraints of each mode, the rule
+# report and the spare cells, all from the final database and each checked
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CHECKS := $(HANDOFF)/check
 VIEW_FILES := flow/views.tcl $(FLOW_FILES) $(MACRO_LIBS)
@@ -362,19 +378,26 @@ $(HANDOFF)/rule_report.txt: $(BUILD)/checks/rule_report.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
+# spare cells for a chip-level change in metal, one line each
+$(HANDOFF)/pfit_spares.txt: $(BUILD)/final/pfit.odb flow/spare_list.tcl
+	@mkdir -p $(HANDOFF_CHECKS)
+	SPARE_DB=$(BUILD)/final/pfit.odb SPARE_LIST=$@ $(PNR) flow/spare_list.tcl > $(HANDOFF_CHECKS)/spare_list.log 2>&1 \
+		|| { tail -20 $(HANDOFF_CHECKS)/spare_list.log; exit 1; }
+	grep -h '^spares:' $(HANDOFF_CHECKS)/spare_list.log
+
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,pfit.gds pfit.lef pfit_slow.lib pfit_fast.lib pfit_slow.spef pfit_fast.spef \
-	pfit.v pfit_func.sdc pfit_shift.sdc rule_report.txt)
+	pfit.v pfit_func.sdc pfit_shift.sdc rule_report.txt pfit_spares.txt)
 
 .PHONY: handoff views
 handoff views: $(HANDOFF_FILES) lef-check abstract-trial model-check
 	ls -l $(HANDOFF_FILES)
 
-# The abstract and the models are committed, and sign-off compares them with
-# the ones just built. This renews the committed copies.
+# The abstract, the models and the spare list are committed, and sign-off
+# compares them with the ones just built. This renews the committed copies.
 .PHONY: handoff-refresh
 handoff-refresh: handoff
 	mkdir -p handoff
-	cp $(HANDOFF)/pfit.lef $(HANDOFF)/pfit_slow.lib $(HANDOFF)/pfit_fast.lib handoff/
+	cp $(HANDOFF)/pfit.lef $(HANDOFF)/pfit_slow.lib $(HANDOFF)/pfit_fast.lib $(HANDOFF)/pfit_spares.txt handoff/
 
 # layout picture for the documents, from the final DEF, with the run that
 # made it in its caption

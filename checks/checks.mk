@@ -21,7 +21,8 @@ endef
 # scan shift
 
 # The routed netlist once the back end has written it, else the placed one.
-# Chain lengths are taken from the stitch stage's list.
+# Chain lengths are taken from the stitch stage's list. The spare flops are
+# scan flops outside the chains until a fix uses them, and are counted apart.
 SCAN_NETLIST ?= $(if $(wildcard $(BUILD)/final/pfit.v),$(BUILD)/final/pfit.v,$(BUILD)/place/pfit.v)
 SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
 SCAN_STAGE := $(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
@@ -41,6 +42,9 @@ $(SCAN_DIR)/pass: $(SCAN_DIR)/inputs.sha256
 		|| { echo "$(SCAN_NETLIST) is older than $(SCAN_CHAINS)"; exit 1; }
 	$(call sim_run,scan_shift_tb,$(SCAN_SOURCES),$(SCAN_ARGS),$(@D)/sim.log)
 	$(call bench_passed,$(@D)/sim.log,^chain [0-9])
+	@awk 'NR == FNR { name = $$2; gsub(/\\/, "", name); chained[name] = 1; next } \
+		$$1 ~ /^sky130_fd_sc_hd__s[e]?df/ { name = $$2; gsub(/\\/, "", name); if (name in chained) inside++; else outside++ } \
+		END { printf "scan: %d scan flops in the chains, %d outside them\n", inside, outside }' $(SCAN_CHAINS) $(SCAN_NETLIST)
 	touch $@
 
 # unknown values after reset

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage cts
+load_stage spares
 load_corners $func_sdc
 apply_padding
 set ::clock_tree_built 1

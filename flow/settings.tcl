@@ -142,6 +142,37 @@ set scan_enable scan_en
 set scan_band 27.2
 set sync_first_stage {stage1}
 
+# spare cells
+# kind and master of each cell of a group
+set spare_cells {
+  flop  sky130_fd_sc_hd__sdfxtp_1
+  mux2  sky130_fd_sc_hd__mux2_2
+  nand2 sky130_fd_sc_hd__nand2_2
+  nor2  sky130_fd_sc_hd__nor2_2
+  xor2  sky130_fd_sc_hd__xor2_1
+  aoi21 sky130_fd_sc_hd__a21oi_2
+  oai21 sky130_fd_sc_hd__o21ai_2
+  inv   sky130_fd_sc_hd__inv_4
+  buf   sky130_fd_sc_hd__buf_4
+  tie   sky130_fd_sc_hd__conb_1
+}
+# greatest spacing of the groups along each band, in um
+set spare_south_pitch 170.0
+set spare_centre_pitch 190.0
+set spare_north_pitch 200.0
+set spare_north_rows 2
+set spare_centre_rows 4
+# the centre band's outer rows of groups stand this far inside its edges
+set spare_centre_margin 30.0
+# groups in each column beside a macro row, spread over its height
+set spare_column_groups 2
+# a group takes the rows nearest its point, and any within reach if those are full
+set spare_group_rows 3
+set spare_reach 20.0
+# A place whose cell lies under a free met4 track costs this much more, in
+# um of distance, so that the spares leave those places to the clock trunk.
+set spare_track_cost 1.0
+
 # detailed placement
 set setup_limit 0.625
 set trial_route_adjustment 0.2

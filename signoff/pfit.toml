@@ -18,3 +18,7 @@ built = "build/pfit/handoff/pfit_slow.lib"
 [[rebuilt]]
 committed = "handoff/pfit_fast.lib"
 built = "build/pfit/handoff/pfit_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/pfit_spares.txt"
+built = "build/pfit/handoff/pfit_spares.txt"
