@@ -415,6 +415,18 @@ doc/layout.png: $(BUILD)/final/pfit.odb flow/layout_picture.tcl flow/settings.tc
 	test $$(stat -c %s $(BUILD)/layout.png) -lt 300000 || { echo "the picture is over 300 kB"; exit 1; }
 	cp $(BUILD)/layout.png $@
 
+# the same picture with the spare groups in place of the clock tree
+.PHONY: spare-picture
+spare-picture: runs/spares-1.png
+
+runs/spares-1.png: $(BUILD)/final/pfit.odb flow/layout_picture.tcl flow/settings.tcl
+	rm -f $(BUILD)/spares.png
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/pfit.def PICTURE=$(BUILD)/spares.png PICTURE_WIDTH=800 \
+		PICTURE_SPARES=1 PICTURE_RUN="$(LAYOUT_RUN)" $(OPENROAD) -gui -exit -no_init -no_splash flow/layout_picture.tcl \
+		> $(BUILD)/spare_picture.log 2>&1 || { tail -20 $(BUILD)/spare_picture.log; exit 1; }
+	test -s $(BUILD)/spares.png
+	cp $(BUILD)/spares.png $@
+
 # chosen nets of a routed DEF, each layer in its own colour, for run records:
 # make net-picture NETS="clock_drop_*" or NET_FILE=names.txt, or windows
 # around pins with what lies below met4 beside them: PINS="inst/pin ..."

@@ -64,7 +64,6 @@ if {[dict size $groups] == 0} {
 # every group complete, every input on its own tie's LO
 set cells 0
 set untied {}
-set unclocked {}
 foreach number [lsort -dictionary [dict keys $groups]] {
   set group [dict get $groups $number]
   set lacking {}
@@ -87,11 +86,7 @@ foreach number [lsort -dictionary [dict keys $groups]] {
         continue
       }
       set net [$iterm getNet]
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        if {$net eq "NULL"} {
-          lappend unclocked [$inst getName]
-        }
-      } elseif {$net eq "NULL" || $tie_net eq "NULL" || $net ne $tie_net} {
+      if {$net eq "NULL" || $tie_net eq "NULL" || $net ne $tie_net} {
         lappend untied [$inst getName]/[[$iterm getMTerm] getName]
       }
     }
@@ -99,9 +94,6 @@ foreach number [lsort -dictionary [dict keys $groups]] {
 }
 if {[llength $untied]} {
   miss "[llength $untied] spare inputs are not on their group's tie LO, the first [lindex $untied 0]"
-}
-if {[llength $unclocked]} {
-  miss "[llength $unclocked] spare flops have no clock, the first [lindex $unclocked 0]"
 }
 
 # cell centres, in database units

@@ -31,11 +31,26 @@ foreach {option value} [list Taps 0 Filler 0 IO 0 GridX $pixel GridY $pixel Disp
 gui::set_heatmap Placement rebuild
 gui::set_display_controls "Heat Maps/Placement Density" visible true
 
+# With PICTURE_SPARES set, the spare cells take the place of the clock tree.
+set spares [expr {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)}]
+if {$spares} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]]} {
+      gui::highlight_inst [$inst getName] 1
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no spare cell in $::env(PICTURE_DEF)"
+  }
+}
+
 # clock trunk, spine, drops and taps with their buffers
 # Highlight groups are drawn in order, each over the one before, and only
 # the first three colours (green, yellow, cyan) stand out against the map.
 # The macros take the last group, blue, which only tints them.
-set groups [list $core_clock 2 clock_trunk* 2 clock_spine* 2 clock_drop_* 1 clock_tap_* 0]
+set groups [expr {$spares ? {} : [list $core_clock 2 clock_trunk* 2 clock_spine* 2 clock_drop_* 1 clock_tap_* 0]}]
 set found {}
 foreach net [$block getNets] {
   foreach {pattern group} $groups {
@@ -65,7 +80,9 @@ foreach inst [$block getInsts] {
 set text_y [expr {-$caption + 4 * $pixel}]
 gui::add_label 0 $text_y "pfit, $::env(PICTURE_RUN)" "bottom left" white 9
 set x [expr {$width * 0.45}]
-foreach {label colour} {"trunk, spine" cyan drops yellow taps green cells "#c04040" SRAM "#8080ff"} {
+set key [expr {$spares ? {"spare groups" yellow cells "#c04040" SRAM "#8080ff"}
+  : {"trunk, spine" cyan drops yellow taps green cells "#c04040" SRAM "#8080ff"}}]
+foreach {label colour} $key {
   gui::add_label $x $text_y $label "bottom left" $colour 9
   set x [expr {$x + (15 + 7 * [string length $label]) * $pixel}]
 }

@@ -164,8 +164,6 @@ set spare_north_rows 2
 set spare_centre_rows 4
 # the centre band's outer rows of groups stand this far inside its edges
 set spare_centre_margin 30.0
-# the buffer that clocks a spare flop from the nearest leaf
-set spare_clock_buffer sky130_fd_sc_hd__clkbuf_8
 # groups in each column beside a macro row, spread over its height
 set spare_column_groups 2
 # a group takes the rows nearest its point, and any within reach if those are full

@@ -203,92 +203,6 @@ foreach {kind master_name} $spare_cells {
 set kinds [lsort -integer -decreasing -index 2 $kinds]
 
 # groups
-# The tree is built, so each spare flop takes the leaf net of the nearest
-# register on the rising edge of the core or the ring clock.
-set sources {}
-set leaves {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isSequential] || [$master isBlock] || [$master findMTerm GCLK] ne "NULL"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {![dict exists $sources [$net getName]]} {
-      dict set sources [$net getName] [clock_source $iterm]
-    }
-    if {[dict get $sources [$net getName]] in [list [list $core_clock 0] [list $ring_clock 0]]} {
-      lappend leaves [list {*}[centre $inst] $net]
-    }
-  }
-}
-proc nearest_leaf {x y} {
-  set best {}
-  set distance 1e18
-  foreach leaf $::leaves {
-    lassign $leaf lx ly net
-    set d [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$d < $distance} {
-      set distance $d
-      set best [list $net $lx $ly]
-    }
-  }
-  return $best
-}
-
-# A spare flop takes its clock from a buffer of its own beside that
-# register, so that the leaf net gains one short branch and not the way to
-# the spare, which broke the clock slew limit at the typical corner. Column
-# groups can lie a few hundred um from the nearest register.
-proc spare_clock {name x y} {
-  lassign [nearest_leaf $x $y] leaf lx ly
-  set master [[ord::get_db] findMaster $::spare_clock_buffer]
-  set width [$master getWidth]
-  set rows {}
-  dict for {row_y segments} $::rows {
-    if {abs($row_y + $::row_height / 2 - $ly) <= 4 * $::reach} {
-      lappend rows [list $row_y [expr {abs($row_y + $::row_height / 2 - $ly)}]]
-    }
-  }
-  set rows [lmap entry [lsort -integer -index 1 $rows] {lindex $entry 0}]
-  set window [lmap box $::met4_boxes {
-    if {[lindex $box 2] < $lx - 8 * $::reach || [lindex $box 0] > $lx + 8 * $::reach} continue
-    set box
-  }]
-  set place {}
-  foreach limit [list $::reach [expr {2 * $::reach}] [expr {4 * $::reach}]] {
-    set place [nearest_place $lx $ly $width 0 $rows $limit $::taken $window]
-    if {[llength $place]} {
-      break
-    }
-  }
-  if {![llength $place]} {
-    error "no place for the clock buffer of $name"
-  }
-  lassign $place bx by orient
-  dict lappend ::taken $by [list $bx [expr {$bx + $width}] 0]
-  dict lappend ::local $by [list $bx [expr {$bx + $width}] 0]
-  set buffer [odb::dbInst_create [ord::get_db_block] $master clock_${name}]
-  $buffer setOrient $orient
-  $buffer setLocation $bx $by
-  $buffer setPlacementStatus FIRM
-  set net [odb::dbNet_create [ord::get_db_block] clock_${name}]
-  set held [$leaf isDoNotTouch]
-  $leaf setDoNotTouch 0
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $leaf
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $net
-    }
-  }
-  $leaf setDoNotTouch $held
-  $buffer setDoNotTouch 1
-  return $net
-}
 set reach [dbu $spare_reach]
 set group_count 0
 set cell_count 0
@@ -334,7 +248,7 @@ foreach point $points {
     }
   }
 
-  # tie net first, then each cell on it, its clock pin on the nearest leaf
+  # tie net first, then every input of each cell on it, the clock pin too
   set tie [odb::dbNet_create $block ${name}_lo]
   set cells {}
   foreach entry $kinds {
@@ -367,11 +281,7 @@ foreach point $points {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
         continue
       }
-      if {[$iterm isClocked]} {
-        set clock [spare_clock ${name}_$kind [expr {$x + $cell_width / 2}] [expr {$y + $row_height / 2}]]
-        $iterm connect $clock
-        $clock setDoNotTouch 1
-      } elseif {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal]} {
         $iterm connect $tie
       }
     }
