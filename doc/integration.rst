@@ -8,24 +8,26 @@ high, with eight SRAM macros inside. It runs on two clocks, ``clk`` at
 and the clock trunks are routed on met4 and met5. The chip routes over the
 block only on the reserved met4 tracks that cross it clear of the macros.
 
-The figures below are those of the release layout of release 1.2, which is
-release 1.1's layout with ECO 1, built and checked from a clean checkout of
-commit 3fd33c4 in the release run signoff-12 (``runs/release-1.2.rst``).
-ECO 1 makes an empty event carry the detect pass's trigger count in bits
-57:48 (``doc/interface.rst``, Events), adds 13 cells and changes no port,
-pin or timing model. Each table names the run or the make target that
-gives its figures. The sign-off command passes on this layout, but two rules
+The figures below are those of the layout of release 1.3, built and checked
+from a clean checkout of commit 6b7ed96 in the release run signoff-13
+(``runs/release-1.3.rst``). Release 1.3 has the trigger count of empty
+events (``doc/interface.rst``, Events) in its RTL and carries 125 groups of
+spare cells for changes in metal (see Spare cells). Its ports and pins are
+those of release 1.2, and its timing models differ from them by the new
+layout. Each table names the run or the make target that gives its
+figures. The sign-off command passes on this layout, but two rules
 of the project's rule report are still open, so the block is not signed off
 against the requirements' exit criteria (see Not checked).
 
 Views
 -----
 
-``make eco1-handoff`` builds every view from the ECO's final database into
-``build/pfit_eco1/handoff`` and checks it. The abstract and the two timing
-models are also committed under ``handoff/``. The ECO's sign-off
-configuration compares the committed copies with the ones just built, and
-``make eco1-handoff-refresh`` renews them. GDS, netlist and parasitics are not committed.
+``make handoff`` builds every view from the final database into
+``build/pfit/handoff`` and checks it. The abstract, the two timing models
+and the spare-cell list are also committed under ``handoff/``. Sign-off
+compares the committed copies with the ones just built, and
+``make handoff-refresh`` renews them. GDS, netlist and parasitics are not
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +40,7 @@ configuration compares the committed copies with the ones just built, and
      - ``pfit.gds``
      - The final layout with the cells' and macros' own layouts merged in.
        Pin shapes are on the drawing datatype as well as the pin datatype.
-       DRC and LVS clean in release run signoff-12.
+       DRC and LVS clean in release run signoff-13.
    * - abstract
      - ``pfit.lef``
      - Pins, outline and obstructions, checked against the routed database
@@ -187,9 +189,9 @@ The widest such shape on this layout is 2.76 um (``make lef-check``).
 A track that meets an SRAM is closed over the whole height of the block. The
 SRAMs' own met4 obstruction blocks it anyway. A used SRAM pin on such a
 track is reached by a via set into the pin, whose met4 landing reaches
-0.005 um past the macro edge, so the routed block has 56 shapes of 54 nets
+0.005 um past the macro edge, so the routed block has 57 shapes of 56 nets
 on these closed tracks, each 0.005 um long (``make rule-report``,
-release 1.2).
+release 1.3).
 
 .. list-table:: Reserved met4 tracks open across the block (``make lef-check``)
    :header-rows: 1
@@ -271,7 +273,7 @@ block's registers, so the chip balances its tree against that insertion
 delay. The chip does not balance ``ring_clk``, and the ring ports count from
 the ``ring_clk`` pin.
 
-.. list-table:: Clock insertion and skew (``make eco1-handoff``, model sessions, release 1.2)
+.. list-table:: Clock insertion and skew (``make handoff``, model sessions, release run signoff-13)
    :header-rows: 1
 
    * - clock
@@ -283,32 +285,32 @@ the ``ring_clk`` pin.
    * - ``clk``
      - slow
      - 7,858 registers, 16 SRAM clock pins
-     - 2.462 to 3.112
-     - 2.850
-     - 0.390
+     - 2.491 to 3.235
+     - 2.935
+     - 0.481
    * - ``clk``
      - fast
      - 7,858 registers, 16 SRAM clock pins
-     - 0.910 to 1.172
-     - 1.046
-     - 0.166
+     - 0.894 to 1.181
+     - 1.068
+     - 0.193
    * - ``ring_clk``
      - slow
      - 1,061 registers
-     - 2.096 to 2.501
-     - 2.301
-     - 0.184
+     - 2.163 to 2.707
+     - 2.401
+     - 0.316
    * - ``ring_clk``
      - fast
      - 1,061 registers
-     - 0.757 to 0.911
-     - 0.836
-     - 0.075
+     - 0.780 to 0.972
+     - 0.858
+     - 0.110
 
 These figures count from an ideal edge at the clock pin, as the timing
 models do. The block's own clock check drives ``clk`` through the
-constraints' ``clkbuf_4`` and reads 3.236 ns of insertion and 0.390 ns of
-skew at the slow corner, 1.217 and 0.166 ns at the fast corner
+constraints' ``clkbuf_4`` and reads 3.371 ns of insertion and 0.481 ns of
+skew at the slow corner, 1.228 and 0.193 ns at the fast corner
 (``make clock-check``), against limits of 3.5 and 0.6 ns. The SRAMs' clock
 pin loads come from their typical-only view, so the ``clk`` figures are
 estimates.
@@ -373,7 +375,7 @@ other side of the edge. An output changes between the early and the late
 figure after the edge, into 10 fF. Each figure is the worst of the
 interface's ports.
 
-.. list-table:: Port timing at the pins (``make model-check`` in the ECO's build, release run signoff-12)
+.. list-table:: Port timing at the pins (``make model-check``, release run signoff-13)
    :header-rows: 1
 
    * - interface
@@ -384,89 +386,91 @@ interface's ports.
      - output late (ns)
    * - records
      - slow
-     - 0.229
-     - 2.367
-     - 3.815
-     - 4.226
+     - 0.040
+     - 2.176
+     - 3.812
+     - 4.292
    * - events
      - slow
-     - 1.807
-     - 1.909
-     - 3.688
-     - 5.079
+     - 0.541
+     - 2.100
+     - 3.862
+     - 5.293
    * - pass-through in
      - slow
-     - -1.146
-     - 2.287
+     - -0.564
+     - 2.224
      -
      -
    * - pass-through out
      - slow
      -
      -
-     - 3.657
-     - 4.493
+     - 3.989
+     - 5.191
    * - ring
      - slow
-     - 3.688
-     - -1.838
-     - 3.154
-     - 4.888
+     - 3.779
+     - -1.862
+     - 3.623
+     - 4.913
    * - scan
      - slow
-     - -0.491
-     - 2.207
-     - 3.278
-     - 4.352
+     - -0.630
+     - 2.259
+     - 3.513
+     - 4.550
    * - records
      - fast
-     - -0.109
-     - 0.907
-     - 1.367
-     - 1.519
+     - -0.151
+     - 0.844
+     - 1.354
+     - 1.518
    * - events
      - fast
-     - 0.582
-     - 0.753
-     - 1.335
-     - 1.827
+     - 0.038
+     - 0.803
+     - 1.376
+     - 1.865
    * - pass-through in
      - fast
-     - -0.513
-     - 0.873
+     - -0.340
+     - 0.855
      -
      -
    * - pass-through out
      - fast
      -
      -
-     - 1.310
-     - 1.593
+     - 1.420
+     - 1.845
    * - ring
      - fast
-     - 1.203
-     - -0.620
-     - 1.129
-     - 1.689
+     - 1.125
+     - -0.583
+     - 1.280
+     - 1.683
    * - scan
      - fast
-     - -0.245
-     - 0.825
-     - 1.177
-     - 1.544
+     - -0.265
+     - 0.835
+     - 1.239
+     - 1.635
 
 The models give the same figures. ``make model-check`` allows each setup,
 hold, early and late figure to differ from the routed block's by 1% of the
 figure or 5 ps, whichever is larger, and each pin load by 2%. It found every
-figure of the 343 ports within 4.6 ps (slow) and 1.9 ps (fast) of the
-block's, and every pin load equal to the block's net load at that corner::
+figure of the 343 ports within its tolerance, at most 32.8 ps (slow) and
+4.3 ps (fast) from the block's, and every pin load equal to the block's net
+load at that corner::
 
-   model: slow model agrees with the routed block: 343 ports, timing within 4.6 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
-   model: fast model agrees with the routed block: 343 ports, timing within 1.9 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
+   model: slow model agrees with the routed block: 343 ports, timing within 32.8 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
+   model: fast model agrees with the routed block: 343 ports, timing within 4.3 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
 
 Given the slow model in place of the fast one
-(``make model-check MODEL_LIB_fast=build/pfit/handoff/pfit_slow.lib`` on the base), the
-check fails.
+(``make model-check MODEL_LIB_fast=build/pfit/handoff/pfit_slow.lib``), the
+check fails on this layout, the first miss being ``evt_ready`` (load 5.1 fF
+in the model against 4.7 fF in the block).
 
 Resets
 ------
@@ -555,7 +559,7 @@ both clocks run at 25 MHz. ``scan_en`` enables every clock gate, and
 ``rst_n`` and ``ring_rst_n`` high itself. In functional mode both are 0. The
 SRAMs' content is not defined after scan.
 
-.. list-table:: Chains of the handed-over netlist (``make eco1-handoff``, chain trace, release run signoff-12)
+.. list-table:: Chains of the handed-over netlist (``make handoff``, chain trace, release run signoff-13)
    :header-rows: 1
    :widths: 8 14 14 10 8 23 23
 
@@ -570,69 +574,176 @@ SRAMs' content is not defined after scan.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk``
-     - 1,119
-     - ``u_ring.thr[409]$_DFF_PP1_``
-     - ``u_ring.thr[417]$_DFF_PP1_``
+     - 1,120
+     - ``u_ring.thr[3]$_DFF_PP1_``
+     - ``u_ring.thr[31]$_DFF_PP1_``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
      - 1,120
-     - ``u_ring.thr[443]$_DFF_PP1_``
-     - ``u_ring.ack$_DFF_PP0_``
+     - ``u_ring.thr[306]$_DFF_PP1_``
+     - ``u_ring.thr[859]$_DFF_PP1_``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
-     - 1,123
-     - ``u_ring.thr[941]$_DFF_PP1_``
-     - ``u_ring.thr[6]$_DFF_PP1_``
+     - 1,120
+     - ``u_ring.thr[592]$_DFF_PP1_``
+     - ``u_ring.thr[600]$_DFF_PP1_``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk``
-     - 1,120
-     - ``u_ring.thr[934]$_DFF_PP1_``
-     - ``u_ring.thr[942]$_DFF_PP1_``
+     - 1,121
+     - ``u_ring.thr[180]$_DFF_PP1_``
+     - ``u_ring.thr[204]$_DFF_PP1_``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
      - 1,120
-     - ``u_ring.thr[913]$_DFF_PP1_``
-     - ``u_ring.thr[513]$_DFF_PP1_``
+     - ``u_ring.thr[714]$_DFF_PP1_``
+     - ``u_ring.thr[754]$_DFF_PP1_``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
      - 1,120
-     - ``u_ring.thr[60]$_DFF_PP1_``
-     - ``u_ring.thr[68]$_DFF_PP1_``
+     - ``u_ring.thr[65]$_DFF_PP1_``
+     - ``u_ring.thr[81]$_DFF_PP1_``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk``
-     - 1,120
-     - ``u_ring.thr[591]$_DFF_PP1_``
-     - ``u_ring.thr[599]$_DFF_PP1_``
+     - 1,121
+     - ``u_ring.thr[737]$_DFF_PP1_``
+     - ``u_ring.thr[745]$_DFF_PP1_``
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``ring_clk``
      - 1,061
-     - ``u_ring.segment[950]$_DFF_P_``
-     - ``u_ring.segment[1049]$_DFF_P_``
+     - ``u_ring.segment[268]$_DFF_P_``
+     - ``u_ring.segment[276]$_DFF_P_``
 
 Each chain runs from its ``scan_in`` port through the scan data pin of every
 flop, in the order of the list above, to its ``scan_out`` port, and a bit
 appears at ``scan_out`` after as many shift edges as the chain has flops.
 Repair put buffers and pairs of inverters into some links, and no link
-inverts. The chain trace, run by ``make eco1-handoff`` on the final database,
-follows every link from port to port and holds the order to the stitch list,
-which is that of the placement stage with the ECO's three registers in
-chain 2. A copy of the list with two flops swapped failed it on the base. In
-release run signoff-12 the scan shift test then ran 512 bits through every
-chain of ``build/pfit_eco1/handoff/pfit.v`` with no bit wrong.
+inverts. The chain trace, run by ``make handoff`` on the final database,
+follows every link from port to port and holds the order to the stitch list
+of the placement stage. A copy of the list with two flops swapped failed it
+on an earlier layout. In release run signoff-13 the scan shift test then
+ran 512 bits through every chain of ``build/pfit/handoff/pfit.v`` with no
+bit wrong. The 125 spare flops are scan flops outside the chains (see Spare
+cells), which the test counts apart.
+
+Spare cells
+-----------
+
+Groups of spare cells are spread over the core for changes made in metal
+after the base layers are fixed. Each group contains ten cells, one of each
+kind below, named ``spare_gNNN_<kind>`` with the group's number ``NNN``.
+Every input of a group's cells, the flop's clock included, is routed to
+the net ``spare_gNNN_lo``, which the group's ``conb_1`` drives low from
+``LO``. The ``HI`` output and every other output are open. Every spare cell and every ``spare_gNNN_lo`` net
+is ``dont_touch``, so that repair neither resizes nor removes them.
+
+.. list-table:: Cells of a group
+   :header-rows: 1
+   :widths: 12 34 54
+
+   * - kind
+     - master
+     - inputs on ``spare_gNNN_lo``
+   * - ``flop``
+     - ``sky130_fd_sc_hd__sdfxtp_1``
+     - ``D``, ``SCD``, ``SCE``
+   * - ``mux2``
+     - ``sky130_fd_sc_hd__mux2_2``
+     - ``A0``, ``A1``, ``S``
+   * - ``nand2``
+     - ``sky130_fd_sc_hd__nand2_2``
+     - ``A``, ``B``
+   * - ``nor2``
+     - ``sky130_fd_sc_hd__nor2_2``
+     - ``A``, ``B``
+   * - ``xor2``
+     - ``sky130_fd_sc_hd__xor2_1``
+     - ``A``, ``B``
+   * - ``aoi21``
+     - ``sky130_fd_sc_hd__a21oi_2``
+     - ``A1``, ``A2``, ``B1``
+   * - ``oai21``
+     - ``sky130_fd_sc_hd__o21ai_2``
+     - ``A1``, ``A2``, ``B1``
+   * - ``inv``
+     - ``sky130_fd_sc_hd__inv_4``
+     - ``A``
+   * - ``buf``
+     - ``sky130_fd_sc_hd__buf_4``
+     - ``A``
+   * - ``tie``
+     - ``sky130_fd_sc_hd__conb_1``
+     - none, ``LO`` drives the net
+
+Every register must lie within 125 um of a spare cell of each kind, measured
+from cell centre to cell centre along x plus y. Registers are the cells with
+an edge-triggered flip-flop in their Liberty view, so latches and clock gates
+do not count, and the spare flops themselves are left out. ``make
+spare-check`` measures this on the final database and also fails when a
+group lacks a kind or a spare input is not on its own group's tie net. It
+prints the worst distance and the 95th percentile for each kind. It is part
+of the layout checks of ``make signoff``, and ``SPARE_REACH_UM`` sets the
+limit.
+
+The spare flops are scan flops outside the scan chains. Their ``SCE`` and
+``SCD`` are tied low and they are not in the stitch list, so the chain trace
+and the scan shift test do not see them. They stay out of the chains until an ECO
+uses them, and an ECO that stitches one into a chain must change the stitch
+list with it. The timing models and the clock check count them among the
+registers on their clock.
+
+``make handoff`` writes the list of spare cells, ``pfit_spares.txt``, and a
+copy is committed as ``handoff/pfit_spares.txt``. It has one line per cell
+after a header line. Coordinates are in um from the die's lower left corner,
+the abstract's origin.
+
+.. list-table:: Columns of ``pfit_spares.txt``
+   :header-rows: 1
+   :widths: 18 82
+
+   * - column
+     - content
+   * - ``instance``
+     - instance name, ``spare_gNNN_<kind>``
+   * - ``master``
+     - cell master
+   * - ``x_um``, ``y_um``
+     - lower left corner of the placed cell
+   * - ``orient``
+     - orientation, as in DEF
+   * - ``clock``
+     - the net on ``CLK`` of a flop (its tie net), else ``-``
+   * - ``input_net``
+     - the net on the cell's inputs, ``-`` for the tie cell
+   * - ``tie``
+     - the tie cell that drives that net, ``-`` for the tie cell
+
+The abstract shows no spare cell or pin, because the spares lie inside the
+block under its obstructions. A change that uses them is therefore made in
+the block's own layout and delivered as a new GDS of the block. The chip
+team picks cells near the logic to be changed by their coordinates in the
+list. To connect a spare input, the change removes the routed wire from
+that pin to ``spare_gNNN_lo`` and routes the new net to the pin. Inputs that
+the change does not use stay on the tie net. A spare flop needs only its
+``D``, ``Q`` and ``CLK`` routed, its clock to the nearest leaf net of the
+clock it needs, while ``SCE`` and ``SCD`` stay on the tie net. The leaf then
+carries one more load, which the change's timing run must cover. A metal-only change keeps every layer up to ``li1`` and alters
+only the contacts from ``li1`` to ``met1`` and the layers above, so it can
+use these cells and the tie cells' outputs but add no cell. An all-layer
+change can add and place new cells as well, and need not use the spares.
 
 Power
 -----
@@ -645,14 +756,14 @@ Power
      - value
      - source
    * - power at the testbench workload, typical corner, 80 MHz
-     - 129.3 mW, of which 80.8 mW in the SRAMs (estimate)
-     - release run signoff-12, check power
+     - 128.2 mW, of which 80.8 mW in the SRAMs (estimate)
+     - release run signoff-13, check power
    * - static drop, fed at the met5 pins, on ``VGND``
-     - 0.39% (7.0 mV), against 3% (estimate)
-     - release run signoff-12, check ir
+     - 0.37% (6.6 mV), against 3% (estimate)
+     - release run signoff-13, check ir
    * - static drop, fed at the met5 pins, on ``VPWR``
-     - 0.37% (6.8 mV), against 3% (estimate)
-     - release run signoff-12, check ir
+     - 0.36% (6.5 mV), against 3% (estimate)
+     - release run signoff-13, check ir
 
 The SRAMs have a typical view only. Each is counted at its Liberty power
 plus 6 mW, so both figures are estimates.
@@ -673,17 +784,18 @@ Not checked
 - The constraints were read into a fresh session on the placed and on the
   final netlist. Timing them together with the chip's own constraints was
   not tried.
-- The failing trials of the hand-off checks were repeated on the release
-  layout, built in the work tree from the same flow: a copy of the abstract
-  without the ``evt_ready`` pin fails ``make lef-check``, a copy without its
-  rule width fails ``make abstract-trial`` (8 violations, 13 nets not
-  straight), the slow model in place of the fast one fails
-  ``make model-check``, and a stitch list with two flops of chain 0 swapped
-  fails the chain trace. The widened opening and the opening over a macro
-  for ``make lef-check`` were tried on earlier layouts only.
-- The rule report is handed over with two open items. 30 of 350 clock nets
-  above the leaf buffers have 92.0 um of wire below met4, all of it short
-  ways into trunk buffer pins. 56 shapes of 54 nets, each 0.005 um long,
+- The failing trials of the hand-off checks were not repeated in the
+  release run. On the release layout, built in the work tree from the same
+  flow, the slow model in place of the fast one fails ``make model-check``,
+  and ``make spare-check SPARE_REACH_UM=100`` fails on every kind. A copy of
+  the abstract without the ``evt_ready`` pin, a copy without its rule
+  width, a stitch list with two flops swapped, the widened opening and the
+  opening over a macro were tried on earlier layouts only.
+- The spare cells were not exercised by a change: no fix has used them,
+  and no procedure picks them yet (``doc/plan.rst``, ECO procedures).
+- The rule report is handed over with two open items. 23 of 361 clock nets
+  above the leaf buffers have 77.3 um of wire below met4, all of it short
+  ways into trunk buffer pins. 57 shapes of 56 nets, each 0.005 um long,
   lie on closed reserved tracks at SRAM pins (see Reserved tracks).
   ``make signoff`` therefore ends in an error, although the sign-off command
   gives SIGNOFF PASS in the release run.

@@ -321,6 +321,114 @@ estimates and then trimmed on the routed tree, measured with every other net
 routed beside it, since the signal wires add a quarter to a half to a clock
 net's load.
 
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells let a late fix be made in metal alone. A group holds
+one cell of each kind that the design's fixes have needed, and the kinds
+that make any small function. ECO 1 of release 1.2 needed a scan flop, a
+2:1 mux, an AND-OR gate and buffers, and an AND-OR gate is an AOI followed
+by the group's inverter.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - why this drive
+   * - scan flop
+     - ``sdfxtp_1``
+     - the design's own scan register, padded like it
+   * - 2:1 mux
+     - ``mux2_2``
+     - a select or hold mux, driving up to about 100 um of new wire
+   * - NAND, NOR
+     - ``nand2_2``, ``nor2_2``
+     - as above
+   * - XOR
+     - ``xor2_1``
+     - parity and compare fixes, on short wires
+   * - AOI, OAI
+     - ``a21oi_2``, ``o21ai_2``
+     - AND-OR and OR-AND with the inverter
+   * - inverter, buffer
+     - ``inv_4``, ``buf_4``
+     - for a long new net or a slew repair
+   * - tie
+     - ``conb_1``
+     - holds every input of the group low
+
+The groups stand on a grid over the standard-cell rows, so that every
+register has a group within about 100 um (Manhattan). ``flow/spares.tcl``
+places them once the clock tree is built, after global and detailed
+placement. It finds the three bands of rows and the columns beside the macro
+rows from the rows and macros of the database, and puts each group's cells
+on free sites near its point, clear of macros and their halos, hard
+blockages and every placed cell, with the padding of padded cells. Among
+equal sites it prefers those under no free met4 track. The cells are held
+fixed and ``dont_touch``. Placed this way, the spares move no cell of the
+design and take no place from the clock trunk's cells, which need a free
+met4 track over their pins. Placed after global or detailed placement
+instead, they left 44 to 65 trunk nets with wire below met4 before the
+clock balance's landing rounds, against 32 here (``runs/spares-1.rst``).
+
+.. list-table:: Grid of spare groups
+   :header-rows: 1
+
+   * - where
+     - groups
+     - spacing along the band
+   * - south band, one row at mid height
+     - 17
+     - 170 um or less
+   * - centre band, four rows from 30 um inside its edges, alternate rows
+       shifted by a quarter of the spacing
+     - 60
+     - 190 um or less
+   * - north band, two rows at a quarter and three quarters of its height,
+       shifted alike
+     - 28
+     - 200 um or less
+   * - each column beside a macro row (end strips and channels), at a
+       quarter and three quarters of its height
+     - 20
+     - two per column
+   * - total
+     - 125 groups, 1,250 cells
+     -
+
+The grid's points lie within 105 um of every register. Where the rows are
+full, a group's cells stand up to 60 um from its point, so the limit is
+125 um from a register's centre to the nearest cell of each kind, with the
+95th percentile near 95 um. ``make spare-check`` measures this on the final
+database (spares aside) and fails over the limit, and ``make signoff``
+runs it.
+
+The spares take 11,730 um2, 2.0% of the block's cell area, and 1,250 cells,
+2.4% of its placed cells without taps or 1.8% with them. The outline is
+unchanged and the routed utilization rises by about one point.
+
+The spare flops are not clocked. Their ``CLK`` sits on the group's tie net
+with their other inputs, and a fix that uses a flop joins its clock to the
+nearest leaf net in metal. The spares are placed after the tree (see above),
+and the clock could reach them only by changing a balanced tree:
+
+- Joined straight to the leaf net of the nearest register, the way to a
+  spare broke sign-off's clock slew limit at the typical corner on 53 clock
+  pins, the worst 194.5 ps against 150 ps (a trial layout of 120 groups).
+- Through a ``clkbuf_8`` of its own beside that register, each spare flop is
+  clocked a buffer and up to 440 um of wire later than its leaf, and the core
+  clock's skew at the slow corner rose to 0.837 ns against the limit of
+  0.6 ns, with 3.456 ns of insertion against 3.5 ns (hand-off views of
+  commit 0ef75da).
+- Tied off, the layout keeps 0.481 ns of skew and 3.371 ns of insertion at
+  the slow corner, and the tree spends no power on the spares.
+
+A fix that joins a spare flop to a leaf adds one load and a short wire to
+that leaf, and the fix's own timing run covers the leaf's registers. The
+spare flops stay out of the scan chains until a fix uses them, and their
+``SCE`` and ``SCD`` are tied low like the rest.
+
 Timing budgets
 --------------
 
@@ -372,37 +480,81 @@ Size
      - synthesized
    * - MAC array, with the stores' read registers and template alignment
      - 10,000
-     - 12,895
+     - 12,773
    * - solver
      - 7,000
-     - 7,753
+     - 7,685
    * - ring segment, core copy, pixel select
      - 4,500
-     - 2,977
+     - 2,942
    * - detector
      - 2,000
-     - 4,035
+     - 4,008
    * - sequencer
      - 1,500
-     - 4,255
+     - 4,199
    * - ingest and events
      - 1,200
-     - 1,516
+     - 1,480
    * - pass-through
      - 300
      - 194
    * - total, with the top's own cells
      - 26,500
-     - 33,732
+     - 33,434
 
 The figure is the synthesized netlist's cell count, without taps, fill,
-clock tree or repair buffers, from the synthesis record in ``runs/``. The
+clock tree or repair buffers, of release 1.3's RTL (``runs/synthesis-2.rst``,
+which compares it with release 1.2's 33,732 unit by unit). The
 sequencer holds the kept sums of the pulse table (14 words of 32 bits) and
 the logic that removes dropped rows, which the first estimate left out. The
 detector holds the history of filtered values for constant-fraction timing.
 
-The planned size is therefore corrected to 33,732 cells. ``LANES`` is 4,
-the top of its range, and at that lane count the design synthesizes to the
+The planned size was therefore corrected to 33,732 cells at the RTL
+freeze. ``LANES`` is 4, the top of its range, and at that lane count the design synthesizes to the
 count of the synthesis record, below the estimate of about 38,000 cells. Two
 lanes would move it further away, so four is the value nearest the estimate.
 No logic is added to reach a size.
+
+ECO procedures
+--------------
+
+An ECO on the routed base has two stages, an edit of the base's final
+database and a route of what it changed, built from ``eco/procedures.tcl``.
+A metal-only fix on the spare cells would use the same stages, taking spares
+by name and position (``handoff/pfit_spares.txt``) in place of new cells and
+freed fill. No procedure picks a spare yet.
+
+=====================  ========================================================
+stage and order        procedures
+=====================  ========================================================
+edit, signals          ``registers``, ``register`` and ``nearest_copy``, the
+                       copy of a signal of the same sense with a pin nearest
+                       a point (``signal_root``, ``signal_copies``).
+edit, cells            ``new_cell``, ``new_net`` and ``connect``, then
+                       ``remove_fill`` around each target and
+                       ``place_new_cells``, which legalizes the new cells only.
+edit, registers        ``nearest_clock_net``, ``read_scan_chains``,
+                       ``scan_chain_gap``, ``join_scan_chain`` and
+                       ``write_scan_chains``, then ``cell_nets`` and
+                       ``write_changes`` for the route stage.
+route                  ``read_changes``, ``base_pin_vias``, ``route_changed``
+                       (trunk aside), ``extract`` and ``eco_figures``.
+route, rounds          ``repair_changed``, then the last three above, up to
+                       ``eco_rounds`` while the ECO's own paths miss a margin.
+route, checks          ``eco_antenna_check``, ``check_trunk`` on the
+                       ``trunk_wires`` from before routing, ``restore_fill``.
+=====================  ========================================================
+
+A trial on this release's base before the spare cells put a buf_2 on the
+3 um D net of ``u_detect.history[1][1][14]``, routed in 100 s on 4 threads
+with 0 violations. Only that net and the new one differ from the base's
+final DEF. The ECO paths kept 10.290 ns of setup and 0.230 ns of hold slack,
+so the round repaired nothing. Its edit read the slow corner only, since
+``clock_source`` then failed with both corners read (it takes the first
+library's cell since). With the hold margin raised to 1.0 ns it added three hold buffers. The
+antenna check found 0 pins, no trunk wire moved, and ``check_trunk`` failed
+on a snapshot with one shape moved by one unit. A scan register was clocked
+and stitched into chain 6 but not routed. Vias into macro pins, slew and
+setup repair, a second round and a copy other than the net itself from
+``nearest_copy`` were not exercised.

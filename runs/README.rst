@@ -17,10 +17,11 @@ The flow runs from the synthesized netlist through these stages, each from
 the database of the one before: ``floorplan``, ``rules``, ``scan``, ``tap``,
 ``pdn``, ``gplace``, ``place`` (scan stitch, the end of the CI flow) and
 ``detail`` (detailed placement), then ``cts`` (clock tree and timing repair),
-``groute`` (global route and antenna repair), ``croute`` (the clock trunk
-routed alone), ``cbal`` (balance, slew and antennas of the routed tree),
-``route`` (detailed route around the trunk), ``eco`` (repair on the
-extracted routed database) and ``final`` (fill). ECO 1 has two stages of its
+``spares`` (spare cells, from release 1.3), ``groute`` (global route and
+antenna repair), ``croute`` (the clock trunk routed alone), ``cbal``
+(balance, slew, antennas and landings of the routed tree), ``route``
+(detailed route around the trunk), ``eco`` (repair on the extracted routed
+database) and ``final`` (fill). ECO 1 of release 1.2 had two stages of its
 own on the base's final database, ``edit`` and ``final``, in
 ``build/pfit_eco1``; its rows give the ECO layout's figures, and the
 overflow column does not apply to them. The
@@ -411,6 +412,49 @@ record of each run that decided something is linked from the first column.
      -
      - 0
      - 586,857
+
+   * - `synthesis-2 <synthesis-2.rst>`_
+     - 91f6ec2 and d2196f1, from clean copies
+     - synthesis of release 1.2's and release 1.3's RTL
+     - 0.010, 0.24
+     - 0
+     -
+     -
+     -
+     - 375,546, 373,411
+
+   * - `spares-0 <spares-1.rst>`_
+     - work tree on d2196f1, netlist b8382cde
+     - final without spares, then sign-off: every check but the record
+       passes
+     - 0.848
+     - 0
+     - 0.114
+     -
+     - 0
+     - 582,307
+
+   * - `spares trials <spares-1.rst>`_
+     - work trees on d2196f1 to 0ef75da, netlist b8382cde
+     - final, spares placed after global placement, after detailed
+       placement and after the tree, flops clocked and tied off
+     -
+     -
+     -
+     -
+     - 0
+     -
+
+   * - `signoff-13 <release-1.3.rst>`_
+     - 6b7ed96 from a clean checkout, netlist b8382cde
+     - make signoff: sign-off pass (and the release bars), rule report two
+       misses
+     - 0.864
+     - 0
+     - 0.115
+     -
+     - 0
+     - 592,881
 
 Netlists are named by the first eight digits of their SHA-256. The place-1
 figures are from global placement, before any repair of slew and load.
