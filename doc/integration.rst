@@ -236,10 +236,10 @@ wider than a track's width and spacing or does not cross the block, when an
 open track meets a macro, when any wire, via, strap, pin or cell shape of
 the block reaches into an opening, and when a block shape within 0.4 um of
 an opening is too wide for the rule width. On the release layout it looked
-at 996,587 shapes and passed::
+at 1,003,596 shapes and passed::
 
-   lef: met4 obstructions carry a rule width of 0.300 um, and the widest of 4584 block shapes within 0.400 um of the chip's metal is 2.760 um (3.000 um would need more spacing)
-   lef: pfit.lef is true of the layout: pins and outline agree, every layer is closed but 65 of 753 reserved met4 tracks, and none of 996587 block shapes reaches into them
+   lef: met4 obstructions carry a rule width of 0.300 um, and the widest of 4674 block shapes within 0.400 um of the chip's metal is 2.760 um (3.000 um would need more spacing)
+   lef: pfit.lef is true of the layout: pins and outline agree, every layer is closed but 65 of 753 reserved met4 tracks, and none of 1003596 block shapes reaches into them
 
 ``CHECK_LEF`` names another abstract to check in its place. A copy with one
 opening widened beyond a track's width and spacing fails, and so does a copy
@@ -258,14 +258,14 @@ Clocks
 ------
 
 ``clk`` enters on the south edge and ``ring_clk`` on the north edge. Each
-clock has a trunk of its own. The ``clk`` trunk has 56 buffers and 33 taps
+clock has a trunk of its own. The ``clk`` trunk has 55 buffers and 33 taps
 over five columns. The ``ring_clk`` trunk has a buffer in each of the five
 columns, driven from buffers beside the ``ring_clk`` pin, 12 buffers in all.
 Both trunks are routed first, alone, on met4 and met5, and no later route
 moves them. Before the signal nets are routed, the tree is balanced by taking
-out delay buffers (83 on this layout), measured on the whole design routed in
+out delay buffers (70 on this layout), measured on the whole design routed in
 a copy and extracted the same way as sign-off. An SRAM clock pin far from
-every leaf buffer has a buffer of its own (one on this layout). The timing
+every leaf buffer has a buffer of its own (two on this layout). The timing
 models and the clock check use the final extraction.
 
 The port budgets of ``clk`` count from the mean arrival of ``clk`` at the
@@ -647,8 +647,9 @@ after the base layers are fixed. Each group contains ten cells, one of each
 kind below, named ``spare_gNNN_<kind>`` with the group's number ``NNN``.
 Every input of a group's cells, the flop's clock included, is routed to
 the net ``spare_gNNN_lo``, which the group's ``conb_1`` drives low from
-``LO``. The ``HI`` output and every other output are open. Every spare cell and every ``spare_gNNN_lo`` net
-is ``dont_touch``, so that repair neither resizes nor removes them.
+``LO``. The ``HI`` output and every other output are open. Every spare cell
+and every ``spare_gNNN_lo`` net is ``dont_touch``, so that repair neither
+resizes nor removes them.
 
 .. list-table:: Cells of a group
    :header-rows: 1
@@ -659,7 +660,7 @@ is ``dont_touch``, so that repair neither resizes nor removes them.
      - inputs on ``spare_gNNN_lo``
    * - ``flop``
      - ``sky130_fd_sc_hd__sdfxtp_1``
-     - ``D``, ``SCD``, ``SCE``
+     - ``CLK``, ``D``, ``SCD``, ``SCE``
    * - ``mux2``
      - ``sky130_fd_sc_hd__mux2_2``
      - ``A0``, ``A1``, ``S``
@@ -700,10 +701,10 @@ limit.
 
 The spare flops are scan flops outside the scan chains. Their ``SCE`` and
 ``SCD`` are tied low and they are not in the stitch list, so the chain trace
-and the scan shift test do not see them. They stay out of the chains until an ECO
-uses them, and an ECO that stitches one into a chain must change the stitch
-list with it. The timing models and the clock check count them among the
-registers on their clock.
+and the scan shift test do not see them, though the test counts them (125).
+They stay out of the chains until an ECO uses them, and an ECO that
+stitches one into a chain must change the stitch list with it. They have no
+clock, so the timing models and the clock check do not count them.
 
 ``make handoff`` writes the list of spare cells, ``pfit_spares.txt``, and a
 copy is committed as ``handoff/pfit_spares.txt``. It has one line per cell
@@ -740,9 +741,10 @@ that pin to ``spare_gNNN_lo`` and routes the new net to the pin. Inputs that
 the change does not use stay on the tie net. A spare flop needs only its
 ``D``, ``Q`` and ``CLK`` routed, its clock to the nearest leaf net of the
 clock it needs, while ``SCE`` and ``SCD`` stay on the tie net. The leaf then
-carries one more load, which the change's timing run must cover. A metal-only change keeps every layer up to ``li1`` and alters
-only the contacts from ``li1`` to ``met1`` and the layers above, so it can
-use these cells and the tie cells' outputs but add no cell. An all-layer
+carries one more load, which the change's timing run must cover. A
+metal-only change keeps every layer up to ``li1`` and alters only the
+contacts from ``li1`` to ``met1`` and the layers above, so it can use these
+cells and the tie cells' outputs but add no cell. An all-layer
 change can add and place new cells as well, and need not use the spares.
 
 Power
