@@ -60,6 +60,10 @@ committed.
      - ``pfit_slow.spef``, ``pfit_fast.spef``
      - Extracted from the final layout with the kit's maximum and minimum
        rules, in the sessions that write the models.
+   * - spare cells
+     - ``pfit_spares.txt``
+     - Every spare cell with its place and connections (see Spare cells),
+       written from the final database.
    * - constraints
      - ``pfit_func.sdc``, ``pfit_shift.sdc``
      - One file for each mode, as literal commands on the final netlist.
