@@ -75,7 +75,8 @@ and every reserved track that meets a macro closed in the abstract.
      - rule report on the routed database. It misses: the via inside the
        footprint cannot clear the macros' own met3 obstruction by 5 nm, so
        each such pin keeps a 0.005 um met4 landing on its reserved track
-       (56 shapes). Listed as open, and reviewed again as R3-1 to R3-4.
+       (56 shapes in release 1.2, 57 in release 1.3). Listed as open, and
+       reviewed again as R3-1 to R3-4.
    * - DR-8
      - high
      - The macros' address and mask pins carry a 0.04 ns slew limit that no
@@ -168,8 +169,9 @@ and every reserved track that meets a macro closed in the abstract.
        0.005 um past the edge (``runs/rules-4.rst``). It cannot remove the
        shape, and the reserved set stays as the specification words it. The
        rule stays open in ``signoff/pending``.
-     - rule report on the routed database (56 shapes of 54 nets, each
-       0.005 um; 177 of 79, up to 1.13 um, before)
+     - rule report on the routed database (57 shapes of 56 nets in
+       release 1.3 and 56 of 54 in release 1.2, each 0.005 um; 177 of 79,
+       up to 1.13 um, before)
    * - R3-2
      - medium
      - The technology LEF sets ``USEMINSPACING OBS OFF``, so a chip router
