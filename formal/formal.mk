@@ -6,8 +6,10 @@ FORMAL_PROOFS := seq_equal detect_reset detect_start ingest_stale template_reads
 MUTANTS := $(FORMAL_DIR)/mutants
 
 # RTL copies without the concurrent assertions, which the formal front end
-# does not read. An ECO build takes them from its patched copy.
+# does not read. An ECO build takes them, and the proofs, from its patched
+# copy.
 RTL_SOURCE ?= rtl
+FORMAL_SOURCE ?= formal
 
 $(FORMAL_DIR)/rtl/%.sv: $(RTL_SOURCE)/%.sv
 	@mkdir -p $(@D)
@@ -75,7 +77,7 @@ $(MUTANTS)/pfit_seq_no_record.sv: $(FORMAL_DIR)/rtl/pfit_seq.sv
 	$(call mutate,pfit_seq,pfit_seq,$(SEQ_NO_RECORD))
 
 # inputs of each proof besides its own .sby and .sv
-BLOCK_FORMAL := $(FORMAL_RTL) formal/clock_gate_cell.sv formal/clock_toggle.v formal/pass_lemmas.svh \
+BLOCK_FORMAL := $(FORMAL_RTL) $(addprefix $(FORMAL_SOURCE)/,clock_gate_cell.sv clock_toggle.v pass_lemmas.svh) \
 	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
 FORMAL_INPUTS_seq_equal := $(FORMAL_RTL) $(MUTANTS)/pfit_seq_94.sv $(MUTANTS)/pfit_seq_94_counter.sv
 FORMAL_INPUTS_detect_reset := $(FORMAL_RTL) $(MUTANTS)/pfit_detect_97.sv
@@ -91,9 +93,10 @@ FORMAL_INPUTS_template_reads := $(BLOCK_FORMAL) $(MUTANTS)/pfit_ingest_20.sv $(M
 # cleared because the prover otherwise takes make's job slots and waits for
 # more, which stalls a parallel make.
 define formal_rule
-$(FORMAL_DIR)/$(1).pass: formal/$(1).sby formal/$(1).sv $(FORMAL_INPUTS_$(1)) formal/formal.mk
+$(FORMAL_DIR)/$(1).pass: $(FORMAL_SOURCE)/$(1).sby $(FORMAL_SOURCE)/$(1).sv $(FORMAL_INPUTS_$(1)) formal/formal.mk
 	rm -rf $$@ $(FORMAL_DIR)/$(1)_proof $(FORMAL_DIR)/$(1)_counter
-	MAKEFLAGS= FORMAL_BUILD=$(abspath $(FORMAL_DIR)) $(FORMAL) -f --prefix $(FORMAL_DIR)/$(1) formal/$(1).sby \
+	MAKEFLAGS= FORMAL_BUILD=$(abspath $(FORMAL_DIR)) FORMAL_SOURCE=$(abspath $(FORMAL_SOURCE)) \
+		$(FORMAL) -f --prefix $(FORMAL_DIR)/$(1) $(FORMAL_SOURCE)/$(1).sby \
 		> $(FORMAL_DIR)/$(1).log 2>&1 || true
 	@grep -h 'summary: \(engine\|successful\|  failed\)\|DONE' $(FORMAL_DIR)/$(1).log
 	@read -r result rest < $(FORMAL_DIR)/$(1)_proof/status && [ "$$$$result" = PASS ] \
