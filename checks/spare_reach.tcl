@@ -18,6 +18,30 @@ if {![file exists $database]} {
   exit 1
 }
 read_db $database
+
+# Spares that an ECO used, from its list of changes, are left out, and the
+# distances to the free ones are reported only, since the limit binds the
+# placement of the base.
+set used {}
+set binding 1
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {![file exists $::env(SPARE_USED)]} {
+    miss "no list of used spares $::env(SPARE_USED)"
+    exit 1
+  }
+  set file [open $::env(SPARE_USED)]
+  while {[gets $file line] >= 0} {
+    if {[lindex $line 0] eq "spare"} {
+      dict set used [lindex $line 1] 1
+    }
+  }
+  close $file
+  if {[dict size $used] == 0} {
+    miss "$::env(SPARE_USED) lists no spare"
+    exit 1
+  }
+  set binding 0
+}
 read_liberty $slow_lib
 set block [ord::get_db_block]
 set unit [expr {double([[ord::get_db] getDbuPerMicron])}]
@@ -51,6 +75,10 @@ foreach inst [$block getInsts] {
   if {$master ne [dict get $spare_kinds $kind]} {
     miss "[$inst getName] is a $master, not a [dict get $spare_kinds $kind]"
   }
+  if {[dict exists $used [$inst getName]]} {
+    dict set groups $number used $kind 1
+    continue
+  }
   dict set groups $number $kind $inst
 }
 if {[llength $strays]} {
@@ -68,17 +96,15 @@ foreach number [lsort -dictionary [dict keys $groups]] {
   set group [dict get $groups $number]
   set lacking {}
   foreach kind [dict keys $spare_kinds] {
-    if {![dict exists $group $kind]} {
+    if {![dict exists $group $kind] && ![dict exists $group used $kind]} {
       lappend lacking $kind
     }
   }
+  set group [dict remove $group used]
   if {[llength $lacking]} {
     miss "group g$number lacks [join $lacking {, }]"
   }
-  set tie_net NULL
-  if {[dict exists $group tie]} {
-    set tie_net [[[dict get $group tie] findITerm LO] getNet]
-  }
+  set tie_net [$block findNet [format spare_g%s_lo $number]]
   dict for {kind inst} $group {
     incr cells
     foreach iterm [$inst getITerms] {
@@ -151,13 +177,13 @@ if {[llength $registers] == 0} {
 }
 
 set numbers [lsort -dictionary [dict keys $groups]]
-puts [format "spares: %d groups (g%s to g%s), %d spare cells, %d registers measured" \
-  [dict size $groups] [lindex $numbers 0] [lindex $numbers end] $cells [llength $registers]]
+puts [format "spares: %d groups (g%s to g%s), %d free spare cells, %d used, %d registers measured" \
+  [dict size $groups] [lindex $numbers 0] [lindex $numbers end] $cells [dict size $used] [llength $registers]]
 
 foreach kind [dict keys $spare_kinds] {
   set targets {}
   dict for {number group} $groups {
-    if {[dict exists $group $kind]} {
+    if {[dict exists $group $kind] && $kind ne "used"} {
       lappend targets [centre [dict get $group $kind]]
     }
   }
@@ -179,8 +205,10 @@ foreach kind [dict keys $spare_kinds] {
   set percentile [expr {[lindex $sorted [expr {int(ceil(0.95 * [llength $sorted])) - 1}]] / $unit}]
   set register [string map {\\ {}} [lindex $registers $worst_index]]
   puts [format "spares: %s worst %.2f um at %s, 95th percentile %.2f um" $kind $worst $register $percentile]
-  if {$worst > $limit} {
+  if {$worst > $limit && $binding} {
     miss [format "%s is %.2f um from %s, over %g um" $kind $worst $register $limit]
+  } elseif {$worst > $limit} {
+    puts [format "spares: %s is %.2f um from %s, over the base's %g um" $kind $worst $register $limit]
   }
 }
 
@@ -188,4 +216,8 @@ if {$misses} {
   puts "spares: $misses misses"
   exit 1
 }
-puts [format "spares: every register within %g um of a spare of each kind" $limit]
+if {$binding} {
+  puts [format "spares: every register within %g um of a spare of each kind" $limit]
+} else {
+  puts "spares: the free spares' reach is reported only"
+}

@@ -8,17 +8,17 @@ def = "build/pfit/final/pfit.def"
 gds = "build/pfit/final/pfit.gds"
 
 [[rebuilt]]
-committed = "handoff/pfit.lef"
+committed = "handoff/release-1.3/pfit.lef"
 built = "build/pfit/handoff/pfit.lef"
 
 [[rebuilt]]
-committed = "handoff/pfit_slow.lib"
+committed = "handoff/release-1.3/pfit_slow.lib"
 built = "build/pfit/handoff/pfit_slow.lib"
 
 [[rebuilt]]
-committed = "handoff/pfit_fast.lib"
+committed = "handoff/release-1.3/pfit_fast.lib"
 built = "build/pfit/handoff/pfit_fast.lib"
 
 [[rebuilt]]
-committed = "handoff/pfit_spares.txt"
+committed = "handoff/release-1.3/pfit_spares.txt"
 built = "build/pfit/handoff/pfit_spares.txt"
