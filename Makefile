@@ -128,13 +128,16 @@ ci-flow: $(NETLIST) place sdc-check check spares
 
 # CI after the flow: the placed netlist against the RTL, and sign-off's
 # early checks on the placed design, the handed-over constraints read into
-# a fresh timer session, and the proofs behind the mutant survivors
+# a fresh timer session, the proofs behind the mutant survivors, and ECO 2's
+# testbench, coverage, mutants and proofs on its patched copy
 .PHONY: ci
 ci: ci-function ci-flow
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/pfit.v
 	$(MAKE) early
 	$(MAKE) handoff-sdc-check
 	$(MAKE) -j 3 formal
+	$(MAKE) eco2-function
+	$(MAKE) eco2-formal
 
 # testbench, coverage and mutants on the RTL
 .PHONY: ci-function
@@ -222,11 +225,13 @@ clock-check: $(BUILD)/final/pfit.odb checks/clock_check.tcl $(FLOW_FILES) $(SDC_
 # SPARE_DB names another database, such as a copy with a group taken out.
 SPARE_REACH_UM ?= 125
 SPARE_DB ?= $(BUILD)/final/pfit.odb
+# an ECO's list of changes, whose used spares are left out
+SPARE_USED ?=
 
 .PHONY: spare-check
 spare-check: $(SPARE_DB) checks/spare_reach.tcl flow/settings.tcl
 	@mkdir -p $(BUILD)/checks
-	rc=0; $(CHECK_ENV) SPARE_DB=$(SPARE_DB) SPARE_REACH_UM=$(SPARE_REACH_UM) $(PNR) checks/spare_reach.tcl \
+	rc=0; $(CHECK_ENV) SPARE_DB=$(SPARE_DB) SPARE_REACH_UM=$(SPARE_REACH_UM) SPARE_USED=$(SPARE_USED) $(PNR) checks/spare_reach.tcl \
 		> $(BUILD)/checks/spare_reach.log 2>&1 || rc=1; \
 	grep -h '^\(spares\|miss\):' $(BUILD)/checks/spare_reach.log || { tail -5 $(BUILD)/checks/spare_reach.log; rc=1; }; \
 	exit $$rc
@@ -379,9 +384,9 @@ $(HANDOFF)/rule_report.txt: $(BUILD)/checks/rule_report.txt
 	cp $< $@
 
 # spare cells for a chip-level change in metal, one line each
-$(HANDOFF)/pfit_spares.txt: $(BUILD)/final/pfit.odb flow/spare_list.tcl
+$(HANDOFF)/pfit_spares.txt: $(BUILD)/final/pfit.odb flow/spare_list.tcl $(SPARE_USED)
 	@mkdir -p $(HANDOFF_CHECKS)
-	SPARE_DB=$(BUILD)/final/pfit.odb SPARE_LIST=$@ $(PNR) flow/spare_list.tcl > $(HANDOFF_CHECKS)/spare_list.log 2>&1 \
+	SPARE_DB=$(BUILD)/final/pfit.odb SPARE_LIST=$@ SPARE_USED=$(SPARE_USED) $(PNR) flow/spare_list.tcl > $(HANDOFF_CHECKS)/spare_list.log 2>&1 \
 		|| { tail -20 $(HANDOFF_CHECKS)/spare_list.log; exit 1; }
 	grep -h '^spares:' $(HANDOFF_CHECKS)/spare_list.log
 
@@ -393,11 +398,13 @@ handoff views: $(HANDOFF_FILES) lef-check abstract-trial model-check
 	ls -l $(HANDOFF_FILES)
 
 # The abstract, the models and the spare list are committed, and sign-off
-# compares them with the ones just built. This renews the committed copies.
+# compares them with the ones just built. This renews the committed copies:
+# the release's in handoff/, the base layout's beside them.
+HANDOFF_COMMITTED ?= handoff/release-1.3
 .PHONY: handoff-refresh
 handoff-refresh: handoff
-	mkdir -p handoff
-	cp $(HANDOFF)/pfit.lef $(HANDOFF)/pfit_slow.lib $(HANDOFF)/pfit_fast.lib $(HANDOFF)/pfit_spares.txt handoff/
+	mkdir -p $(HANDOFF_COMMITTED)
+	cp $(HANDOFF)/pfit.lef $(HANDOFF)/pfit_slow.lib $(HANDOFF)/pfit_fast.lib $(HANDOFF)/pfit_spares.txt $(HANDOFF_COMMITTED)/
 
 # layout picture for the documents, from the final DEF, with the run that
 # made it in its caption
@@ -428,8 +435,9 @@ runs/spares-1.png: $(BUILD)/final/pfit.odb flow/layout_picture.tcl flow/settings
 	cp $(BUILD)/spares.png $@
 
 # chosen nets of a routed DEF, each layer in its own colour, for run records:
-# make net-picture NETS="clock_drop_*" or NET_FILE=names.txt, or windows
-# around pins with what lies below met4 beside them: PINS="inst/pin ..."
+# make net-picture NETS="clock_drop_*" or NET_FILE=names.txt, with cells
+# marked by CELLS="name:label ...", or windows around pins with what lies
+# below met4 beside them: PINS="inst/pin ..."
 NET_DEF ?= $(BUILD)/final/pfit.def
 NET_PICTURE ?= $(BUILD)/nets.png
 NET_RUN ?= $(notdir $(patsubst %/,%,$(dir $(NET_DEF)))) stage, $(TREE_STATE)
@@ -438,6 +446,7 @@ net-picture:
 	rm -f $(NET_PICTURE) $(basename $(NET_PICTURE)).txt
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(NET_DEF) PICTURE=$(NET_PICTURE) PICTURE_WIDTH=1200 \
 		PICTURE_NETS="$(NETS)" PICTURE_NET_FILE="$(NET_FILE)" PICTURE_PINS="$(PINS)" PICTURE_RUN="$(NET_RUN)" \
+		PICTURE_CELLS="$(CELLS)" \
 		$(OPENROAD) -gui -exit -no_init -no_splash flow/net_picture.tcl > $(BUILD)/net_picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/net_picture.log; exit 1; }
 	test -s $(NET_PICTURE)
@@ -451,7 +460,9 @@ signoff: gds handoff
 	rc=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
 	$(MAKE) --no-print-directory layout-checks || rc=1; \
 	$(MAKE) --no-print-directory own-checks || rc=1; \
+	$(if $(ECO),,$(MAKE) --no-print-directory eco2-signoff || rc=1;) \
 	exit $$rc
 
 -include checks/checks.mk
 -include formal/formal.mk
+-include eco/eco.mk

@@ -191,7 +191,8 @@ proc write_scan_chains {chains path} {
   close $file
 }
 
-# gap of least added wire for registers at a point: {chain index extra}
+# Gap for registers at a point, between the two neighbours nearest it, so
+# that no new scan net runs far: {chain index extra}, extra the wire added
 proc scan_chain_gap {chains point skipped} {
   set best {}
   dict for {chain order} $chains {
@@ -201,9 +202,9 @@ proc scan_chain_gap {chains point skipped} {
     for {set index 1} {$index < [llength $order]} {incr index} {
       set before [centre [lindex $order [expr {$index - 1}]]]
       set after [centre [lindex $order $index]]
-      set extra [expr {[distance $before $point] + [distance $point $after] - [distance $before $after]}]
-      if {$best eq "" || $extra < [lindex $best 2]} {
-        set best [list $chain $index $extra]
+      set reach [expr {[distance $before $point] + [distance $point $after]}]
+      if {$best eq "" || $reach < [lindex $best 3]} {
+        set best [list $chain $index [expr {$reach - [distance $before $after]}] $reach]
       }
     }
   }
@@ -530,4 +531,465 @@ proc restore_fill {} {
   filler_placement $::fill_masters
   global_connect
   check_placement -verbose
+}
+
+# logic of the netlist, from the libraries' functions
+
+# inputs and {output function} pairs of a cell's master
+proc cell_ports {inst} {
+  set master [[$inst getMaster] getName]
+  if {[info exists ::cell_ports_cache($master)]} {
+    return $::cell_ports_cache($master)
+  }
+  set cell [lindex [get_lib_cells -quiet */$master] 0]
+  set inputs {}
+  set outputs {}
+  if {$cell ne ""} {
+    set ports [$cell liberty_port_iterator]
+    while {[$ports has_next]} {
+      set port [$ports next]
+      if {[$port is_pwr_gnd]} {
+        continue
+      }
+      switch [sta::liberty_port_direction $port] {
+        input { lappend inputs [$port name] }
+        output { lappend outputs [list [$port name] [$port function]] }
+      }
+    }
+    $ports finish
+  }
+  set ::cell_ports_cache($master) [list $inputs $outputs]
+  return $::cell_ports_cache($master)
+}
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  expr {[$master isSequential] || [$master isBlock]}
+}
+
+# A Liberty function as a Tcl expression over the array v
+proc function_expression {function inputs} {
+  set expression $function
+  foreach input $inputs {
+    regsub -all "\\m${input}\\M" $expression "\$v($input)" expression
+  }
+  set expression [string map {* & + |} $expression]
+  if {[regexp {[A-Za-z_]} [regsub -all {\$v\([A-Za-z0-9_]+\)} $expression {}]] || [regexp {'} $expression]} {
+    error "function $function is not understood"
+  }
+  return $expression
+}
+
+# Combinational logic in front of a net, up to registers, macros, tie cells
+# and ports: {nets leaves}
+proc fanin_cone {net} {
+  set seen [dict create [$net getName] 1]
+  set nets [list $net]
+  set leaves {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set current [lindex $nets $index]
+    set driver [$current getFirstOutput]
+    if {$driver eq "NULL" || [is_register [$driver getInst]]
+        || [llength [lindex [cell_ports [$driver getInst]] 0]] == 0} {
+      lappend leaves $current
+      continue
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm isInputSignal] && $input ne "NULL" && ![dict exists $seen [$input getName]]} {
+        dict set seen [$input getName] 1
+        lappend nets $input
+      }
+    }
+  }
+  return [list $nets $leaves]
+}
+
+# value of a net, for values of the leaves of its cone (array named by values)
+proc net_value {net values_name} {
+  upvar #0 $values_name values
+  set name [$net getName]
+  if {[info exists values($name)]} {
+    return $values($name)
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "net $name is a leaf without a value"
+  }
+  lassign [cell_ports [$driver getInst]] inputs outputs
+  set function {}
+  foreach output $outputs {
+    if {[lindex $output 0] eq [[$driver getMTerm] getName]} {
+      set function [lindex $output 1]
+    }
+  }
+  if {$function eq ""} {
+    error "no function for [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  }
+  set v() 0
+  foreach input $inputs {
+    set v($input) [net_value [pin_net [$driver getInst] $input] $values_name]
+  }
+  set values($name) [expr [function_expression $function $inputs] ? 1 : 0]
+  return $values($name)
+}
+
+# Truth table of a net over register outputs ({name net} pairs, first bit
+# lowest), or {} where its cone reads anything else
+proc net_table {net bits} {
+  lassign [fanin_cone $net] nets leaves
+  set known [lmap bit $bits {[lindex $bit 1] getName}]
+  foreach leaf $leaves {
+    if {[$leaf getName] ni $known} {
+      return {}
+    }
+  }
+  set table {}
+  for {set row 0} {$row < (1 << [llength $bits])} {incr row} {
+    array unset ::cone_values
+    set index 0
+    foreach bit $bits {
+      set ::cone_values([[lindex $bit 1] getName]) [expr {($row >> $index) & 1}]
+      incr index
+    }
+    lappend table [net_value $net ::cone_values]
+  }
+  return $table
+}
+
+# Registers whose next state a net reaches through logic
+proc fanout_registers {net} {
+  set seen [dict create [$net getName] 1]
+  set nets [list $net]
+  set registers {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        dict set registers [$inst getName] [[$iterm getMTerm] getName]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend nets $next
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# The net, in front of every given pin, whose truth table over the given
+# register bits is the one given or its inverse: {net inverted}. Copies
+# through buffers count once, by their root.
+proc find_function_net {pins bits table} {
+  set common {}
+  foreach iterm $pins {
+    set names [lmap net [lindex [fanin_cone [$iterm getNet]] 0] {$net getName}]
+    if {$common eq ""} {
+      set common $names
+    } else {
+      set common [lmap name $common {expr {$name in $names ? $name : [continue]}}]
+    }
+  }
+  set inverse [lmap value $table {expr {!$value}}]
+  set found {}
+  foreach name $common {
+    set net [[ord::get_db_block] findNet $name]
+    set candidate [net_table $net $bits]
+    if {$candidate eq $table || $candidate eq $inverse} {
+      lassign [signal_root $net] root sense
+      dict set found [$root getName] [expr {$sense ^ ($candidate eq $inverse)}]
+    }
+  }
+  if {[dict size $found] != 1} {
+    error "[dict size $found] nets in front of [llength $pins] pins have the function sought: [dict keys $found]"
+  }
+  return [list [[ord::get_db_block] findNet [lindex [dict keys $found] 0]] [lindex [dict values $found] 0]]
+}
+
+# Loads of a signal and of its copies through repeaters, other than register
+# pins, each with the sense in which it reads the signal: {iterm inverted}.
+# A repeater whose loads are all such stands for them, unless the repeaters
+# are to stay on the signal.
+proc logic_loads {net {inverted 0} {keep_repeaters 0}} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      continue
+    }
+    lassign [repeater $inst] kind
+    if {$kind ne ""} {
+      set output {}
+      foreach candidate [$inst getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set output [$candidate getNet]
+        }
+      }
+      if {$output ne "" && $output ne "NULL" && ($keep_repeaters || [dict size [fanout_registers_direct $output]] > 0)} {
+        lappend loads {*}[logic_loads $output [expr {$inverted ^ ($kind eq "inverter")}] $keep_repeaters]
+        continue
+      }
+    }
+    lappend loads [list $iterm $inverted]
+  }
+  return $loads
+}
+
+# register pins on a net or behind its repeaters
+proc fanout_registers_direct {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      dict set registers [$inst getName] [[$iterm getMTerm] getName]
+      continue
+    }
+    lassign [repeater $inst] kind
+    if {$kind eq ""} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set registers [dict merge $registers [fanout_registers_direct [$output getNet]]]
+      }
+    }
+  }
+  return $registers
+}
+
+# spare cells
+
+proc spare_group {inst} {
+  if {![regexp {^spare_g(\d+)_(\w+)$} [$inst getName] -> group kind]} {
+    return {}
+  }
+  return [list [scan $group %d] $kind]
+}
+
+# A spare is free while every input is on its group's tie net and no output
+# is connected, but for the tie cell's low output.
+proc spare_is_free {inst} {
+  lassign [spare_group $inst] group kind
+  set tie [format spare_g%03d_lo $group]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL" || [$net getName] ne $tie} {
+        return 0
+      }
+    } elseif {$net ne "NULL" && !($kind eq "tie" && [$net getName] eq $tie)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# free spares by kind: kind -> cells
+proc free_spares {} {
+  set free {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lassign [spare_group $inst] group kind
+    if {$kind ne "" && [spare_is_free $inst]} {
+      dict lappend free $kind $inst
+    }
+  }
+  return $free
+}
+
+# points of the pins on a set of nets, without the given cells
+proc net_points {nets {skipped {}}} {
+  set points {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ni $skipped} {
+        lappend points [centre [$iterm getInst]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  return $points
+}
+
+# where a net is driven: its driver's centre or its port pin
+proc net_anchor {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [centre [$driver getInst]]
+  }
+  return [lindex [net_points [list $net]] end]
+}
+
+# The free spare of a kind whose distances to the given points add up least,
+# of the given groups if any are given. It is marked used at once, with what
+# it is for.
+proc pick_spare {kind points purpose {groups {}}} {
+  if {![dict exists $::spare_pool $kind] || [llength [dict get $::spare_pool $kind]] == 0} {
+    error "no free spare $kind left for $purpose"
+  }
+  set best {}
+  foreach inst [dict get $::spare_pool $kind] {
+    if {[llength $groups] && [lindex [spare_group $inst] 0] ni $groups} {
+      continue
+    }
+    set total 0
+    foreach point $points {
+      incr total [distance [centre $inst] $point]
+    }
+    if {$best eq "" || $total < [lindex $best 1]} {
+      set best [list $inst $total]
+    }
+  }
+  if {$best eq ""} {
+    error "no free spare $kind in the groups allowed for $purpose"
+  }
+  set inst [lindex $best 0]
+  $inst setDoNotTouch 0
+  dict set ::spare_pool $kind [lsearch -all -inline -not -exact [dict get $::spare_pool $kind] $inst]
+  dict set ::spares_used [$inst getName] [list $kind [lindex [spare_group $inst] 0] $purpose]
+  return $inst
+}
+
+# A pin leaves its net and joins another. Spares and their tie nets are
+# dont_touch, which the database enforces on connections too, so the flag
+# is lifted for the change and set again.
+proc join_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set held {}
+  foreach object [list $inst [$iterm getNet] $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+}
+
+# a pin leaves its net, which may be a dont_touch tie net
+proc drop_pin {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $net setDoNotTouch $held
+}
+
+# the tie cell of a spare's group, and its high output on a net of its own
+proc spare_high {inst} {
+  lassign [spare_group $inst] group
+  set block [ord::get_db_block]
+  set name [format spare_g%03d_hi $group]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set tie [$block findInst [format spare_g%03d_tie $group]]
+    if {$tie eq "NULL" || ![spare_is_free $tie] && ![dict exists $::spares_used [$tie getName]]} {
+      error "group $group has no tie cell to give a high input"
+    }
+    set net [odb::dbNet_create $block $name]
+    join_pin $tie HI $net
+    dict set ::spares_used [$tie getName] [list tie $group "high input of [$inst getName]"]
+  }
+  return $net
+}
+
+# Each used spare, for the record, with the distance from each of its pins
+# to the nearest other pin of the net that the pin joins, in um
+proc report_spares {} {
+  set block [ord::get_db_block]
+  dict for {name entry} $::spares_used {
+    lassign $entry kind group purpose
+    set inst [$block findInst $name]
+    set distances {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match spare_g*_lo [$net getName]]} {
+        continue
+      }
+      set nearest {}
+      foreach point [net_points [list $net] [list $inst]] {
+        set length [distance [centre $inst] $point]
+        if {$nearest eq "" || $length < $nearest} {
+          set nearest $length
+        }
+      }
+      if {$nearest ne ""} {
+        lappend distances [format "%s %s %.1f" [[$iterm getMTerm] getName] [$net getName] [um $nearest]]
+      }
+    }
+    puts [format "eco: spare %s, %s of group %d, %s; %s" $name $kind $group $purpose [join $distances ", "]]
+  }
+}
+
+# Leaf nets of a clock port on its rising edge, behind buffers alone (no
+# gate), with their drivers: net -> driver cell
+proc clock_leaf_nets {clock} {
+  set leaves {}
+  set skipped {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential] || [spare_group $inst] ne ""} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || ![$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[dict exists $leaves [$net getName]] || [dict exists $skipped [$net getName]]} {
+        continue
+      }
+      set free 1
+      set inverted [string match *_N [[$iterm getMTerm] getName]]
+      set trace $net
+      while {[llength [$trace getBTerms]] == 0} {
+        set driver [$trace getFirstOutput]
+        if {$driver eq "NULL"} {
+          set free 0
+          break
+        }
+        lassign [repeater [$driver getInst]] kind input
+        if {$kind eq ""} {
+          set free 0
+          break
+        }
+        set inverted [expr {$inverted ^ ($kind eq "inverter")}]
+        set trace [$input getNet]
+      }
+      if {$free && !$inverted && [[lindex [$trace getBTerms] 0] getName] eq $clock} {
+        dict set leaves [$net getName] [[$net getFirstOutput] getInst]
+      } else {
+        dict set skipped [$net getName] 1
+      }
+    }
+  }
+  return $leaves
 }

@@ -550,4 +550,19 @@ dict for {layer colour} $colours {
   }
 }
 
+# cells named in PICTURE_CELLS, as "name:label" or name, marked with their label
+if {[info exists ::env(PICTURE_CELLS)]} {
+  foreach entry [regexp -all -inline {\S+} $::env(PICTURE_CELLS)] {
+    lassign [split $entry :] name label
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no cell $name to mark"
+    }
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    gui::add_label $x $y "x [expr {$label eq "" ? $name : $label}]" "center left" black 9
+  }
+}
+
 save_image -area $area -width $::env(PICTURE_WIDTH) [file normalize $::env(PICTURE)]
