@@ -172,9 +172,19 @@ beat; the ``tuser`` of later beats is ignored.
    * - 01
      - template record
      - bits 1:0 give the phase, bits 5:2 are ignored
-   * - 10, 11
+   * - 10
+     - single-pass pulse record
+     - pixel number, 0 to 63
+   * - 11
      - unknown
      - ignored
+
+A single-pass pulse record is a pulse record in every respect but one: its
+fit ends after the first iteration, with no re-detect (see Iterations). The
+front end marks a record so where pile-up is not to be searched, which
+bounds the fit time at high rates. Releases up to 1.3 take kind 10 as
+unknown. Release 1.4 adds it by a change in metal alone, and its RTL is the
+patched copy that the change implements.
 
 A record is well formed when ``tlast`` is high on beat 511 and on no earlier
 beat. Every record, well formed or not, ends at the first beat with ``tlast``
@@ -184,8 +194,8 @@ high, and the next beat starts the next record.
 - A long record (no ``tlast`` on beat 511) is discarded whole, with every beat
   up to and including the one with ``tlast``.
 - A record of unknown kind is accepted and discarded whole.
-- A pulse record is discarded whole if any template phase is void (see
-  Templates).
+- A pulse record of either kind is discarded whole if any template phase is
+  void (see Templates).
 
 A discarded record gives no event. A template record that is discarded voids
 its phase.
@@ -199,6 +209,12 @@ fitted. When both buffers hold records that are not yet fitted, or when the
 fitter holds one and ingest has filled the other, ``s_axis_tready`` stays low
 until the fitter releases a buffer. The fitter releases a buffer when it has
 written the record's last event into the event queue.
+
+Each buffer holds, beside the record's samples, its pixel and the settings
+taken at its first beat, one bit that marks a single-pass record. Records of
+kinds 00 and 10 therefore follow each other in any order, back to back, and
+one can be accepted while the other is fitted. Each is fitted by its own
+kind, and the ready rules are the same for both.
 
 ``s_axis_tready`` is low while the first beat of a record is examined.
 It rises no earlier than the cycle after ``tvalid`` is seen high at a record
@@ -349,12 +365,14 @@ Iterations
    pulses whose pivot is too small. If the table is then empty the record
    ends. If every pulse added in this iteration was dropped, the residual of
    the previous iteration stands and the record ends.
-3. Otherwise the residual is formed. If fewer than three iterations have run
-   and the table holds fewer than four pulses, the detector runs on ``r`` as
-   a re-detect, and its triggers join the table. If it found any, the next
-   iteration starts.
+3. Otherwise the residual is formed. If fewer than three iterations have run,
+   the table holds fewer than four pulses and the record is not a
+   single-pass one, the detector runs on ``r`` as a re-detect, and its
+   triggers join the table. If it found any, the next iteration starts.
 4. The record ends after the third iteration, when a re-detect finds
-   nothing, or when the table is full.
+   nothing, when the table is full, or, for a single-pass record, after the
+   first iteration. Its events carry the residual of that iteration and its
+   energy.
 
 Events
 ~~~~~~
