@@ -12,7 +12,7 @@ set changed {}
 
 # ECO limits
 set max_slew 0.5
-set max_slew_target 0.4
+set max_slew_target 0.37
 set eco_repeater_rounds 4
 set eco_local_reach 60.0
 # a buffer that takes the spare loads off a net of the base stands this near its driver
@@ -24,6 +24,9 @@ set eco_repeater_detour 60.0
 set eco_reach_kohm_um 800.0
 # a new load counts as this much more wire on the copy that it joins
 set eco_stub 50.0
+# a spare flop's clock pin stands at most this far from a leaf buffer, since
+# sign-off holds clock pins to 150 ps at the typical corner
+set eco_leaf_reach 60.0
 dict for {kind cells} $spare_pool {
   puts "eco: [llength $cells] free spares $kind"
 }
@@ -187,11 +190,32 @@ foreach buffer {0 1} {
   lappend enables $enable $inverted
 }
 
+# leaf nets of the core clock behind no gate, and the way from each free
+# spare flop to the nearest leaf buffer
+set leaves [clock_leaf_nets $core_clock]
+set leaf_ways {}
+foreach flop [dict get $spare_pool flop] {
+  set nearest {}
+  dict for {name driver} $leaves {
+    set length [distance [centre $driver] [centre $flop]]
+    if {$nearest eq "" || $length < $nearest} {
+      set nearest $length
+    }
+  }
+  dict set leaf_ways [lindex [spare_group $flop] 0] $nearest
+}
+
 # A register that loads its data with an enable, from a spare flop and
 # mux. The flop's output is weak, so the buffer of its own group drives its
 # loads beyond the mux; the flop comes from a group whose buffer is free.
+# Its clock pin adds a stub to a balanced leaf net, so only flops near a
+# leaf buffer are taken.
 proc spare_register {name data enable inverted anchors} {
-  set groups [lmap inst [dict get $::spare_pool buf] {lindex [spare_group $inst] 0}]
+  set groups [lmap inst [dict get $::spare_pool buf] {
+    set group [lindex [spare_group $inst] 0]
+    if {![dict exists $::leaf_ways $group] || [dict get $::leaf_ways $group] > [dbu $::eco_leaf_reach]} continue
+    set group
+  }]
   set flop [pick_spare flop $anchors "register $name" $groups]
   set state [odb::dbNet_create $::block [string map {. _ [ _ ] {}} single_pass_$name]]
   join_pin $flop Q $state
@@ -269,7 +293,6 @@ foreach iterm $stop_loads {
 # Each register joins the nearest leaf net of the core clock that has no
 # gate in front of it, and a chain between the two neighbours that add the
 # least wire.
-set leaves [clock_leaf_nets $core_clock]
 set chains [read_scan_chains $::env(BASE_BUILD)/place/scan_chains.txt]
 set lengths_before [dict map {chain order} $chains {llength $order}]
 foreach flop [list $flop_select $flop_0 $flop_1] {
@@ -305,11 +328,11 @@ dict for {chain order} $chains {
 write_scan_chains $chains $dir/scan_chains.txt
 
 # slew and load
-# Wires are estimated from the placement against a limit 0.1 ns inside the
-# design's, since routed wires come out longer. A net that misses drives
-# its far loads through a spare buffer: a new net from one near the middle
-# of the way, a net of the base, whose driver is sized for its own loads,
-# from one near that driver.
+# Wires are estimated from the placement against a limit 0.13 ns inside
+# the design's, since routed wires come out longer. A new net that misses
+# drives its far loads through a chain of spare buffers on the way to them.
+# A net of the base, whose driver is sized for its own loads, hands its
+# spare loads to one buffer near that driver.
 proc electrical_misses {names} {
   estimate_parasitics -placement
   unset_case_analysis [get_ports test_mode]
@@ -413,8 +436,18 @@ proc repeat_new_net {net} {
       return
     }
     set buffer [repeater_on_way $from [centroid $far] $reach "repeater on [$net getName]"]
+    if {$buffer eq "" && [llength $far] > 1} {
+      # loads that lie apart take a chain each
+      foreach iterm $far {
+        set buffer [repeater_on_way $from [centre [$iterm getInst]] $reach "repeater on [$net getName]"]
+        if {$buffer ne ""} {
+          repeat_new_net [buffer_loads $net [list $iterm] $buffer]
+        }
+      }
+      return
+    }
     if {$buffer eq ""} {
-      puts "eco: no spare buffer on the way from [$net getName] to its far loads"
+      puts "eco: no spare buffer on the way from [$net getName] to its far load"
       return
     }
     set net [buffer_loads $net $far $buffer]

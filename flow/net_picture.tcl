@@ -561,7 +561,7 @@ if {[info exists ::env(PICTURE_CELLS)]} {
     set box [$inst getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    gui::add_label $x $y "x [expr {$label eq "" ? $name : $label}]" "center left" black 9
+    gui::add_label $x $y "x [expr {$label eq "" ? $name : $label}]" "left center" black 9
   }
 }
 

@@ -18,7 +18,7 @@ gds = "build/pfit_eco2/final/pfit.gds"
 start = "build/pfit/final/pfit.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["via4", "met5"]
-except = ["spare_g051_flop", "spare_g067_flop", "spare_g107_flop"]
+except = ["spare_g003_flop", "spare_g051_flop", "spare_g067_flop"]
 reason = "ECO 2 clocks three spare flops, tied off in the base, from the nearest leaf nets of the core clock; they hold the kind of the record at its first beat and in each record-store buffer"
 
 [[goal]]
