@@ -521,9 +521,8 @@ ECO procedures
 
 An ECO on the routed base has two stages, an edit of the base's final
 database and a route of what it changed, built from ``eco/procedures.tcl``.
-A metal-only fix on the spare cells would use the same stages, taking spares
-by name and position (``handoff/pfit_spares.txt``) in place of new cells and
-freed fill. No procedure picks a spare yet.
+The table gives the procedures of an ECO that adds cells. A metal-only ECO
+uses spares in their place (see below).
 
 =====================  ========================================================
 stage and order        procedures
@@ -558,3 +557,94 @@ on a snapshot with one shape moved by one unit. A scan register was clocked
 and stitched into chain 6 but not routed. Vias into macro pins, slew and
 setup repair, a second round and a copy other than the net itself from
 ``nearest_copy`` were not exercised.
+
+Metal-only ECO
+--------------
+
+After the masks are made, a change is made in metal alone: no cell is
+added, removed, moved or resized, fill included, and only the wiring and
+vias from the cells' pins up to met4 change. Met5 and via4, which carry the
+clock trunk and the straps, stay as they are. ECO 2 of release 1.4
+(single-pass pulse records, ``eco/single_pass.patch``) is made this way, in
+two stages of its own build (``make eco2``), and the rest of this section
+describes it.
+
+The edit (``eco/single_pass.tcl``) reads release 1.3's final database and
+finds what it changes by query and structure. Registers are found by their
+RTL names, which synthesis keeps. A net inside the logic is found by its
+function. Of the nets in front of every register that the RTL's signal
+feeds, the one whose truth table over the named registers equals the RTL's
+term is taken, and the registers that it reaches are checked against the
+RTL's list. The truth table comes from the library's pin functions, over
+every value of up to eight register bits.
+
+.. list-table:: What the edit finds, and how
+   :header-rows: 1
+
+   * - RTL
+     - found as
+   * - the kind decode at the first beat
+     - every load of ``beat_user[7]`` and of port ``s_axis_tuser[7]``,
+       through buffers, that is not a register pin
+   * - the first beat, and the settings' write enables of each record-store
+       buffer
+     - the net in front of ``sel_pixel`` with the function of
+       ``beat_take`` and not ``active``, and the nets in front of each
+       buffer's ``rec_pixel`` with the function of ``capture_meta`` and
+       ``write_buf``
+   * - the sequencer's re-detect decision
+     - the net in front of ``det_start``, ``det_wait``, ``pass_detect`` and
+       the command's detect bit whose function over ``step``, ``iteration``
+       and ``count`` stops a re-detect
+
+The decode reads bit 7 AND bit 6 in place of bit 7, so kinds 00 and 10
+decode as 00 and kind 11 stays unknown. Three spare flops with a mux each
+hold ``sel_single`` and the two ``rec_single`` bits, and a mux on the
+sequencer's term forces it high for a single-pass record, its other input
+on the group tie's high output.
+
+``pick_spare`` takes the free spare of a kind whose distances to the pins it
+will join add up least, and marks it used. A function that no spare kind
+gives is built from those that do (AND is a NAND and the group's inverter,
+OR with a constant is a mux with the tie's high output). A used spare's
+inputs leave its group's tie net, and its unused inputs stay on it.
+
+A spare's new loads on a net of the base are kept light. Each input takes
+the copy of its signal that a far load slows least, by the driver's drive
+resistance and the way to it, and a weak flop output hands its new loads to
+one spare buffer. The wires are then estimated from the placement against
+0.37 ns, and a new net that misses drives its far loads through a chain of
+spare buffers on the way, each stage no longer than its driver can take
+(800 kOhm um over its drive resistance). A spare flop drives its loads
+beyond its own mux through its group's buffer, and only flops within 60 um
+of a leaf buffer are taken.
+
+Each spare flop's ``CLK`` leaves the tie and joins the nearest leaf net of
+the core clock that has no gate in front of it, found from the leaf buffers.
+Its ``SCE`` and ``SCD`` join scan in metal, between the two neighbours of a
+chain nearest it, and the next register of the chain takes the flop's
+buffered output.
+
+The route (``eco/metal_only.tcl``, with ``eco/metal_route.tcl``) writes the
+edited design to DEF and starts a scratch session in which every other net
+is special wiring, so the router neither moves nor routes it. There the
+changed nets are routed on met1 to met4, with the router's antenna repair
+limited to bridges, and their wires replace their own in the database. A
+changed net keeps its wire unless that wire still runs to a pin that the
+edit took from it (a tie net, mostly), and gets a branch to its new pins.
+The stage then checks that only the changed nets' wiring differs and only
+on li1 landings, mcon, met1 to met4 and their vias, that no new met4 lies
+on a reserved track, that every cell is as before, that the trunk is
+unchanged, and that the open antenna checker passes. It extracts the wires,
+fails on a miss of setup, hold, slew or load on the ECO's paths, and reports
+the leaf nets that took a flop. The base has no metal fill, so none is
+renewed.
+
+Sign-off's ``[frozen]`` in ``signoff/pfit_eco2.toml`` holds ports, pins,
+outline, placement, base layers and the clock tree (with the three flops
+excepted), and holds met5 and via4. Sign-off names those kept layers in
+``layers``, so the layers that the ECO changes stand outside it. The goals
+allow no added, removed, moved or resized cell and at most 60 rerouted nets
+(the edit changes about two nets for each of 20 spares and a few nets of the
+base).
+
