@@ -208,6 +208,13 @@ rule-report: $(BUILD)/checks/rule_report.txt
 	@grep -h '^\(rules\|miss\):' $<
 	@grep -qx 'rules: every rule met' $<
 
+# An ECO's rule report against its base's (RULE_BASE): no rule may get worse.
+RULE_BASE ?=
+
+.PHONY: rule-compare
+rule-compare: $(BUILD)/checks/rule_report.txt checks/rule_compare.py
+	python3 checks/rule_compare.py $(RULE_BASE) $<
+
 .PHONY: clock-check
 clock-check: $(BUILD)/final/pfit.odb checks/clock_check.tcl $(FLOW_FILES) $(SDC_FILES) $(MACRO_LIBS)
 	@mkdir -p $(BUILD)/checks/clock
@@ -239,6 +246,7 @@ spare-check: $(SPARE_DB) checks/spare_reach.tcl flow/settings.tcl
 .PHONY: layout-checks
 layout-checks:
 	rc=0; $(MAKE) --no-print-directory rule-report || rc=1; \
+	$(if $(RULE_BASE),$(MAKE) --no-print-directory rule-compare || rc=1;) \
 	$(MAKE) --no-print-directory clock-check || rc=1; \
 	$(MAKE) --no-print-directory spare-check || rc=1; exit $$rc
 

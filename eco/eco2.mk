@@ -23,3 +23,4 @@ RTL_SOURCE := $(BUILD)/source/rtl
 SPARE_USED := $(BUILD)/edit/changes.txt
 HANDOFF_COMMITTED := handoff
 FORMAL_SOURCE := $(BUILD)/source/formal
+RULE_BASE := $(BASE_BUILD)/checks/rule_report.txt
