@@ -22,9 +22,11 @@ $(ECO2_SOURCE)/design.json: $(ECO2_SOURCE)/inputs.sha256
 .PHONY: eco2-source
 eco2-source: $(ECO2_SOURCE)/design.json
 
-# the patched RTL synthesized, and the ECO on the base's final database
+# the patched RTL synthesized, and the ECO on the base's final database,
+# which must be release 1.3's byte for byte
 .PHONY: eco2
 eco2: eco2-source final
+	sha256sum --check --quiet eco/base_def.sha256
 	$(ECO2_MAKE) $(ECO2_BUILD)/synth/pfit.v final gds
 
 # the ECO's views, sign-off and own checks, as for the base

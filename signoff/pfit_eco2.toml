@@ -41,6 +41,18 @@ max = 0
 figure = "nets_rerouted"
 max = 60
 
+# fit time of single-pass records, in pass times: one pulse as any
+# single-pulse record, up to four pulses within 14
+[[goal]]
+figure = "single_pass_single_pulse_pass_times"
+value = "bench_single_pass_single_pulse_cycles * bench_lanes / 1024"
+max = 4
+
+[[goal]]
+figure = "single_pass_pass_times"
+value = "bench_single_pass_cycles * bench_lanes / 1024"
+max = 14
+
 # hand-off views of release 1.4, committed and renewed by make eco2-handoff-refresh
 [[rebuilt]]
 committed = "handoff/pfit.lef"
