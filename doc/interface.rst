@@ -432,6 +432,12 @@ the ports. A pass streams 1,024 samples at four per cycle, so a pass time is
 fit ends with one pulse, and 32 pass times (8,192 cycles) for a record of
 four pulses found over three iterations.
 
+A single-pass record runs one iteration at most: the detect pass, up to
+seven fit passes for four pulses, the solve, and up to two subtract passes
+and an energy pass. Its fit time is at most four pass times (1,024 cycles)
+when it ends with one pulse, as for any record, and at most 14 pass times
+(3,584 cycles) for one to four pulses, however many pulses pile up in it.
+
 Pass-through
 ------------
 
