@@ -51,6 +51,6 @@ eco2-formal: eco2-source
 # runs so that the patch cannot fall behind the base
 .PHONY: eco2-function
 eco2-function: eco2-source
-	$(SIGNOFF) run signoff/pfit_eco2.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff_eco2_function
+	$(SIGNOFF) run signoff/pfit_eco2.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_eco2_function
 
 endif
