@@ -715,9 +715,8 @@ proc find_function_net {pins bits table} {
 
 # Loads of a signal and of its copies through repeaters, other than register
 # pins, each with the sense in which it reads the signal: {iterm inverted}.
-# A repeater whose loads are all such stands for them, unless the repeaters
-# are to stay on the signal.
-proc logic_loads {net {inverted 0} {keep_repeaters 0}} {
+# A repeater whose loads are all such stands for them.
+proc logic_loads {net {inverted 0}} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -735,8 +734,8 @@ proc logic_loads {net {inverted 0} {keep_repeaters 0}} {
           set output [$candidate getNet]
         }
       }
-      if {$output ne "" && $output ne "NULL" && ($keep_repeaters || [dict size [fanout_registers_direct $output]] > 0)} {
-        lappend loads {*}[logic_loads $output [expr {$inverted ^ ($kind eq "inverter")}] $keep_repeaters]
+      if {$output ne "" && $output ne "NULL" && [dict size [fanout_registers_direct $output]] > 0} {
+        lappend loads {*}[logic_loads $output [expr {$inverted ^ ($kind eq "inverter")}]]
         continue
       }
     }

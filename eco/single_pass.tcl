@@ -35,8 +35,8 @@ proc q {name} {
   pin_net [register $::registers $name] Q
 }
 
-# A spare gate joined to its inputs ({pin net} pairs, each net taken at the
-# copy nearest the cell) and driving a new net, which it returns
+# A spare gate joined to its inputs ({pin net} pairs, each net taken at its
+# strongest copy for the way) and driving a new net, which it returns
 proc spare_gate {kind inputs output purpose {loads {}}} {
   set points [concat [lmap {pin net} $inputs {net_anchor $net}] $loads]
   set inst [pick_spare $kind $points $purpose]
@@ -137,8 +137,7 @@ proc kind_decode {bit7 bit6 label {source {}}} {
 }
 
 # The beat register's bit 7 is a weak flop output, so its new loads share
-# one spare buffer, and its own buffers stay on it while the decode's gates
-# move to the new term.
+# one spare buffer.
 set user_bit [q u_ingest.beat_user\[7\]]
 set user_buffered [spare_gate buf [list A $user_bit] single_pass_beat_user_7 "beat_user\[7\] for the new loads"]
 
