@@ -448,11 +448,12 @@ runs/spares-1.png: $(BUILD)/final/pfit.odb flow/layout_picture.tcl flow/settings
 # below met4 beside them: PINS="inst/pin ..."
 NET_DEF ?= $(BUILD)/final/pfit.def
 NET_PICTURE ?= $(BUILD)/nets.png
+NET_WIDTH ?= 1200
 NET_RUN ?= $(notdir $(patsubst %/,%,$(dir $(NET_DEF)))) stage, $(TREE_STATE)
 .PHONY: net-picture
 net-picture:
 	rm -f $(NET_PICTURE) $(basename $(NET_PICTURE)).txt
-	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(NET_DEF) PICTURE=$(NET_PICTURE) PICTURE_WIDTH=1200 \
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(NET_DEF) PICTURE=$(NET_PICTURE) PICTURE_WIDTH=$(NET_WIDTH) \
 		PICTURE_NETS="$(NETS)" PICTURE_NET_FILE="$(NET_FILE)" PICTURE_PINS="$(PINS)" PICTURE_RUN="$(NET_RUN)" \
 		PICTURE_CELLS="$(CELLS)" \
 		$(OPENROAD) -gui -exit -no_init -no_splash flow/net_picture.tcl > $(BUILD)/net_picture.log 2>&1 \
