@@ -23,7 +23,8 @@ antenna repair), ``croute`` (the clock trunk routed alone), ``cbal``
 (detailed route around the trunk), ``eco`` (repair on the extracted routed
 database) and ``final`` (fill). ECO 1 of release 1.2 had two stages of its
 own on the base's final database, ``edit`` and ``final``, in
-``build/pfit_eco1``; its rows give the ECO layout's figures, and the
+``build/pfit_eco1``, and ECO 2 of release 1.4 has two of the same names in
+``build/pfit_eco2``; their rows give the ECO layout's figures, and the
 overflow column does not apply to them. The
 record of each run that decided something is linked from the first column.
 
@@ -450,6 +451,27 @@ record of each run that decided something is linked from the first column.
      - make signoff: sign-off pass (and the release bars), rule report two
        misses
      - 0.864
+     - 0
+     - 0.115
+     -
+     - 0
+     - 592,881
+   * - `eco2 <eco2-single-pass.rst>`_
+     - 08b3a90 in the work tree, ECO 2 on the base of signoff-13
+     - edit in 21 spares and metal-only route of 50 nets; trial sign-offs
+       passed equiv, frozen, slack, electrical, clocks, drc and lvs
+     - 0.865
+     - 0
+     - 0.115
+     -
+     - 0
+     - 592,881
+   * - `signoff-14 <release-1.4.rst>`_
+     - 08b3a90 from a clean checkout, base netlist b8382cde, patched netlist
+       e5877289
+     - make signoff: base and ECO 2 both sign-off pass (and the release
+       bars), rule report two misses on each, no worse on the ECO
+     - 0.865
      - 0
      - 0.115
      -

@@ -18,3 +18,26 @@ pfit,single_pulse_pass_times,3.44141
 pfit,synth_cells,33434
 pfit,timed_endpoints,39724
 pfit,wire_length_um,3.07796e+06
+pfit_eco2,bench_cycles,52656
+pfit_eco2,bench_four_pulse_cycles,4777
+pfit_eco2,bench_lanes,4
+pfit_eco2,bench_single_pass_cycles,3343
+pfit_eco2,bench_single_pass_single_pulse_cycles,873
+pfit_eco2,bench_single_pulse_cycles,881
+pfit_eco2,cell_area_um2,592881
+pfit_eco2,core_area_um2,3.68e+06
+pfit_eco2,die_area_um2,3.76736e+06
+pfit_eco2,excepted_endpoints,7184
+pfit_eco2,exceptions,16
+pfit_eco2,four_pulse_pass_times,18.6602
+pfit_eco2,hold_slack_ns,0.115301
+pfit_eco2,max_delays_ns,102.5
+pfit_eco2,period_ns,12.5
+pfit_eco2,power_mw,128.238
+pfit_eco2,setup_slack_ns,0.864537
+pfit_eco2,single_pass_pass_times,13.0586
+pfit_eco2,single_pass_single_pulse_pass_times,3.41016
+pfit_eco2,single_pulse_pass_times,3.44141
+pfit_eco2,synth_cells,33636
+pfit_eco2,timed_endpoints,39736
+pfit_eco2,wire_length_um,3.08202e+06
