@@ -8,25 +8,30 @@ high, with eight SRAM macros inside. It runs on two clocks, ``clk`` at
 and the clock trunks are routed on met4 and met5. The chip routes over the
 block only on the reserved met4 tracks that cross it clear of the macros.
 
-The figures below are those of the layout of release 1.3, built and checked
-from a clean checkout of commit 6b7ed96 in the release run signoff-13
-(``runs/release-1.3.rst``). Release 1.3 has the trigger count of empty
-events (``doc/interface.rst``, Events) in its RTL and carries 125 groups of
-spare cells for changes in metal (see Spare cells). Its ports and pins are
-those of release 1.2, and its timing models differ from them by the new
-layout. Each table names the run or the make target that gives its
-figures. The sign-off command passes on this layout, but two rules
+The figures below are those of the layout of release 1.4, built and checked
+from a clean checkout of commit 08b3a90 in the release run signoff-14
+(``runs/release-1.4.rst``). Release 1.4 is release 1.3's layout with ECO 2,
+a change in metal alone that adds the single-pass pulse record of kind 10
+(``doc/interface.rst``, Record stream). It uses 21 of the spare cells (see
+Spare cells). Its ports, pins, outline, abstract and power grid are release
+1.3's, and so is every cell and its place. Its timing models differ from
+release 1.3's only at the records interface, where the kind bits of
+``s_axis_tuser`` now pass a spare AND gate on the way to the ready rule
+(see Port budgets). Each table names the run or the make target that
+gives its figures. The sign-off command passes on this layout, but two rules
 of the project's rule report are still open, so the block is not signed off
 against the requirements' exit criteria (see Not checked).
 
 Views
 -----
 
-``make handoff`` builds every view from the final database into
-``build/pfit/handoff`` and checks it. The abstract, the two timing models
-and the spare-cell list are also committed under ``handoff/``. Sign-off
+``make eco2-handoff`` builds every view of release 1.4 from ECO 2's final
+database into ``build/pfit_eco2/handoff`` and checks it, as ``make
+handoff`` does for the base in ``build/pfit/handoff``. The abstract, the two
+timing models and the spare-cell list of release 1.4 are also committed
+under ``handoff/``, and the base's under ``handoff/release-1.3``. Sign-off
 compares the committed copies with the ones just built, and
-``make handoff-refresh`` renews them. GDS, netlist and parasitics are not
+``make eco2-handoff-refresh`` and ``make handoff-refresh`` renew them. GDS, netlist and parasitics are not
 committed.
 
 .. list-table::
@@ -40,7 +45,7 @@ committed.
      - ``pfit.gds``
      - The final layout with the cells' and macros' own layouts merged in.
        Pin shapes are on the drawing datatype as well as the pin datatype.
-       DRC and LVS clean in release run signoff-13.
+       DRC and LVS clean in release run signoff-14.
    * - abstract
      - ``pfit.lef``
      - Pins, outline and obstructions, checked against the routed database
@@ -195,7 +200,7 @@ SRAMs' own met4 obstruction blocks it anyway. A used SRAM pin on such a
 track is reached by a via set into the pin, whose met4 landing reaches
 0.005 um past the macro edge, so the routed block has 57 shapes of 56 nets
 on these closed tracks, each 0.005 um long (``make rule-report``,
-release 1.3).
+releases 1.3 and 1.4).
 
 .. list-table:: Reserved met4 tracks open across the block (``make lef-check``)
    :header-rows: 1
@@ -277,7 +282,7 @@ block's registers, so the chip balances its tree against that insertion
 delay. The chip does not balance ``ring_clk``, and the ring ports count from
 the ``ring_clk`` pin.
 
-.. list-table:: Clock insertion and skew (``make handoff``, model sessions, release run signoff-13)
+.. list-table:: Clock insertion and skew (``make eco2-handoff``, model sessions, release run signoff-14)
    :header-rows: 1
 
    * - clock
@@ -288,13 +293,13 @@ the ``ring_clk`` pin.
      - skew (ns)
    * - ``clk``
      - slow
-     - 7,858 registers, 16 SRAM clock pins
-     - 2.491 to 3.235
-     - 2.935
-     - 0.481
+     - 7,861 registers, 16 SRAM clock pins
+     - 2.492 to 3.236
+     - 2.936
+     - 0.482
    * - ``clk``
      - fast
-     - 7,858 registers, 16 SRAM clock pins
+     - 7,861 registers, 16 SRAM clock pins
      - 0.894 to 1.181
      - 1.068
      - 0.193
@@ -379,7 +384,7 @@ other side of the edge. An output changes between the early and the late
 figure after the edge, into 10 fF. Each figure is the worst of the
 interface's ports.
 
-.. list-table:: Port timing at the pins (``make model-check``, release run signoff-13)
+.. list-table:: Port timing at the pins (``make model-check``, release run signoff-14)
    :header-rows: 1
 
    * - interface
@@ -390,10 +395,10 @@ interface's ports.
      - output late (ns)
    * - records
      - slow
-     - 0.040
-     - 2.176
-     - 3.812
-     - 4.292
+     - 0.364
+     - 2.184
+     - 3.823
+     - 4.303
    * - events
      - slow
      - 0.541
@@ -402,8 +407,8 @@ interface's ports.
      - 5.293
    * - pass-through in
      - slow
-     - -0.564
-     - 2.224
+     - -0.565
+     - 2.225
      -
      -
    * - pass-through out
@@ -426,10 +431,10 @@ interface's ports.
      - 4.550
    * - records
      - fast
-     - -0.151
-     - 0.844
-     - 1.354
-     - 1.518
+     - -0.035
+     - 0.847
+     - 1.356
+     - 1.520
    * - events
      - fast
      - 0.038
@@ -461,7 +466,12 @@ interface's ports.
      - 1.239
      - 1.635
 
-The models give the same figures. ``make model-check`` allows each setup,
+Release 1.4 moves only the records interface: the kind bits of
+``s_axis_tuser`` now reach the ready rule through a spare AND gate, so its
+setup rises from 0.040 to 0.364 ns at the slow corner and from -0.151 to
+-0.035 ns at the fast one, and its hold and outputs move by 0.003 to
+0.011 ns (release runs signoff-13 and signoff-14). The models give the same
+figures. ``make model-check`` allows each setup,
 hold, early and late figure to differ from the routed block's by 1% of the
 figure or 5 ps, whichever is larger, and each pin load by 2%. It found every
 figure of the 343 ports within its tolerance, at most 32.8 ps (slow) and
@@ -563,7 +573,7 @@ both clocks run at 25 MHz. ``scan_en`` enables every clock gate, and
 ``rst_n`` and ``ring_rst_n`` high itself. In functional mode both are 0. The
 SRAMs' content is not defined after scan.
 
-.. list-table:: Chains of the handed-over netlist (``make handoff``, chain trace, release run signoff-13)
+.. list-table:: Chains of the handed-over netlist (``make eco2-handoff``, chain trace, release run signoff-14)
    :header-rows: 1
    :widths: 8 14 14 10 8 23 23
 
@@ -578,21 +588,21 @@ SRAMs' content is not defined after scan.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk``
-     - 1,120
+     - 1,121
      - ``u_ring.thr[3]$_DFF_PP1_``
      - ``u_ring.thr[31]$_DFF_PP1_``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
-     - 1,120
+     - 1,121
      - ``u_ring.thr[306]$_DFF_PP1_``
      - ``u_ring.thr[859]$_DFF_PP1_``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
-     - 1,120
+     - 1,121
      - ``u_ring.thr[592]$_DFF_PP1_``
      - ``u_ring.thr[600]$_DFF_PP1_``
    * - 3
@@ -638,10 +648,12 @@ Repair put buffers and pairs of inverters into some links, and no link
 inverts. The chain trace, run by ``make handoff`` on the final database,
 follows every link from port to port and holds the order to the stitch list
 of the placement stage. A copy of the list with two flops swapped failed it
-on an earlier layout. In release run signoff-13 the scan shift test then
-ran 512 bits through every chain of ``build/pfit/handoff/pfit.v`` with no
-bit wrong. The 125 spare flops are scan flops outside the chains (see Spare
-cells), which the test counts apart.
+on an earlier layout. In release run signoff-14 the scan shift test then
+ran 512 bits through every chain of ``build/pfit_eco2/handoff/pfit.v`` with
+no bit wrong. ECO 2 stitched its three spare flops into chains 0, 1 and 2,
+one each, which grew from 1,120 to 1,121 flops. The other 122 spare flops
+are scan flops outside the chains (see Spare cells), which the test counts
+apart.
 
 Spare cells
 -----------
@@ -703,12 +715,25 @@ prints the worst distance and the 95th percentile for each kind. It is part
 of the layout checks of ``make signoff``, and ``SPARE_REACH_UM`` sets the
 limit.
 
-The spare flops are scan flops outside the scan chains. Their ``SCE`` and
-``SCD`` are tied low and they are not in the stitch list, so the chain trace
-and the scan shift test do not see them, though the test counts them (125).
-They stay out of the chains until an ECO uses them, and an ECO that
-stitches one into a chain must change the stitch list with it. They have no
-clock, so the timing models and the clock check do not count them.
+The free spare flops are scan flops outside the scan chains. Their ``SCE``
+and ``SCD`` are tied low and they are not in the stitch list, so the chain
+trace and the scan shift test do not see them, though the test counts them
+(122 in release 1.4). They stay out of the chains until an ECO uses them,
+and an ECO that stitches one into a chain changes the stitch list with it,
+as ECO 2 did. They have no clock, so the timing models and the clock check
+do not count them.
+
+ECO 2 used 21 spares of 11 groups (``runs/eco2-single-pass.rst``): the
+flops, buffers and muxes of groups 3, 51 and 67, the buffer, NAND, inverter
+and mux of group 4, the NAND and inverter of group 5, the mux and the tie's
+``HI`` of group 38, the mux of group 52 and the buffers of groups 36, 37,
+107 and 108. Those groups' other cells stay free on their tie nets, the tie
+of group 38 included, whose ``LO`` still holds them. 1,229 spare cells are
+free. Near ingest, in the south band between x = 550 and 910 um and in the
+column at x = 750 um, the nearest free buffer, NAND and inverter now lie
+up to 268, 243 and 235 um from a register, where the base had all kinds
+within 125 um (``make spare-check`` on release 1.4's layout, which reports
+the free spares only).
 
 ``make handoff`` writes the list of spare cells, ``pfit_spares.txt``, and a
 copy is committed as ``handoff/pfit_spares.txt``. It has one line per cell
@@ -735,6 +760,8 @@ the abstract's origin.
      - the net on the cell's inputs, ``-`` for the tie cell
    * - ``tie``
      - the tie cell that drives that net, ``-`` for the tie cell
+   * - ``use``
+     - ``free``, or ``used:`` and what the cell implements in an ECO
 
 The abstract shows no spare cell or pin, because the spares lie inside the
 block under its obstructions. A change that uses them is therefore made in
@@ -763,13 +790,13 @@ Power
      - source
    * - power at the testbench workload, typical corner, 80 MHz
      - 128.2 mW, of which 80.8 mW in the SRAMs (estimate)
-     - release run signoff-13, check power
+     - release run signoff-14, check power
    * - static drop, fed at the met5 pins, on ``VGND``
      - 0.37% (6.6 mV), against 3% (estimate)
-     - release run signoff-13, check ir
+     - release run signoff-14, check ir
    * - static drop, fed at the met5 pins, on ``VPWR``
      - 0.36% (6.5 mV), against 3% (estimate)
-     - release run signoff-13, check ir
+     - release run signoff-14, check ir
 
 The SRAMs have a typical view only. Each is counted at its Liberty power
 plus 6 mW, so both figures are estimates.
@@ -797,8 +824,9 @@ Not checked
   the abstract without the ``evt_ready`` pin, a copy without its rule
   width, a stitch list with two flops swapped, the widened opening and the
   opening over a macro were tried on earlier layouts only.
-- The spare cells were not exercised by a change: no fix has used them,
-  and no procedure picks them yet (``doc/plan.rst``, ECO procedures).
+- ECO 2 is the one change that has used the spare cells. Its paths needed
+  no repair after routing, so picking spares for a timing fix was not
+  exercised (``doc/plan.rst``, Metal-only ECO).
 - The rule report is handed over with two open items. 23 of 361 clock nets
   above the leaf buffers have 77.3 um of wire below met4, all of it short
   ways into trunk buffer pins. 57 shapes of 56 nets, each 0.005 um long,
