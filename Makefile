@@ -128,16 +128,13 @@ ci-flow: $(NETLIST) place sdc-check check spares
 
 # CI after the flow: the placed netlist against the RTL, and sign-off's
 # early checks on the placed design, the handed-over constraints read into
-# a fresh timer session, the proofs behind the mutant survivors, and ECO 2's
-# testbench, coverage, mutants and proofs on its patched copy
+# a fresh timer session, and the proofs behind the mutant survivors
 .PHONY: ci
 ci: ci-function ci-flow
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/pfit.v
 	$(MAKE) early
 	$(MAKE) handoff-sdc-check
 	$(MAKE) -j 3 formal
-	$(MAKE) eco2-function
-	$(MAKE) eco2-formal
 
 # testbench, coverage and mutants on the RTL
 .PHONY: ci-function
@@ -469,9 +466,7 @@ signoff: gds handoff
 	rc=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
 	$(MAKE) --no-print-directory layout-checks || rc=1; \
 	$(MAKE) --no-print-directory own-checks || rc=1; \
-	$(if $(ECO),,$(MAKE) --no-print-directory eco2-signoff || rc=1;) \
 	exit $$rc
 
 -include checks/checks.mk
 -include formal/formal.mk
--include eco/eco.mk

@@ -59,13 +59,13 @@
       "+test=workload",
       "+test=backpressure",
       "+test=reload",
-      "+test=ring",
-      "+test=core_reset",
+      "+test=ring,single_mixed",
+      "+test=core_reset,single_reset",
       "+test=ring_reset",
       "+test=both_resets",
-      "+test=onsets",
+      "+test=onsets,single_one,single_hidden,single_time",
       "+test=extremes",
-      "+test=malformed",
+      "+test=malformed,single_void",
       "+test=passthrough",
       "+test=amplitude,empty_counts"
     ]

@@ -183,8 +183,8 @@ A single-pass pulse record is a pulse record in every respect but one: its
 fit ends after the first iteration, with no re-detect (see Iterations). The
 front end marks a record so where pile-up is not to be searched, which
 bounds the fit time at high rates. Releases up to 1.3 take kind 10 as
-unknown. Release 1.4 adds it by a change in metal alone, and its RTL is the
-patched copy that the change implements.
+unknown. Release 1.4 adds it by a change in metal alone, and from release
+1.5 on it is part of the RTL.
 
 A record is well formed when ``tlast`` is high on beat 511 and on no earlier
 beat. Every record, well formed or not, ends at the first beat with ``tlast``

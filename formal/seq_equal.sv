@@ -9,6 +9,7 @@ module seq_equal
   input  logic [1:0][9:0]       rec_holdoff,
   input  logic [1:0][7:0]       rec_lead,
   input  logic [1:0][7:0]       rec_window,
+  input  logic [1:0]            rec_single,
   input  logic                  pass_done,
   input  logic signed [31:0]    sum_a,
   input  logic signed [31:0]    sum_b,
@@ -52,7 +53,7 @@ module seq_equal
   pfit_seq u_original (
     .clk(clk), .rst_n(rst_n),
     .rec_full(rec_full), .rec_pixel(rec_pixel), .rec_thr(rec_thr), .rec_holdoff(rec_holdoff),
-    .rec_lead(rec_lead), .rec_window(rec_window), .rec_release(original.rec_release),
+    .rec_lead(rec_lead), .rec_window(rec_window), .rec_single(rec_single), .rec_release(original.rec_release),
     .pass_start(original.pass_start), .pass_cmd(original.pass_cmd), .pass_done(pass_done),
     .sum_a(sum_a), .sum_b(sum_b), .energy(energy),
     .det_thr(original.det_thr), .det_holdoff(original.det_holdoff), .det_lead(original.det_lead),
@@ -67,7 +68,7 @@ module seq_equal
   pfit_seq_mutant u_mutant (
     .clk(clk), .rst_n(rst_n),
     .rec_full(rec_full), .rec_pixel(rec_pixel), .rec_thr(rec_thr), .rec_holdoff(rec_holdoff),
-    .rec_lead(rec_lead), .rec_window(rec_window), .rec_release(mutant.rec_release),
+    .rec_lead(rec_lead), .rec_window(rec_window), .rec_single(rec_single), .rec_release(mutant.rec_release),
     .pass_start(mutant.pass_start), .pass_cmd(mutant.pass_cmd), .pass_done(pass_done),
     .sum_a(sum_a), .sum_b(sum_b), .energy(energy),
     .det_thr(mutant.det_thr), .det_holdoff(mutant.det_holdoff), .det_lead(mutant.det_lead),

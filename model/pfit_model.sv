@@ -12,6 +12,7 @@ package pfit_model;
 
   localparam bit [1:0] KIND_PULSE = 2'b00;
   localparam bit [1:0] KIND_TEMPLATE = 2'b01;
+  localparam bit [1:0] KIND_SINGLE = 2'b10;
 
   typedef shortint record_t[SAMPLES];
   typedef bit [7:0] segment_t[SEGMENT];
@@ -86,6 +87,7 @@ package pfit_model;
 
   class pfit_result;
     int pixel;
+    bit single;
     bit empty;
     bit [63:0] words[$];
     int iterations;
@@ -110,9 +112,9 @@ package pfit_model;
 
     function string summary();
       string text;
-      text = $sformatf("pixel %0d iterations %0d found %0d/%0d/%0d pulses %0d dropped %0d/%0d",
-                       pixel, iterations, found[0], found[1], found[2], size, dropped_floor,
-                       dropped_ratio);
+      text = $sformatf("%spixel %0d iterations %0d found %0d/%0d/%0d pulses %0d dropped %0d/%0d",
+                       single ? "single pass, " : "", pixel, iterations, found[0], found[1],
+                       found[2], size, dropped_floor, dropped_ratio);
       for (int j = 0; j < size; j++)
         text = {text, $sformatf(" [%0d.%0d a=%0d]", onset[j], phase[j], amplitude[j])};
       return {text, $sformatf(" E=%0d", energy)};
@@ -190,12 +192,12 @@ package pfit_model;
           foreach (buffer[n]) bank[user[1:0]][n] = buffer[n];
           bank_valid[user[1:0]] = 1;
           outcome = $sformatf("template %0d loaded", user[1:0]);
-        end else if (user[7:6] != KIND_PULSE) begin
+        end else if (user[7:6] != KIND_PULSE && user[7:6] != KIND_SINGLE) begin
           outcome = "unknown kind discarded";
         end else if (!bank_ready()) begin
           outcome = "pulse record discarded, template void";
         end else begin
-          result = fit(buffer, user[5:0], copy_at_start);
+          result = fit(buffer, user[5:0], copy_at_start, user[7:6] == KIND_SINGLE);
           outcome = result.summary();
           fitted = 1;
         end
@@ -361,7 +363,8 @@ package pfit_model;
       return energy;
     endfunction
 
-    function pfit_result fit(const ref record_t x, input int pixel, input segment_t copy);
+    function pfit_result fit(const ref record_t x, input int pixel, input segment_t copy,
+                             input bit single = 0);
       pfit_result res;
       longint thr;
       int holdoff_eff;
@@ -383,6 +386,7 @@ package pfit_model;
 
       res = new();
       res.pixel = pixel;
+      res.single = single;
       edge_triggered = 0;
       edge_excluded = 0;
       late_triggers = 0;
@@ -446,7 +450,7 @@ package pfit_model;
         // residual
         energy = subtract(x, r, res, size, onset, phase, amp);
         old_size = size;
-        if (iteration == ITERATIONS - 1 || size == PULSES) break;
+        if (iteration == ITERATIONS - 1 || size == PULSES || single) break;
 
         // re-detect
         table_onset.delete();

@@ -70,6 +70,7 @@ module pfit
   logic [1:0][9:0]       rec_holdoff;
   logic [1:0][7:0]       rec_lead;
   logic [1:0][7:0]       rec_window;
+  logic [1:0]            rec_single;
   logic                  rec_release;
 
   logic                  pass_start;
@@ -151,6 +152,7 @@ module pfit
     .rec_holdoff  (rec_holdoff),
     .rec_lead     (rec_lead),
     .rec_window   (rec_window),
+    .rec_single   (rec_single),
     .rec_release  (rec_release)
   );
 
@@ -261,6 +263,7 @@ module pfit
     .rec_holdoff (rec_holdoff),
     .rec_lead    (rec_lead),
     .rec_window  (rec_window),
+    .rec_single  (rec_single),
     .rec_release (rec_release),
     .pass_start  (pass_start),
     .pass_cmd    (pass_cmd),

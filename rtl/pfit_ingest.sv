@@ -32,6 +32,7 @@ module pfit_ingest
   output logic [1:0][9:0]      rec_holdoff,
   output logic [1:0][7:0]      rec_lead,
   output logic [1:0][7:0]      rec_window,
+  output logic [1:0]           rec_single,
   input  logic                 rec_release
 );
 
@@ -68,6 +69,9 @@ module pfit_ingest
   logic        start_ok;
   logic        capture_select;
   logic        capture_meta;
+  logic        first_pulse;
+  logic        sel_single;
+  logic        start_pulse;
 
   // beat registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -87,9 +91,12 @@ module pfit_ingest
   // record kind at the first beat
   assign first_beat = beat_take && !active;
 
+  // a single-pass record is a pulse record that the sequencer fits once
+  assign first_pulse = (beat_user[7:6] == KIND_PULSE) || (beat_user[7:6] == KIND_SINGLE);
+
   always_comb begin
     first_mode = MODE_DISCARD;
-    if (beat_user[7:6] == KIND_PULSE) begin
+    if (first_pulse) begin
       if ((&phase_valid) && !rec_full[write_buf]) begin
         first_mode = MODE_PULSE;
       end
@@ -121,9 +128,11 @@ module pfit_ingest
 
   assign pulse_room = pending_pulse ? !rec_full[!write_buf] : !rec_full[write_buf];
 
+  assign start_pulse = (s_axis_tuser[7:6] == KIND_PULSE) || (s_axis_tuser[7:6] == KIND_SINGLE);
+
   always_comb begin
     start_ok = 1'b1;
-    if (s_axis_tuser[7:6] == KIND_PULSE) begin
+    if (start_pulse) begin
       start_ok = !(&phase_valid_ahead) || pulse_room;
     end else if (s_axis_tuser[7:6] == KIND_TEMPLATE) begin
       start_ok = (rec_full == 2'b00) && !pending_pulse;
@@ -233,9 +242,12 @@ module pfit_ingest
     end
   end
 
+  // tuser[7] tells a single-pass record from a pulse record once the decode
+  // has taken both as pulse records
   always_ff @(posedge clk) begin
     if (first_beat) begin
       sel_pixel <= beat_user[5:0];
+      sel_single <= beat_user[7];
     end
   end
 
@@ -246,6 +258,7 @@ module pfit_ingest
       rec_holdoff[write_buf] <= sel_holdoff;
       rec_lead[write_buf] <= sel_lead;
       rec_window[write_buf] <= sel_window;
+      rec_single[write_buf] <= sel_single;
     end
   end
 

@@ -24,6 +24,7 @@ package pfit_pkg;
   // record kinds in s_axis_tuser[7:6]
   localparam logic [1:0] KIND_PULSE = 2'b00;
   localparam logic [1:0] KIND_TEMPLATE = 2'b01;
+  localparam logic [1:0] KIND_SINGLE = 2'b10;
 
   typedef enum logic [1:0] {
     PASS_DETECT,

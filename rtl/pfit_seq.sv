@@ -10,6 +10,7 @@ module pfit_seq
   input  logic [1:0][9:0]           rec_holdoff,
   input  logic [1:0][7:0]           rec_lead,
   input  logic [1:0][7:0]           rec_window,
+  input  logic [1:0]                rec_single,
   output logic                      rec_release,
 
   output logic                      pass_start,
@@ -275,9 +276,10 @@ module pfit_seq
     end
   end
 
-  // the last subtract pass of the first two iterations re-detects unless the table is full
+  // the last subtract pass of the first two iterations re-detects unless the
+  // table is full or the record is a single-pass one
   assign issue_detect = (step == STEP_DETECT) ||
-                        ((step == STEP_SUB_LAST) && (iteration != 2'd3) && (count != 3'd4));
+                        ((step == STEP_SUB_LAST) && (iteration != 2'd3) && (count != 3'd4) && !rec_single[record_buf]);
   assign pass_complete = !mac_wait && !det_wait;
   assign found_slot = count + found;
   assign event_count = empty ? 3'd1 : count;

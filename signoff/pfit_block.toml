@@ -128,3 +128,15 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets still while the chains shift"
+
+# fit time of single-pass records (kind 10), in pass times: one pulse as any
+# single-pulse record, up to four pulses within 14
+[[goal]]
+figure = "single_pass_single_pulse_pass_times"
+value = "bench_single_pass_single_pulse_cycles * bench_lanes / 1024"
+max = 4
+
+[[goal]]
+figure = "single_pass_pass_times"
+value = "bench_single_pass_cycles * bench_lanes / 1024"
+max = 14

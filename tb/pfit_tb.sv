@@ -173,6 +173,9 @@ module pfit_tb;
   longint four_cycles = 0;
   int single_count = 0;
   int four_count = 0;
+  longint single_pass_cycles = 0;
+  longint single_pass_one_cycles = 0;
+  int single_pass_sizes[PULSES + 1];
   bit [63:0] seen_words[$];
 
   // pass-through history of pre-edge inputs
@@ -273,7 +276,8 @@ module pfit_tb;
     e.has_other = 0;
     if (record_alt.exists(b.record)) begin
       pfit_result other;
-      other = model.fit(model.buffer, model.user[5:0], record_alt[b.record]);
+      other = model.fit(model.buffer, model.user[5:0], record_alt[b.record],
+                        model.user[7:6] == KIND_SINGLE);
       e.has_other = 1;
       e.other = other.words;
       e.other_alive = 1;
@@ -333,6 +337,16 @@ module pfit_tb;
                e.other_alive ? "taken" : "not taken");
     end
     last_event_at[e.record] = cycle;
+    if (previous_last_event >= 0 && test == "single_time" && e.result.single) begin
+      longint start;
+      longint spent;
+      start = (e.last_beat > previous_last_event) ? e.last_beat : previous_last_event;
+      spent = cycle - start;
+      single_pass_sizes[e.result.size]++;
+      if (spent > single_pass_cycles) single_pass_cycles = spent;
+      if (!e.result.empty && e.result.size == 1 && spent > single_pass_one_cycles)
+        single_pass_one_cycles = spent;
+    end
     if (previous_last_event >= 0 && test == "workload") begin
       longint start;
       longint spent;
@@ -643,7 +657,7 @@ module pfit_tb;
       beats.push_back(b);
     end
     record_note[id] = note;
-    if (user[7:6] == KIND_PULSE) begin
+    if (user[7:6] == KIND_PULSE || user[7:6] == KIND_SINGLE) begin
       record_pixel[id] = user[5:0];
       if (user[5:0] >= 32) unstarted_high++;
     end
@@ -1544,8 +1558,8 @@ module pfit_tb;
     wait_drained();
   endtask
 
-  // well-formed records of other kinds whose tuser[1:0] names the void phase, each followed by
-  // a pulse record that must still be discarded
+  // well-formed pulse and single-pass records whose tuser[1:0] names the void phase, each
+  // followed by a pulse record that must still be discarded
   function automatic void void_phase_records(int phase, ref int checks[$]);
     record_t x;
     pulse_set pulses;
@@ -1555,7 +1569,7 @@ module pfit_tb;
                       "pulse record of the void phase's low pixel bits"));
     checks.push_back(push_record(x, random_pixel_user(), BEATS, "template still void"));
     void'(push_record(x, {2'b10, 4'(rng.next()), 2'(phase)}, BEATS,
-                      "unknown kind with the void phase in tuser"));
+                      "single pass with the void phase in tuser"));
     checks.push_back(push_record(x, random_pixel_user(), BEATS, "template still void"));
   endfunction
 
@@ -1573,7 +1587,7 @@ module pfit_tb;
     send_random_records(1);
     void'(push_record(x, random_pixel_user(), rng.range(513, 700), "long"));
     send_random_records(1);
-    void'(push_record(x, {2'b10, 6'(rng.next())}, BEATS, "unknown kind"));
+    void'(push_record(x, {2'b10, 6'(rng.next())}, BEATS, "single pass"));
     void'(push_record(x, {2'b11, 6'(rng.next())}, BEATS, "unknown kind"));
     void'(push_record(x, {2'b11, 6'(rng.next())}, rng.range(2, 510), "unknown kind, short"));
     void'(push_record(x, random_pixel_user(), 1, "one beat"));
@@ -1796,6 +1810,387 @@ module pfit_tb;
       if (!reached[c] || !observed[c]) fail($sformatf("empty counts: count %0d not reached", c));
   endtask
 
+  // single-pass records
+
+  typedef bit [63:0] words_t[$];
+
+  function automatic bit same_words(words_t a, words_t b);
+    if (a.size() != b.size()) return 0;
+    foreach (a[i]) if (a[i] !== b[i]) return 0;
+    return 1;
+  endfunction
+
+  // words of the k-th record that gave events in this test, split at the last bit
+  function automatic words_t port_group(int k);
+    words_t words;
+    int index;
+    index = 0;
+    foreach (seen_words[i]) begin
+      if (index == k) words.push_back(seen_words[i]);
+      if (seen_words[i][45]) index++;
+    end
+    return words;
+  endfunction
+
+  // count pulses of a four-pulse pile-up, of which the second is hidden in the holdoff of the
+  // first, so that the full fit finds it on a re-detect and the single-pass fit does not
+  function automatic bit hidden_record(output record_t x, input int pixel, input int count);
+    int holdoff_eff;
+    holdoff_eff = (holdoff(exp_copy) > HOLDOFF_MIN) ? holdoff(exp_copy) : HOLDOFF_MIN;
+    for (int tries = 0; tries < 400; tries++) begin
+      pulse_set full;
+      pulse_set pulses;
+      pfit_result whole;
+      pfit_result once;
+      full = hidden_set(rng, holdoff_eff, 4.0);
+      pulses = new();
+      pulses.noise = full.noise;
+      foreach (full.crossing[i])
+        if (i < 2 || count == 4 || (count == 3 && i == 3))
+          pulses.add(full.crossing[i], full.amplitude[i]);
+      pulses.render(x, rng);
+      whole = scout.fit(x, pixel, exp_copy);
+      once = scout.fit(x, pixel, exp_copy, 1);
+      if (whole.size == count && whole.found[0] < count && pulses.agrees(whole, lead(exp_copy)) &&
+          once.iterations == 1 && !same_words(whole.words, once.words))
+        return 1;
+    end
+    fail($sformatf("bench: no record of %0d pulses with one hidden from the detect pass found",
+                   count));
+    return 0;
+  endfunction
+
+  // count pulses far enough apart that the detect pass finds them all
+  function automatic pulse_set spread_pulses(int count);
+    pulse_set pulses;
+    pulses = new();
+    pulses.noise = 4.0;
+    for (int i = 0; i < count; i++)
+      pulses.add(40.0 + 230.0 * real'(i) + 150.0 * rng.uniform(), 3000.0 + 20000.0 * rng.uniform());
+    return pulses;
+  endfunction
+
+  task automatic run_single_one();
+    record_t x;
+    pulse_set pulses;
+    int ids[$];
+    int id;
+    words_t words;
+    bring_up();
+    evt_mode = 0;
+    for (int i = 0; i < 8; i++) begin
+      pfit_result result;
+      int pixel;
+      pixel = rng.range(0, PIXELS - 1);
+      pulses = (i % 2 == 0) ? large_single() : spread_pulses(1);
+      pulses.render(x, rng);
+      result = scout.fit(x, pixel, exp_copy, 1);
+      if (!pulses.agrees(result, lead_setting))
+        fail($sformatf("bench: one pulse%s not fitted as one: %s", pulses.text(),
+                       result.summary()));
+      ids.push_back(push_record(x, single_user(pixel), BEATS, "single pass, one pulse"));
+    end
+    wait_drained();
+
+    foreach (ids[i]) begin
+      if (!record_result.exists(ids[i]) || !record_result[ids[i]].single ||
+          record_result[ids[i]].iterations != 1 || record_result[ids[i]].size != 1)
+        fail($sformatf("single one: record %0d not fitted once with one pulse", ids[i]));
+      words = port_group(i);
+      if (words.size() != 1 || words[0][44] || words[0][63:58] != record_pixel[ids[i]])
+        fail($sformatf("single one: record %0d gave %0d events at the port", ids[i],
+                       words.size()));
+    end
+    if (seen_words.size() != ids.size())
+      fail($sformatf("single one: %0d events for %0d records", seen_words.size(), ids.size()));
+
+    // a pulse that the pivot floor drops leaves an empty event with a count of 1
+    set_config(make_segment(600, 600, 16, 0, 12));
+    pulses = new();
+    pulses.noise = 2.0;
+    pulses.add(1022.2 + 0.5 * rng.uniform(), 20000.0);
+    pulses.render(x, rng);
+    id = push_record(x, single_user(rng.range(0, PIXELS - 1)), BEATS,
+                     "single pass, crossing in the last samples");
+    wait_drained(0);
+    if (!record_result.exists(id) || !record_result[id].empty || record_result[id].found[0] != 1)
+      fail("bench: the single-pass end pulse was not dropped by the floor");
+    if (seen_words.size() != ids.size() + 1 || !seen_words[$][44] || seen_words[$][57:48] != 1)
+      fail("single one: no empty event with a count of 1 for the dropped pulse");
+  endtask
+
+  // the same samples as a pulse record and as a single-pass record, in both orders
+  task automatic run_single_hidden();
+    record_t x;
+    int full_ids[$];
+    int once_ids[$];
+    bit once_first[$];
+    int groups;
+    bring_up();
+    evt_mode = 0;
+    for (int round = 0; round < 2; round++)
+      for (int count = 2; count <= PULSES; count++) begin
+        int pixel;
+        string note;
+        pixel = rng.range(0, PIXELS - 1);
+        if (!hidden_record(x, pixel, count)) continue;
+        note = $sformatf("%0d pulses, one hidden", count);
+        once_first.push_back((round + count) % 2 == 1);
+        if (once_first[$]) once_ids.push_back(push_record(x, single_user(pixel), BEATS, note));
+        full_ids.push_back(push_record(x, pulse_user(pixel), BEATS, note));
+        if (!once_first[$]) once_ids.push_back(push_record(x, single_user(pixel), BEATS, note));
+      end
+    wait_drained();
+
+    groups = 0;
+    foreach (full_ids[i]) begin
+      pfit_result full;
+      pfit_result once;
+      words_t full_words;
+      words_t once_words;
+      if (!record_result.exists(full_ids[i]) || !record_result.exists(once_ids[i])) begin
+        fail($sformatf("single hidden: records %0d and %0d not both fitted", full_ids[i],
+                       once_ids[i]));
+        continue;
+      end
+      full = record_result[full_ids[i]];
+      once = record_result[once_ids[i]];
+      if (full.single || !once.single || once.iterations != 1 || once.found[1] != 0 ||
+          full.found[1] == 0 || same_words(full.words, once.words))
+        fail($sformatf("single hidden: the model does not tell the kinds apart: %s / %s",
+                       full.summary(), once.summary()));
+      once_words = port_group(groups + (once_first[i] ? 0 : 1));
+      full_words = port_group(groups + (once_first[i] ? 1 : 0));
+      groups += 2;
+      $display("single hidden: %0d events in full, %0d single pass", full_words.size(),
+               once_words.size());
+      if (full_words.size() != full.size || once_words.size() != once.size ||
+          same_words(full_words, once_words))
+        fail($sformatf("single hidden: records %0d and %0d do not differ at the port as predicted",
+                       full_ids[i], once_ids[i]));
+    end
+    if (full_ids.size() < 6) fail("single hidden: too few records");
+  endtask
+
+  // kinds 00, 10 and 11 in one sustained stream, with malformed single-pass records and a
+  // template reload that must wait for the single-pass records before it
+  task automatic run_single_mixed();
+    record_t x;
+    int kinds[$];
+    int fitted[$];
+    bit fitted_single[$];
+    int overlapped[2][2];
+    int reload_id;
+    int reload_fitted;
+    int reload_queued;
+    bring_up();
+    evt_mode = 0;
+    reload_id = -1;
+    kinds = '{0, 1, 1, 0, 0, 2, 1, 3, 0, 1, 4, 1, 5, 1, 2, 1, 6, 1, 0, 3, 1, 1, 0};
+    foreach (kinds[i]) begin
+      int pixel;
+      int id;
+      pixel = rng.range(0, PIXELS - 1);
+      if (i % 3 == 0) begin
+        void'(hidden_record(x, pixel, rng.range(2, PULSES)));
+      end else begin
+        pulse_set pulses;
+        pulses = random_pileup(rng.range(1, PULSES));
+        pulses.render(x, rng);
+      end
+      case (kinds[i])
+        0: id = push_record(x, pulse_user(pixel), BEATS, "kind 00");
+        1: id = push_record(x, single_user(pixel), BEATS, "kind 10");
+        2: id = push_record(x, {2'b11, 6'(pixel)}, BEATS, "kind 11");
+        3: id = push_record(x, {2'b11, 6'(pixel)}, rng.range(2, 510), "kind 11, short");
+        4: id = push_record(x, single_user(pixel), rng.range(2, 510), "kind 10, short");
+        5: id = push_record(x, single_user(pixel), rng.range(513, 700), "kind 10, long");
+        default: begin
+          int phase;
+          phase = rng.range(0, PHASES - 1);
+          make_template(templates[phase], phase, lead_setting, 12000.0);
+          reload_id = push_record(templates[phase], template_user(rng, phase), BEATS,
+                                  $sformatf("template %0d reloaded", phase));
+          scout_templates();
+        end
+      endcase
+      if (kinds[i] <= 1) begin
+        fitted.push_back(id);
+        fitted_single.push_back(kinds[i] == 1);
+        if (reload_id < 0) begin
+          reload_queued = id;
+          reload_fitted = (fitted.size() > 1) ? fitted[fitted.size() - 2] : -1;
+        end
+      end
+    end
+    wait_drained();
+
+    // ingest must take each record while the one before it is fitted, for every pair of kinds
+    foreach (overlapped[a, b]) overlapped[a][b] = 0;
+    for (int i = 1; i < fitted.size(); i++)
+      if (first_accept.exists(fitted[i]) && last_event_at.exists(fitted[i - 1]) &&
+          first_accept[fitted[i]] < last_event_at[fitted[i - 1]])
+        overlapped[fitted_single[i - 1]][fitted_single[i]]++;
+    $display("single mixed: overlaps 00-00 %0d, 00-10 %0d, 10-00 %0d, 10-10 %0d",
+             overlapped[0][0], overlapped[0][1], overlapped[1][0], overlapped[1][1]);
+    foreach (overlapped[a, b])
+      if (overlapped[a][b] == 0)
+        fail($sformatf("single mixed: no record of kind %s taken while one of kind %s was fitted",
+                       b ? "10" : "00", a ? "10" : "00"));
+    if (!(reload_fitted >= 0 && first_shown.exists(reload_id) &&
+          last_event_at.exists(reload_fitted) && first_accept.exists(reload_queued) &&
+          first_shown[reload_id] < last_event_at[reload_fitted] &&
+          first_accept[reload_queued] < last_event_at[reload_fitted]))
+      fail("single mixed: the template did not meet a fitted and a queued single-pass record");
+    foreach (fitted[i])
+      if (!record_result.exists(fitted[i]) || record_result[fitted[i]].single != fitted_single[i])
+        fail($sformatf("single mixed: record %0d not fitted as its kind", fitted[i]));
+  endtask
+
+  // a single-pass record offered through a core reset is the first access after it
+  task automatic run_single_reset();
+    record_t x;
+    bring_up();
+    evt_mode = 0;
+    for (int round = 0; round < 2; round++) begin
+      int pixel;
+      int busy;
+      int first;
+      int probe;
+      int full;
+      int once;
+      longint released;
+      pixel = rng.range(0, PIXELS - 1);
+      void'(hidden_record(x, pixel, rng.range(2, PULSES)));
+      busy = push_record(x, (round == 0) ? single_user(pixel) : pulse_user(pixel), BEATS,
+                         "fitted when the reset comes");
+      while (!last_accept.exists(busy)) @(posedge clk);
+      repeat (rng.range(20, 300)) @(posedge clk);
+      if (last_event_at.exists(busy)) fail("bench: record fitted before the core reset");
+      fork
+        core_reset(rng.range(4, 9), 1);
+        begin
+          @(negedge rst_n);
+          #(period_ns / 8.0 * 1ns);
+          probe_record(x);
+          first = push_record(x, single_user(rng.range(0, PIXELS - 1)), BEATS,
+                              "single pass, first access after reset, templates void");
+          push_templates(template_scale, lead_setting);
+          probe_record(x);
+          probe = push_record(x, single_user(rng.range(0, PIXELS - 1)), BEATS,
+                              "single pass, core copy at reset values");
+        end
+      join
+      released = cycle;
+      wait_drained(0);
+      if (!first_shown.exists(first) || first_shown[first] > released ||
+          !last_accept.exists(first) || record_result.exists(first))
+        fail($sformatf("single reset: record %0d not offered in reset, taken and discarded",
+                       first));
+      else
+        $display("single reset: first beat offered through the reset, taken %0d cycles after it",
+                 first_accept[first] - released);
+      expect_empty(probe, 1);
+
+      // both kinds of the same samples after the update
+      ring_update_exact();
+      pixel = rng.range(0, PIXELS - 1);
+      void'(hidden_record(x, pixel, rng.range(2, PULSES)));
+      full = push_record(x, pulse_user(pixel), BEATS, "after the reset, full fit");
+      once = push_record(x, single_user(pixel), BEATS, "after the reset, single pass");
+      wait_drained(0);
+      if (!record_result.exists(full) || !record_result.exists(once) ||
+          same_words(record_result[full].words, record_result[once].words))
+        fail("single reset: the kinds do not differ after the reset");
+    end
+    wait_drained();
+  endtask
+
+  // malformed single-pass records, and those sent while a phase is void, are discarded
+  task automatic run_single_void();
+    record_t x;
+    pulse_set pulses;
+    int fitted[$];
+    int discarded[$];
+    bring_up();
+    evt_mode = 0;
+    pulses = random_pileup(2);
+    pulses.render(x, rng);
+    fitted.push_back(push_record(x, single_user(rng.range(0, PIXELS - 1)), BEATS, "single pass"));
+    discarded.push_back(push_record(x, single_user(rng.range(0, PIXELS - 1)), rng.range(2, 510),
+                                    "single pass, short"));
+    discarded.push_back(push_record(x, single_user(rng.range(0, PIXELS - 1)), rng.range(513, 700),
+                                    "single pass, long"));
+    discarded.push_back(push_record(x, single_user(rng.range(0, PIXELS - 1)), 1,
+                                    "single pass, one beat"));
+    fitted.push_back(push_record(x, single_user(rng.range(0, PIXELS - 1)), BEATS,
+                                 "single pass after malformed ones"));
+
+    for (int round = 0; round < 2; round++) begin
+      int phase;
+      phase = rng.range(0, PHASES - 1);
+      void'(push_record(templates[phase], template_user(rng, phase),
+                        (round == 0) ? rng.range(2, 510) : rng.range(513, 600),
+                        (round == 0) ? "short template" : "long template"));
+      pulses = random_pileup(rng.range(1, PULSES));
+      pulses.render(x, rng);
+      discarded.push_back(push_record(x, single_user(4 * rng.range(0, 15) + phase), BEATS,
+                                      "single pass, template void"));
+      discarded.push_back(push_record(x, pulse_user(rng.range(0, PIXELS - 1)), BEATS,
+                                      "same samples, pulse record, template void"));
+      void'(push_record(x, {2'b11, 4'(rng.next()), 2'(phase)}, BEATS,
+                        "unknown kind with the void phase in tuser"));
+      discarded.push_back(push_record(x, single_user(rng.range(0, PIXELS - 1)), BEATS,
+                                      "single pass, template still void"));
+      void'(push_record(templates[phase], template_user(rng, phase), BEATS, "template reloaded"));
+      fitted.push_back(push_record(x, single_user(rng.range(0, PIXELS - 1)), BEATS,
+                                   "single pass after the reload"));
+    end
+    wait_drained();
+    foreach (discarded[i])
+      if (record_result.exists(discarded[i]) || !last_accept.exists(discarded[i]))
+        fail($sformatf("bench: record %0d was not taken and discarded", discarded[i]));
+    foreach (fitted[i])
+      if (!record_result.exists(fitted[i]) || !record_result[fitted[i]].single)
+        fail($sformatf("bench: record %0d was not fitted as a single-pass record", fitted[i]));
+  endtask
+
+  // fit time of single-pass records in a sustained stream, counted as in the workload run
+  task automatic run_single_time();
+    record_t x;
+    int holdoff_eff;
+    bring_up();
+    evt_mode = 0;
+    foreach (single_pass_sizes[i]) single_pass_sizes[i] = 0;
+    holdoff_eff = (holdoff(exp_copy) > HOLDOFF_MIN) ? holdoff(exp_copy) : HOLDOFF_MIN;
+    for (int i = 0; i < 24; i++) begin
+      pulse_set pulses;
+      case (i % 6)
+        0: pulses = large_single();
+        5: pulses = (i % 12 == 5) ? hidden_set(rng, holdoff_eff, 4.0) :
+                                    random_pileup(rng.range(1, PULSES));
+        default: pulses = spread_pulses(i % 6);
+      endcase
+      pulses.render(x, rng);
+      void'(push_record(x, single_user(rng.range(0, PIXELS - 1)), BEATS, "single pass, timed"));
+    end
+    wait_drained();
+
+    $display("FIGURE single_pass_cycles %0d", single_pass_cycles);
+    $display("FIGURE single_pass_single_pulse_cycles %0d", single_pass_one_cycles);
+    $display("single time: records of 1 to 4 pulses measured %0d, %0d, %0d, %0d",
+             single_pass_sizes[1], single_pass_sizes[2], single_pass_sizes[3],
+             single_pass_sizes[4]);
+    for (int size = 1; size <= PULSES; size++)
+      if (single_pass_sizes[size] == 0)
+        fail($sformatf("single time: no single-pass record of %0d pulses was measured", size));
+    if (single_pass_one_cycles > 1024)
+      fail($sformatf("single-pass fit of one pulse took %0d cycles, limit 1024",
+                     single_pass_one_cycles));
+    if (single_pass_cycles > 3584)
+      fail($sformatf("single-pass fit took %0d cycles, limit 3584", single_pass_cycles));
+  endtask
+
   initial begin
     int unsigned mix;
     string tests[$];
@@ -1848,6 +2243,12 @@ module pfit_tb;
         "passthrough": run_passthrough();
         "amplitude": run_amplitude();
         "empty_counts": run_empty_counts();
+        "single_one": run_single_one();
+        "single_hidden": run_single_hidden();
+        "single_mixed": run_single_mixed();
+        "single_reset": run_single_reset();
+        "single_void": run_single_void();
+        "single_time": run_single_time();
         default: fail($sformatf("unknown test %s", test));
       endcase
     end

@@ -145,6 +145,45 @@ module pfit_tb_model;
     if (hits < 10) fail("too few records found over three iterations");
   endtask
 
+  // a single-pass record stops before the re-detect, so it matches the full fit of a record
+  // that ends after its first iteration
+  task automatic single_pass();
+    pulse_set pulses;
+    pfit_result full;
+    int differ;
+    differ = 0;
+    set_copy(800, 120, lead_setting + 12);
+    for (int i = 0; i < 60; i++) begin
+      pulses = new();
+      pulses.noise = 4.0;
+      case (i % 3)
+        0: pulses.add(100.0 + 800.0 * rng.uniform(), 3000.0 + 20000.0 * rng.uniform());
+        1: for (int k = 0; k < 4; k++)
+             pulses.add(60.0 + 240.0 * real'(k) + 100.0 * rng.uniform(),
+                        3000.0 + 12000.0 * rng.uniform());
+        default: pulses = hidden_set(rng, 120, 4.0);
+      endcase
+      pulses.render(record, rng);
+      void'(send(record, pulse_user(i % 64), BEATS));
+      full = model.result;
+      void'(send(record, single_user(i % 64), BEATS));
+      if (!model.result.single || model.result.iterations != 1 || model.result.found[1] != 0 ||
+          model.result.size > model.result.found[0])
+        fail($sformatf("single pass went on: %s", model.outcome));
+      if (full.iterations == 1) begin
+        if (model.result.words != full.words)
+          fail($sformatf("single pass differs where the re-detect adds nothing: %s / %s",
+                         full.summary(), model.outcome));
+      end else if (model.result.words == full.words) begin
+        fail($sformatf("single pass equals the full fit after a re-detect: %s", model.outcome));
+      end else begin
+        differ++;
+      end
+    end
+    $display("model: %0d single-pass records differ from the full fit", differ);
+    if (differ < 10) fail("too few single-pass records with a pulse hidden from the detect pass");
+  endtask
+
   // the fixed-point solver against a floating-point solve
   task automatic solver_accuracy();
     pulse_set pulses;
@@ -217,11 +256,14 @@ module pfit_tb_model;
     set_copy(150, 24, 14);
     if (send(record, pulse_user(0), 300)) fail("short record fitted");
     if (send(record, pulse_user(0), 600)) fail("long record fitted");
-    if (send(record, 8'h80, BEATS)) fail("unknown kind fitted");
+    if (send(record, 8'hc0, BEATS)) fail("unknown kind fitted");
+    if (!send(record, single_user(0), BEATS)) fail("single-pass record not fitted");
+    if (send(record, single_user(0), 300)) fail("short single-pass record fitted");
     if (!send(record, pulse_user(0), BEATS)) fail("good record after malformed ones not fitted");
     make_template(shape_template, 2, lead_setting, scale);
     void'(send(shape_template, template_user(rng, 2), 511));
     if (send(record, pulse_user(0), BEATS)) fail("record fitted with a void phase");
+    if (send(record, single_user(0), BEATS)) fail("single-pass record fitted with a void phase");
     void'(send(shape_template, template_user(rng, 2), BEATS));
     if (!send(record, pulse_user(0), BEATS)) fail("record not fitted after reload");
     model.reset();
@@ -301,6 +343,7 @@ module pfit_tb_model;
     noisy_pulse();
     piled_pulses();
     hidden_pulses();
+    single_pass();
     solver_accuracy();
     large_offset_pulses();
     coincident_pulses();

@@ -183,6 +183,10 @@ package pfit_tb_pkg;
     return {KIND_PULSE, pixel[5:0]};
   endfunction
 
+  function automatic bit [7:0] single_user(int pixel);
+    return {KIND_SINGLE, pixel[5:0]};
+  endfunction
+
   function automatic bit [7:0] template_user(random_stream rng, int phase);
     return {KIND_TEMPLATE, 4'(rng.next()), phase[1:0]};
   endfunction
