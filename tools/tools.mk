@@ -30,7 +30,7 @@ SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) constraints/pfit_shared.sdc /opt/signo
 	tools/synth.tcl tools/unit_cells.awk tools/tools.mk $(SYNTH_LIBS) $(SYNTH_LEF)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(SYNTH) --version; echo $(RTL_FILES),$(SYNTH_INPUTS))
+	$(call content_stamp,$(SYNTH) --version; echo $(RTL_FILES) $(CORE_PERIOD_NS),$(SYNTH_INPUTS))
 
 $(SYNTH_DIR)/pfit.v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $@ $@.part $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
