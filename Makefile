@@ -21,8 +21,13 @@ SHIFT_SDC := constraints/pfit_shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/pfit_shared.sdc /opt/signoff/sdc.tcl
 FLOW_FILES := flow/settings.tcl flow/common.tcl flow/clock_trunk.tcl
 
+# The layout is built for the 100 MHz grade: the core clock's period in ns,
+# which both modes' constraints read. Sign-off sets it in each configuration.
+CORE_PERIOD_NS ?= 10.0
+export CORE_PERIOD_NS
+
 # The flow times shift paths too, so that they get hold repair.
-FLOW_ENV := BUILD=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) SCAN_EN_FREE=1 OPENROAD=$(OPENROAD) LAYOUT_COMMAND="$(PNR)"
+FLOW_ENV := CORE_PERIOD_NS=$(CORE_PERIOD_NS) BUILD=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) SCAN_EN_FREE=1 OPENROAD=$(OPENROAD) LAYOUT_COMMAND="$(PNR)"
 
 # run-time copies of the macros' views without their 0.04 ns pin limit,
 # which the SDC replaces
@@ -88,7 +93,7 @@ endif
 
 define stage_rule
 $(BUILD)/$(1)/inputs.sha256: FORCE $(INPUTS_$(1))
-	$$(call content_stamp,echo '$$(PNR)'; $$(PNR) -version,$(SCRIPT_$(1)) $(FLOW_FILES) $(INPUTS_$(1)))
+	$$(call content_stamp,echo '$$(PNR)' $(CORE_PERIOD_NS); $$(PNR) -version,$(SCRIPT_$(1)) $(FLOW_FILES) $(INPUTS_$(1)))
 
 $(BUILD)/$(1)/pfit.odb: $(BUILD)/$(1)/inputs.sha256
 	rm -f $$@
@@ -111,6 +116,18 @@ $(BUILD)/place/sdc.pass: $(BUILD)/place/pfit.odb $(SDC_FILES) flow/sdc_check.tcl
 			|| { tail -20 $(BUILD)/place/sdc_$$(basename $$sdc .sdc).log; exit 1; }; \
 	done
 	touch $@
+
+# the worst setup path of each class of endpoints at a stage, on placement
+# estimates, or on a corner's parasitics given as CLASS_SPEF
+CLASS_STAGE ?= detail
+PATH_CLASSES := detector solver mac sram_read sram_write ports_in ports_out pass_through scan_enable gate_enable all
+
+.PHONY: path-classes
+path-classes: $(BUILD)/$(CLASS_STAGE)/pfit.odb flow/path_classes.tcl flow/path_classes.py
+	rm -rf $(BUILD)/$(CLASS_STAGE)/classes
+	$(FLOW_ENV) CLASS_STAGE=$(CLASS_STAGE) $(if $(CLASS_SPEF),CLASS_SPEF=$(CLASS_SPEF)) $(PNR) flow/path_classes.tcl \
+		> $(BUILD)/$(CLASS_STAGE)/path_classes.log 2>&1 || { tail -20 $(BUILD)/$(CLASS_STAGE)/path_classes.log; exit 1; }
+	python3 flow/path_classes.py $(BUILD)/$(CLASS_STAGE)/classes "$(PATH_CLASSES)" | tee $(BUILD)/$(CLASS_STAGE)/classes.txt
 
 # floorplan and scan targets held to the placed design
 .PHONY: check
@@ -184,7 +201,7 @@ $(BUILD)/final/pfit.gds: $(BUILD)/final/pfit.odb flow/gds.py $(MACRO_LEFS)
 # layout checks on the final database: the rule report, clock skew and
 # insertion in both modes at both corners, on sign-off's parasitics when they
 # are newer than the layout, and the reach of the spare cells
-CHECK_ENV := BUILD=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OPENROAD=$(OPENROAD)
+CHECK_ENV := CORE_PERIOD_NS=$(CORE_PERIOD_NS) BUILD=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OPENROAD=$(OPENROAD)
 SIGNOFF_OUT ?= build/signoff/pfit
 SPEF_slow := $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
 SPEF_fast := $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
@@ -368,6 +385,15 @@ $(HANDOFF_CHECKS)/trial_$(notdir $(CHECK_LEF)).pass: $(CHECK_LEF) checks/abstrac
 .PHONY: abstract-trial
 abstract-trial: $(HANDOFF_CHECKS)/trial_$(notdir $(CHECK_LEF)).pass
 
+# The abstract held to the last release's, so that the block drops into the
+# same slot: outline, pins by layer, edge, place and order, and the met4
+# tracks left open.
+DROPIN_REFERENCE ?= handoff/release-1.4/pfit.lef
+
+.PHONY: dropin-check
+dropin-check: $(HANDOFF)/pfit.lef $(DROPIN_REFERENCE) checks/dropin_check.py
+	python3 checks/dropin_check.py $(DROPIN_REFERENCE) $(HANDOFF)/pfit.lef
+
 # The netlist is the one that the scan shift test runs, with its chains
 # traced and held to the stitch list.
 SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
@@ -405,7 +431,7 @@ handoff views: $(HANDOFF_FILES) lef-check abstract-trial model-check
 # The abstract, the models and the spare list are committed, and sign-off
 # compares them with the ones just built. This renews the committed copies:
 # the release's in handoff/, the base layout's beside them.
-HANDOFF_COMMITTED ?= handoff/release-1.3
+HANDOFF_COMMITTED ?= handoff
 .PHONY: handoff-refresh
 handoff-refresh: handoff
 	mkdir -p $(HANDOFF_COMMITTED)
@@ -458,13 +484,18 @@ net-picture:
 	test -s $(NET_PICTURE)
 	cat $(basename $(NET_PICTURE)).txt
 
-# Sign-off: every stage to GDS and the views, the sign-off command, then the
-# layout checks and the verification checks. Each part runs even when one
-# before it failed, and the target fails if any did.
+# Sign-off: every stage to GDS and the views, the sign-off command at both
+# speed grades on the one layout, then the layout checks against release
+# 1.4's rule report and abstract, and the verification checks. Each part
+# runs even when one before it failed, and the target fails if any did.
+SIGNOFF_GRADES := signoff/pfit_100mhz.toml signoff/pfit.toml
+RELEASE_BEFORE := handoff/release-1.4
+
 .PHONY: signoff
 signoff: gds handoff
-	rc=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
-	$(MAKE) --no-print-directory layout-checks || rc=1; \
+	rc=0; for config in $(SIGNOFF_GRADES); do $(SIGNOFF) run $$config $(SIGNOFF_FLAGS) || rc=1; done; \
+	$(MAKE) --no-print-directory layout-checks RULE_BASE=$(RELEASE_BEFORE)/rule_report.txt || rc=1; \
+	$(MAKE) --no-print-directory dropin-check || rc=1; \
 	$(MAKE) --no-print-directory own-checks || rc=1; \
 	exit $$rc
 

@@ -48,13 +48,13 @@ set_output_delay {*}$outside -min 0.0 $trace_out
 
 # ring update
 # The ring's update request and the segment that it qualifies cross into the core, whose clock
-# has no fixed phase to ring_clk. Each path is bounded by 12.5 ns, one functional clk period, so
+# has no fixed phase to ring_clk. Each path is bounded by one functional clk period, so
 # the segment reaches the core copy well before the two-stage synchronizer passes the request on.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # the acknowledgement goes back into the ring domain's synchronizer, bounded alike
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 

@@ -1,3 +1,10 @@
+# The functional core period bounds the ring crossings in pfit_shared.sdc in this mode too; it
+# is the speed grade's, set by each sign-off configuration and the flow, with no default.
+if {![info exists ::env(CORE_PERIOD_NS)]} {
+  error "CORE_PERIOD_NS is not set: the core clock's functional period in ns, 12.5 or 10"
+}
+set core_period $::env(CORE_PERIOD_NS)
+
 # clocks
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]

@@ -174,7 +174,10 @@ set spare_reach 20.0
 set spare_track_cost 1.0
 
 # detailed placement
-set setup_limit 0.625
+# The placed design's worst setup slack at the slow corner, before the tree,
+# may miss by at most this share of the core period (0.5 ns at 10 ns).
+set setup_limit_share 0.05
+set setup_limit [expr {$setup_limit_share * $::env(CORE_PERIOD_NS)}]
 set trial_route_adjustment 0.2
 set sram_driver sky130_fd_sc_hd__buf_8
 set sram_driven_pins {addr0 addr1 wmask0}

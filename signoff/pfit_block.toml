@@ -1,11 +1,16 @@
 # modes
+# The core clock's functional period is the speed grade's, which each top
+# configuration sets in [vars] as core_period. Both modes read it: func for
+# its clock, shift for the bound on the ring crossings.
 [[mode]]
 name = "func"
 sdc = ["constraints/pfit_func.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pfit_shift.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period" }
 
 # memories, simulated by the project's own behavioural models
 # The layout reads copies of the macros' LEFs in which every input pin has a
@@ -140,3 +145,25 @@ max = 4
 figure = "single_pass_pass_times"
 value = "bench_single_pass_cycles * bench_lanes / 1024"
 max = 14
+
+# one layout for both speed grades
+[files]
+synth = "build/pfit/synth/pfit.v"
+def = "build/pfit/final/pfit.def"
+gds = "build/pfit/final/pfit.gds"
+
+[[rebuilt]]
+committed = "handoff/pfit.lef"
+built = "build/pfit/handoff/pfit.lef"
+
+[[rebuilt]]
+committed = "handoff/pfit_slow.lib"
+built = "build/pfit/handoff/pfit_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/pfit_fast.lib"
+built = "build/pfit/handoff/pfit_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/pfit_spares.txt"
+built = "build/pfit/handoff/pfit_spares.txt"
