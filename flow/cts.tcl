@@ -311,6 +311,11 @@ set ring_x [expr {([$ring_pin xMin] + [$ring_pin xMax]) / 2}]
 set ring_root_y [expr {[$core yMax] - [dbu 5.0]}]
 set ring_trunk_y [dict get $band_y north]
 set ring_buffers {}
+# The column wires' drivers stand one above the other below the pin. Put in
+# one place, legalizing spread them 74 um along the crowded north edge, and
+# the pin's net then missed the slew limit at the slow corner.
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set ring_spine_y $ring_root_y
 dict for {column members} $ring_columns {
   set loads {}
   set xs 0
@@ -335,7 +340,8 @@ dict for {column members} $ring_columns {
     set input [sta::db_to_sta_pin [input_of $repeater]]
   }
   lappend ring_buffers [db_inst [insert_buffer -buffer_cell $clock_trunk_buffer -load_pins [list $input] -load_pins_on_diff_nets \
-    -location [list [um $ring_x] [um $ring_root_y]] -buffer_name clock_ring_spine -net_name clock_ring_spine]]
+    -location [list [um $ring_x] [um $ring_spine_y]] -buffer_name clock_ring_spine -net_name clock_ring_spine]]
+  set ring_spine_y [expr {$ring_spine_y - $row_height}]
 }
 puts "cts: $ring_clock trunk of [llength $ring_buffers] buffers over [dict size $ring_columns] columns"
 source tools/layout_hooks.tcl

@@ -240,6 +240,13 @@ dict for {name count} $controls {
   puts "detail: [llength $loads] loads of $name get a tree of [join $sizes {, }] buffers"
 }
 
+# Synthesis lets one tie cell serve loads anywhere on the die, and a tie net
+# 590 um long broke the antenna rule at its far gate, so every load gets a
+# tie of its own beside it.
+set tie_master sky130_fd_sc_hd__conb_1
+repair_tie_fanout -separation 1 $tie_master/HI
+repair_tie_fanout -separation 1 $tie_master/LO
+
 global_connect
 repair_design
 detailed_placement
