@@ -497,6 +497,7 @@ module pfit_detect
   logic       quarter_valid;
   logic [2:0] quarter_count;
   logic [9:0] quarter_m;
+  logic [9:0] quarter_before;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -511,23 +512,32 @@ module pfit_detect
   always_ff @(posedge clk) begin
     quarter_count <= quarters;
     quarter_m <= fraction_m;
+    quarter_before <= fraction_m - 10'd1;
   end
 
   // onset and phase
-  logic [9:0] crossing;
+  // Both crossings, at the sample and one before it, are taken past the lead
+  // side by side, and the rounding only picks one. Picking first put the
+  // rounding's select ahead of two carry chains, the worst path at 10 ns.
+  logic [9:0] onset_at;
+  logic [9:0] onset_before;
   logic [1:0] phase;
   logic [9:0] onset;
 
   always_comb begin
-    crossing = quarter_m - 10'd1;
+    onset_at = '0;
+    if (quarter_m >= {2'b00, lead}) begin
+      onset_at = quarter_m - {2'b00, lead};
+    end
+    onset_before = '0;
+    if (quarter_before >= {2'b00, lead}) begin
+      onset_before = quarter_before - {2'b00, lead};
+    end
+    onset = onset_before;
     phase = quarter_count[1:0];
     if (quarter_count[2]) begin
-      crossing = quarter_m;
+      onset = onset_at;
       phase = 2'd0;
-    end
-    onset = '0;
-    if (crossing >= {2'b00, lead}) begin
-      onset = crossing - {2'b00, lead};
     end
   end
 
