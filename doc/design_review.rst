@@ -198,3 +198,73 @@ and every reserved track that meets a macro closed in the abstract.
      - Pins on or within a spacing of a track take the straddling via, and
        no shape serves a pin beside a track any more.
      - rule report on the routed database
+
+The 100 MHz grade
+-----------------
+
+The plan for a second speed grade on the same layout (release 1.5) was
+reviewed the same way. Rows SG-1 to SG-5 give its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SG-1
+     - high
+     - The flow times a free ``scan_en`` on ``clk`` with the records'
+       budget. At 10 ns its tree of about 8,900 sinks misses by about
+       1.1 ns, though sign-off never times it (``func`` holds it at 0 and
+       ``shift`` runs at 40 ns), so repair would only upsize that tree. The
+       flow's placement gate is a literal 0.625 ns.
+     - The flow bounds ``scan_en`` by the 40 ns shift period at every
+       register, with its reason in ``constraints/pfit_func.sdc``, and keeps
+       its hold repair. The placement gate is 5% of the period.
+     - ``runs/speed-1.rst`` (230 endpoints and -1.445 ns from ``scan_en``
+       at placement before the fix), ``runs/speed-2.rst`` (none after)
+   * - SG-2
+     - high
+     - Both configurations include one block file whose ``func`` mode has
+       no period variable, so at 10 ns the 80 MHz sign-off's power check
+       runs the workload at 12.5 ns against a 10 ns mode, and at 12.5 ns the
+       100 MHz ``sdc`` check fails.
+     - Both modes read ``CORE_PERIOD_NS``, which each top configuration
+       sets in ``[vars]`` (12.5 in ``signoff/pfit.toml``, 10.0 in
+       ``signoff/pfit_100mhz.toml``); the constraints stop without it.
+     - SIGNOFF PASS of both configurations on one layout
+       (``runs/release-1.5.rst``)
+   * - SG-3
+     - high
+     - ``frozen`` against release 1.4 needs release 1.4's database, which a
+       clean checkout of 1.5 does not build, and a comparison with
+       ``handoff/pfit.lef`` compares 1.5 with itself once the views are
+       renewed.
+     - Release 1.4's views stay in ``handoff/release-1.4``, and
+       ``checks/dropin_check.py`` compares the outline, each pin's layer,
+       edge, position and order, and the open met4 tracks with that LEF.
+     - ``make dropin-check`` in ``make signoff``; seen to fail on a moved
+       pin, a pin on another layer, two pins swapped and a closed track
+   * - SG-4
+     - medium
+     - If 100 MHz is missed, ``--release`` on its configuration fails, and
+       a ``make signoff`` that chains the runs stops before the 80 MHz
+       sign-off.
+     - ``make signoff`` runs both configurations and every check even when
+       one before it failed. Had 100 MHz been missed, ``--release`` would
+       have run on ``signoff/pfit.toml`` alone, with the 100 MHz run
+       recorded as SIGNOFF OPEN.
+     - ``runs/release-1.5.rst``
+   * - SG-5
+     - medium
+     - With the bench locked, a mutant of new logic that no locked run
+       reaches stays a survivor, and a unit test or an own proof does not
+       replace it in sign-off's count.
+     - The one RTL change for timing, the detector's onset stage, has no
+       term that the locked runs leave idle: both crossings are used
+       whenever the rounding takes each value. Sign-off's mutant check was
+       run on the new RTL before it landed.
+     - sign-off ``mutants`` on the release 1.5 RTL

@@ -46,3 +46,22 @@ Changes after the freeze
        the copy that release 1.2's sign-off ran (bench, coverage, mutants,
        equiv and rtl on the ECO). The bench runs ``empty_counts`` after
        ``amplitude``. The netlist has 33,434 cells (``synthesis-2.rst``).
+   * - bca3150
+     - single-pass pulse records, kind 10 (``rtl/pfit_pkg.sv``,
+       ``pfit_ingest.sv``, ``pfit_seq.sv``, ``pfit.sv``, the model, the
+       bench, ``design.json`` and the proof wrapper ``formal/seq_equal.sv``)
+     - Released as ECO 2 of release 1.4 (``doc/interface.rst``, Record
+       stream). The patch of that release was applied as it stood, so the
+       bench and model equal the locked copies and the RTL equals the copy
+       that release 1.4's sign-off ran. At 12.5 ns the netlist has 33,636
+       cells, as the patched copy had (``synthesis-3.rst``).
+   * - 186e589
+     - the detector's onset stage (``rtl/pfit_detect.sv``): a register
+       loaded with ``fraction_m - 1`` beside ``quarter_m``, both crossings
+       taken past the lead side by side, the rounding picking one
+     - The 100 MHz sign-off's worst path, 0.219 ns at the slow corner, ran
+       from ``u_detect.quarter_count[2]`` to ``found_onset[4]`` through the
+       rounding's select, a decrement, a compare and a subtraction
+       (``speed-2.rst``). Same cycle and outputs, proven against the former
+       stage by ``formal/detect_onset.sby`` (``make formal``). Bench 16 of
+       16 with unchanged cycle counts; 10 registers more.
