@@ -2,7 +2,7 @@
 
 FORMAL ?= sby
 FORMAL_DIR := $(BUILD)/formal
-FORMAL_PROOFS := seq_equal detect_reset detect_start ingest_stale template_reads
+FORMAL_PROOFS := seq_equal detect_reset detect_start ingest_stale template_reads detect_onset
 MUTANTS := $(FORMAL_DIR)/mutants
 
 # RTL copies without the concurrent assertions, which the formal front end
@@ -45,6 +45,9 @@ INGEST_20 = -e 's/^\(      tmpl_wr_en <= beat_take && (beat_mode == MODE_TEMPLAT
 SEQ_NO_WAIT = -e "s/^  assign pass_complete = !mac_wait && !det_wait;$$/  assign pass_complete = 1'b1;/"
 SEQ_NO_RECORD = -e "s/^          if (rec_full\[record_buf\]) begin$$/          if (1'b1) begin/"
 INGEST_VOID = -e 's/^      if ((&phase_valid) && !rec_full\[write_buf\]) begin$$/      if (!rec_full[write_buf]) begin/'
+# the onsets at and before the sample swapped
+DETECT_ONSET_SWAP = -e 's/^    onset = onset_before;$$/    onset = onset_at;/' \
+	-e 's/^      onset = onset_at;$$/      onset = onset_before;/'
 
 $(MUTANTS)/pfit_seq_94.sv: $(FORMAL_DIR)/rtl/pfit_seq.sv
 	$(call mutate,pfit_seq,pfit_seq_mutant,$(SEQ_94))
@@ -76,6 +79,9 @@ $(MUTANTS)/pfit_ingest_20_void_pair.sv: $(FORMAL_DIR)/rtl/pfit_ingest.sv
 $(MUTANTS)/pfit_seq_no_record.sv: $(FORMAL_DIR)/rtl/pfit_seq.sv
 	$(call mutate,pfit_seq,pfit_seq,$(SEQ_NO_RECORD))
 
+$(MUTANTS)/pfit_detect_onset_swap.sv: $(FORMAL_DIR)/rtl/pfit_detect.sv
+	$(call mutate,pfit_detect,pfit_detect,$(DETECT_ONSET_SWAP))
+
 # inputs of each proof besides its own .sby and .sv
 BLOCK_FORMAL := $(FORMAL_RTL) $(addprefix $(FORMAL_SOURCE)/,clock_gate_cell.sv clock_toggle.v pass_lemmas.svh) \
 	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
@@ -85,6 +91,7 @@ FORMAL_INPUTS_detect_start := $(BLOCK_FORMAL) $(MUTANTS)/pfit_detect_99.sv $(MUT
 FORMAL_INPUTS_ingest_stale := $(FORMAL_RTL) $(MUTANTS)/pfit_ingest_20_pair.sv $(MUTANTS)/pfit_ingest_void.sv \
 	$(MUTANTS)/pfit_ingest_20_void_pair.sv
 FORMAL_INPUTS_template_reads := $(BLOCK_FORMAL) $(MUTANTS)/pfit_ingest_20.sv $(MUTANTS)/pfit_seq_no_record.sv
+FORMAL_INPUTS_detect_onset := $(FORMAL_RTL) $(MUTANTS)/pfit_detect_onset_swap.sv
 
 # One proof file, both runs. The run proof must end PASS. The run counter
 # takes the same script to a bad input (a mutant that an output shows, or an
