@@ -9,3 +9,9 @@ proc clock_tree_options {max_skew} {
 proc keep_routing_layers {nets layers} {
   set_net_routing -layers $layers $nets
 }
+
+# options of the detailed router for the clock trunk's own pass, which
+# leave its antenna cure to the flow; OpenROAD's router has none
+proc trunk_route_options {} {
+  return {-skip_antennas}
+}
