@@ -339,34 +339,6 @@ proc low_length_by_net {wires} {
   return $lengths
 }
 
-# Drops, spines and taps are routed along with the whole trunk, and routed
-# again alone beside it they take met1 to met3 for hundreds of um, so a cell
-# on a trunk net whose pins span more than this stays where it is.
-set landing_span [dbu 100.0]
-proc on_long_trunk_net {inst wires} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![dict exists $wires [$net getName]]} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach other [$net getITerms] {
-      set box [$other getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
-    }
-    foreach bterm [$net getBTerms] {
-      return 1
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span > $::landing_span} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # A trunk pin whose free met4 track another trunk net took is reached from
 # met1 to met3 beyond the allowance. Its cell moves to a place where a track
 # clear of the other trunk wires lies over the pin, and its nets are routed
@@ -377,10 +349,7 @@ proc mend_trunk_landings {dir} {
     set wires [trunk_wires]
     lassign [trunk_low_length $wires] nets length
     set before [low_length_by_net $wires]
-    set cells [lmap inst [low_landing_cells $wires] {
-      if {[on_long_trunk_net $inst $wires]} continue
-      set inst
-    }]
+    set cells [low_landing_cells $wires]
     puts [format "clock: landing round %d, %d trunk nets with %.1f um below met4, %d cells to move" $round $nets $length [llength $cells]]
     if {[llength $cells] == 0} {
       return

@@ -79,7 +79,10 @@ puts "route: [llength $pending] clock trunk nets routed alone, $removed other ne
 source tools/layout_hooks.tcl
 keep_routing_layers [get_nets [lmap net $trunk {$net getName}]] $clock_layers
 
-detailed_route -bottom_routing_layer $clock_bottom_layer -output_drc $dir/clock_violations.rpt -droute_end_iter 64 -verbose 0
+# The router's own antenna cure routes a failing trunk net again on met1 to
+# met3, up to 90 um of a drop, so it is left out here. The clock balance
+# mends the trunk's antenna failures with larger gates and diodes instead.
+detailed_route {*}[trunk_route_options] -bottom_routing_layer $clock_bottom_layer -output_drc $dir/clock_violations.rpt -droute_end_iter 64 -verbose 0
 
 # The router may move the wires of the trunk nets that it was given with
 # their wires to make way for the others, so every trunk net is written.
