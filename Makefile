@@ -86,7 +86,7 @@ INPUTS_croute := $(BUILD)/groute/pfit.odb $(MACRO_LIBS) tools/layout_hooks.tcl
 INPUTS_cbal := $(BUILD)/groute/pfit.odb $(BUILD)/croute/pfit.odb $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS) tools/layout_hooks.tcl flow/clock_route.tcl
 INPUTS_route := $(BUILD)/cbal/pfit.odb $(SDC_FILES) $(MACRO_LIBS) tools/layout_hooks.tcl
 INPUTS_eco := $(BUILD)/route/pfit.odb $(SDC_FILES) $(MACRO_LIBS) flow/antenna_check.tcl $(MACRO_LEFS) tools/layout_hooks.tcl
-INPUTS_final := $(BUILD)/eco/pfit.odb $(SDC_FILES) $(MACRO_LIBS)
+INPUTS_final := $(BUILD)/eco/pfit.odb $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS) flow/met4_holes.py
 else
 include eco/$(ECO).mk
 endif
@@ -277,32 +277,48 @@ CELL_LIB_fast := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 STA ?= sta -no_init -exit
 
 # Constraints of each mode as literal commands, written from a stage's
-# database and read back into a fresh timer session. handoff-sdc-check does
-# this on the placed design, which is all that CI builds.
+# database and read back into a fresh timer session, at each speed grade:
+# sdc/STAGE at the layout's 100 MHz and sdc/STAGE_80mhz at 12.5 ns.
+# handoff-sdc-check does this on the placed design, which is all that CI
+# builds.
+GRADE_PERIOD_ := $(CORE_PERIOD_NS)
+GRADE_PERIOD__80mhz := 12.5
+
 define literal_sdc
-$(BUILD)/sdc/$(1)/pfit_$(2).sdc: $(BUILD)/$(1)/pfit.odb $(SDC_FILES) $(VIEW_FILES)
+$(BUILD)/sdc/$(1)$(3)/pfit_$(2).sdc: $(BUILD)/$(1)/pfit.odb $(SDC_FILES) $(VIEW_FILES)
 	@mkdir -p $$(@D)
-	$(CHECK_ENV) VIEW_KIND=sdc VIEW_STAGE=$(1) VIEW_MODE=$(2) VIEW_SDC=constraints/pfit_$(2).sdc VIEW_DIR=$$(@D) \
+	$(CHECK_ENV) CORE_PERIOD_NS=$(GRADE_PERIOD_$(3)) VIEW_KIND=sdc VIEW_STAGE=$(1) VIEW_MODE=$(2) \
+		VIEW_SDC=constraints/pfit_$(2).sdc VIEW_DIR=$$(@D) \
 		$(PNR) flow/views.tcl > $$(@D)/views_$(2).log 2>&1 || { tail -20 $$(@D)/views_$(2).log; exit 1; }
 	grep -h '^views:' $$(@D)/views_$(2).log
 endef
-$(foreach stage,place final,$(foreach mode,$(VIEW_MODES),$(eval $(call literal_sdc,$(stage),$(mode)))))
 
-$(BUILD)/sdc/%/sdc.pass: $(foreach mode,$(VIEW_MODES),$(BUILD)/sdc/%/pfit_$(mode).sdc) $(BUILD)/%/pfit.odb checks/handoff_sdc.tcl
-	rm -f $@
+define literal_sdc_check
+$(BUILD)/sdc/$(1)$(2)/sdc.pass: $(foreach mode,$(VIEW_MODES),$(BUILD)/sdc/$(1)$(2)/pfit_$(mode).sdc) $(BUILD)/$(1)/pfit.odb \
+		checks/handoff_sdc.tcl
+	rm -f $$@
 	for mode in $(VIEW_MODES); do \
-		HANDOFF_SDC=$(@D)/pfit_$$mode.sdc HANDOFF_NETLIST=$(BUILD)/$*/pfit.v $(STA) checks/handoff_sdc.tcl \
-			> $(@D)/check_$$mode.log 2>&1 || { grep -h '^sdc:' $(@D)/check_$$mode.log || tail -5 $(@D)/check_$$mode.log; exit 1; }; \
-		grep -h '^sdc:' $(@D)/check_$$mode.log; \
+		HANDOFF_SDC=$$(@D)/pfit_$$$$mode.sdc HANDOFF_NETLIST=$(BUILD)/$(1)/pfit.v $(STA) checks/handoff_sdc.tcl \
+			> $$(@D)/check_$$$$mode.log 2>&1 || { grep -h '^sdc:' $$(@D)/check_$$$$mode.log || tail -5 $$(@D)/check_$$$$mode.log; exit 1; }; \
+		grep -h '^sdc:' $$(@D)/check_$$$$mode.log; \
 	done
-	touch $@
+	touch $$@
+endef
+
+$(foreach stage,place final,$(foreach grade,_ _80mhz,\
+	$(foreach mode,$(VIEW_MODES),$(eval $(call literal_sdc,$(stage),$(mode),$(grade:_=))))\
+	$(eval $(call literal_sdc_check,$(stage),$(grade:_=)))))
 
 .PHONY: handoff-sdc-check
-handoff-sdc-check: $(BUILD)/sdc/place/sdc.pass
+handoff-sdc-check: $(BUILD)/sdc/place/sdc.pass $(BUILD)/sdc/place_80mhz/sdc.pass
 
-$(HANDOFF)/pfit_%.sdc: $(BUILD)/sdc/final/sdc.pass
+$(HANDOFF)/pfit_%_100mhz.sdc: $(BUILD)/sdc/final/sdc.pass
 	@mkdir -p $(@D)
 	cp $(BUILD)/sdc/final/pfit_$*.sdc $@
+
+$(HANDOFF)/pfit_%_80mhz.sdc: $(BUILD)/sdc/final_80mhz/sdc.pass
+	@mkdir -p $(@D)
+	cp $(BUILD)/sdc/final_80mhz/pfit_$*.sdc $@
 
 # The models are written from the functional constraints without the input
 # drivers, or every arc would count the slow corner's driving cell. Each
@@ -422,7 +438,8 @@ $(HANDOFF)/pfit_spares.txt: $(BUILD)/final/pfit.odb flow/spare_list.tcl $(SPARE_
 	grep -h '^spares:' $(HANDOFF_CHECKS)/spare_list.log
 
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,pfit.gds pfit.lef pfit_slow.lib pfit_fast.lib pfit_slow.spef pfit_fast.spef \
-	pfit.v pfit_func.sdc pfit_shift.sdc rule_report.txt pfit_spares.txt)
+	pfit.v pfit_func_100mhz.sdc pfit_shift_100mhz.sdc pfit_func_80mhz.sdc pfit_shift_80mhz.sdc rule_report.txt \
+	pfit_spares.txt)
 
 .PHONY: handoff views
 handoff views: $(HANDOFF_FILES) lef-check abstract-trial model-check
