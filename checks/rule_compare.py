@@ -1,8 +1,9 @@
 import re
 import sys
 
-# An ECO's rule report held to its base's: no more trunk nets or wire below
-# met4, no more or longer shapes on reserved tracks, no unpadded cell more.
+# A layout's rule report held to a reference's, an ECO's base or the last
+# release: no more trunk nets or wire below met4, no more or longer shapes on
+# reserved tracks, no unpadded cell more.
 
 PATTERNS = {
     "trunk_nets": r"^rules: (\d+) clock nets above the leaf buffers, (\d+) with wire below met4$",
@@ -40,16 +41,16 @@ def figures(path):
     return result
 
 
-base_path, eco_path = sys.argv[1], sys.argv[2]
-base = figures(base_path)
-eco = figures(eco_path)
+reference_path, layout_path = sys.argv[1], sys.argv[2]
+reference = figures(reference_path)
+layout = figures(layout_path)
 worse = 0
-for name in base:
-    verdict = "no worse" if eco[name] <= base[name] else "worse"
-    print(f"rules: {name}, base {base[name]:g}, ECO {eco[name]:g}, {verdict}")
-    if eco[name] > base[name]:
-        print(f"miss: {name} rose from {base[name]:g} to {eco[name]:g}")
+for name in reference:
+    verdict = "no worse" if layout[name] <= reference[name] else "worse"
+    print(f"rules: {name}, reference {reference[name]:g}, this layout {layout[name]:g}, {verdict}")
+    if layout[name] > reference[name]:
+        print(f"miss: {name} rose from {reference[name]:g} to {layout[name]:g}")
         worse += 1
 if worse:
     sys.exit(1)
-print("rules: the ECO's layout is no worse than its base's on every rule")
+print(f"rules: no worse than {reference_path} on every rule")
