@@ -516,6 +516,43 @@ count of the synthesis record, below the estimate of about 38,000 cells. Two
 lanes would move it further away, so four is the value nearest the estimate.
 No logic is added to reach a size.
 
+The 100 MHz grade
+-----------------
+
+From release 1.5 one layout serves two speed grades: the requirements'
+80 MHz and a 100 MHz grade whose limits differ only in the core period
+(10 ns) and the SRAM power scaled with it. The chip swaps the grade by its
+constraints and clock alone, so the outline, pins, reserved tracks, macro
+places, power grid, clock structure and spare cells are those of release
+1.4. The layout is built for 10 ns and signed off at both periods.
+
+At 10 ns a register-to-register path keeps about 8.2 ns of logic and wire
+after the uncertainty, clock-to-output, setup and derates. Release 1.4's
+netlist, mapped for 12.5 ns, misses that by up to 1.64 ns in the detector,
+the MAC's products and the solver's products, all of it in cells of paths
+29 to 42 deep (``runs/speed-1.rst``). The changes are these.
+
+- Synthesis maps for the grade's period, which the constraints take from
+  ``CORE_PERIOD_NS``. For 10 ns it chooses faster adder and multiplier
+  structures, for 2,111 cells more (6%), and the depth of the MAC's worst
+  path falls from 29 to 12 cells and the detector's from 42 to 21.
+- The detector's onset stage takes both crossings past the lead side by
+  side and lets the quarter-sample rounding pick one, where it picked first.
+  That path was the worst of the 100 MHz sign-off (0.219 ns), and it keeps
+  its cycle (``runs/rtl-freeze.rst``, ``formal/detect_onset.sby``).
+- In the flow ``scan_en`` is bounded by the 40 ns shift period. Sign-off
+  holds it in both modes, and at the core period repair would have upsized
+  its tree of about 8,900 sinks for nothing. The placement gate is 5% of the
+  period.
+- Each tie cell's load gets a tie of its own beside it, since a shared tie
+  net 590 um long broke the antenna rule, and the ring clock's column
+  drivers stand one above the other below its pin, since spread along the
+  crowded north edge they put the pin's net over the slew limit.
+
+No pipeline stage was added, so every fit time in cycles is release 1.4's.
+The port budgets stay in ns, so the records, events and pass-through keep
+the same outside delays and have 2.5 ns less inside the block.
+
 ECO procedures
 --------------
 
@@ -567,7 +604,9 @@ vias from the cells' pins up to met4 change. Met5 and via4, which carry the
 clock trunk and the straps, stay as they are. ECO 2 of release 1.4
 (single-pass pulse records, ``eco/single_pass.patch``) is made this way, in
 two stages of its own build (``make eco2``), and the rest of this section
-describes it.
+describes it. Its scripts, patch and configuration build from release 1.4's
+commit, 08b3a90. From release 1.5 the change is in the RTL, and of the
+ECO's scripts only the general procedures of ``eco/procedures.tcl`` stay.
 
 The edit (``eco/single_pass.tcl``) reads release 1.3's final database and
 finds what it changes by query and structure. Registers are found by their
