@@ -27,6 +27,8 @@ own on the base's final database, ``edit`` and ``final``, in
 ``build/pfit_eco2``; their rows give the ECO layout's figures, and the
 overflow column does not apply to them. The
 record of each run that decided something is linked from the first column.
+From release 1.5 the layout is built for a 10 ns core clock, and the slacks
+of its rows are at 10 ns.
 
 .. list-table::
    :header-rows: 1
@@ -477,6 +479,44 @@ record of each run that decided something is linked from the first column.
      -
      - 0
      - 592,881
+   * - `speed-1 <speed-1.rst>`_
+     - bca3150 with release 1.4's flow and the clock at 10 ns, netlist 0e68804e
+     - cts
+     - 0.193 (placed -1.445, all on ``scan_en``)
+     - 0 (placed -52.0)
+     - 0.030
+     -
+     -
+     -
+   * - `speed-2 <speed-2.rst>`_, first layout
+     - f8bf3ef
+     - final
+     - 0.219 (sign-off, ss)
+     - 0
+     - 0.118
+     - 
+     - 0
+     -
+   * - `speed-2 <speed-2.rst>`_, final layout
+     - 471da9d with the met4 hole fill of 8ced0cc, netlist 4cd423cf
+     - final
+     - 0.499 (sign-off, ss)
+     - 0
+     - 0.059
+     - 563 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 587,642
+   * - `signoff-15 <release-1.5.rst>`_
+     - 0f09c52 from a clean checkout, netlist 4cd423cf
+     - make signoff: both grades sign-off pass (and the release bars); own
+       checks miss on the rule report (two rules, no worse than release
+       1.4), clock insertion and one spare's reach
+     - 0.499 (100 MHz), 2.578 (80 MHz)
+     - 0
+     - 0.059
+     -
+     - 0
+     - 587,642
 
 Netlists are named by the first eight digits of their SHA-256. The place-1
 figures are from global placement, before any repair of slew and load.
