@@ -8,31 +8,59 @@ high, with eight SRAM macros inside. It runs on two clocks, ``clk`` at
 and the clock trunks are routed on met4 and met5. The chip routes over the
 block only on the reserved met4 tracks that cross it clear of the macros.
 
-The figures below are those of the layout of release 1.4, built and checked
-from a clean checkout of commit 08b3a90 in the release run signoff-14
-(``runs/release-1.4.rst``). Release 1.4 is release 1.3's layout with ECO 2,
-a change in metal alone that adds the single-pass pulse record of kind 10
-(``doc/interface.rst``, Record stream). It uses 21 of the spare cells (see
-Spare cells). Its ports, pins, outline, abstract and power grid are release
-1.3's, and so is every cell and its place. Its timing models differ from
-release 1.3's only at the records interface, where the kind bits of
-``s_axis_tuser`` now pass a spare AND gate on the way to the ready rule
-(see Port budgets). Each table names the run or the make target that
-gives its figures. The sign-off command passes on this layout, but two rules
-of the project's rule report are still open, so the block is not signed off
-against the requirements' exit criteria (see Not checked).
+The figures below are those of the layout of release 1.5, built and checked
+from a clean checkout in the release run signoff-15
+(``runs/release-1.5.rst``). Release 1.5 is a new layout with the same
+outline, pins, reserved tracks, macro places, power grid, clock structure
+and spare cells as release 1.4, so it drops into the same slot of the chip.
+It has the single-pass pulse record of kind 10 in its RTL
+(``doc/interface.rst``, Record stream) and runs at either of two speed
+grades (see Speed grades). Each table names the run or the make target that
+gives its figures. The sign-off command passes on this layout at both
+grades, but one rule of the project's rule report is still open, so the
+block is not signed off against the requirements' exit criteria (see Not
+checked).
+
+Speed grades
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` period
+     - sign-off configuration
+     - constraints
+   * - 80 MHz, the requirements'
+     - 12.5 ns
+     - ``signoff/pfit.toml``
+     - ``pfit_func_80mhz.sdc``, ``pfit_shift_80mhz.sdc``
+   * - 100 MHz
+     - 10.0 ns
+     - ``signoff/pfit_100mhz.toml``
+     - ``pfit_func_100mhz.sdc``, ``pfit_shift_100mhz.sdc``
+
+The two grades differ only in the core clock's period. The ring clock stays
+at 50 ns, the shift clock at 40 ns, and every port budget in ns is the same
+at both. To use the 100 MHz grade the chip changes its own constraints and
+the clock it gives ``clk``, and nothing in its floorplan: the abstract,
+timing models, spare list and pins are the same for both. The block's
+constraints take the period from ``CORE_PERIOD_NS``, and its functional
+bound on the ring crossings and on ``rst_n`` is one core period at each
+grade. Power at the workload is 129.4 mW at 80 MHz and 161.6 mW at
+100 MHz (see Power).
 
 Views
 -----
 
-``make eco2-handoff`` builds every view of release 1.4 from ECO 2's final
-database into ``build/pfit_eco2/handoff`` and checks it, as ``make
-handoff`` does for the base in ``build/pfit/handoff``. The abstract, the two
-timing models and the spare-cell list of release 1.4 are also committed
-under ``handoff/``, and the base's under ``handoff/release-1.3``. Sign-off
-compares the committed copies with the ones just built, and
-``make eco2-handoff-refresh`` and ``make handoff-refresh`` renew them. GDS, netlist and parasitics are not
-committed.
+``make handoff`` builds every view of the final database into
+``build/pfit/handoff`` and checks it. The abstract, the two timing models
+and the spare-cell list are also committed under ``handoff/``, and release
+1.4's under ``handoff/release-1.4`` with its rule report, against which
+``make dropin-check`` and ``make rule-compare`` hold the new layout. Sign-off
+compares the committed copies with the ones just built, and ``make
+handoff-refresh`` renews them. GDS, netlist, parasitics and constraints are
+not committed.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +73,7 @@ committed.
      - ``pfit.gds``
      - The final layout with the cells' and macros' own layouts merged in.
        Pin shapes are on the drawing datatype as well as the pin datatype.
-       DRC and LVS clean in release run signoff-14.
+       DRC and LVS clean in release run signoff-15.
    * - abstract
      - ``pfit.lef``
      - Pins, outline and obstructions, checked against the routed database
@@ -70,9 +98,10 @@ committed.
      - Every spare cell with its place and connections (see Spare cells),
        written from the final database.
    * - constraints
-     - ``pfit_func.sdc``, ``pfit_shift.sdc``
-     - One file for each mode, as literal commands on the final netlist.
-       Each is read back into a fresh OpenROAD ``sta`` session.
+     - ``pfit_func_100mhz.sdc``, ``pfit_shift_100mhz.sdc``,
+       ``pfit_func_80mhz.sdc``, ``pfit_shift_80mhz.sdc``
+     - One file for each mode and grade, as literal commands on the final
+       netlist. Each is read back into a fresh OpenROAD ``sta`` session.
    * - rule report
      - ``rule_report.txt``
      - The project's manufacturability rules on the final layout
@@ -198,9 +227,9 @@ The widest such shape on this layout is 2.76 um (``make lef-check``).
 A track that meets an SRAM is closed over the whole height of the block. The
 SRAMs' own met4 obstruction blocks it anyway. A used SRAM pin on such a
 track is reached by a via set into the pin, whose met4 landing reaches
-0.005 um past the macro edge, so the routed block has 57 shapes of 56 nets
-on these closed tracks, each 0.005 um long (``make rule-report``,
-releases 1.3 and 1.4).
+0.005 um past the macro edge, so the routed block has 55 shapes of 53 nets
+on these closed tracks, each at most 0.01 um long (``make rule-report``,
+release 1.5; 57 of 56 in releases 1.3 and 1.4).
 
 .. list-table:: Reserved met4 tracks open across the block (``make lef-check``)
    :header-rows: 1
@@ -267,14 +296,14 @@ Clocks
 ------
 
 ``clk`` enters on the south edge and ``ring_clk`` on the north edge. Each
-clock has a trunk of its own. The ``clk`` trunk has 55 buffers and 33 taps
+clock has a trunk of its own. The ``clk`` trunk has 54 buffers and 32 taps
 over five columns. The ``ring_clk`` trunk has a buffer in each of the five
 columns, driven from buffers beside the ``ring_clk`` pin, 12 buffers in all.
 Both trunks are routed first, alone, on met4 and met5, and no later route
 moves them. Before the signal nets are routed, the tree is balanced by taking
-out delay buffers (70 on this layout), measured on the whole design routed in
+out delay buffers (63 on this layout), measured on the whole design routed in
 a copy and extracted the same way as sign-off. An SRAM clock pin far from
-every leaf buffer has a buffer of its own (two on this layout). The timing
+every leaf buffer has a buffer of its own (one on this layout). The timing
 models and the clock check use the final extraction.
 
 The port budgets of ``clk`` count from the mean arrival of ``clk`` at the
@@ -282,7 +311,7 @@ block's registers, so the chip balances its tree against that insertion
 delay. The chip does not balance ``ring_clk``, and the ring ports count from
 the ``ring_clk`` pin.
 
-.. list-table:: Clock insertion and skew (``make eco2-handoff``, model sessions, release run signoff-14)
+.. list-table:: Clock insertion and skew (``make handoff``, model sessions, release run signoff-15)
    :header-rows: 1
 
    * - clock
@@ -293,36 +322,39 @@ the ``ring_clk`` pin.
      - skew (ns)
    * - ``clk``
      - slow
-     - 7,861 registers, 16 SRAM clock pins
-     - 2.492 to 3.236
-     - 2.936
-     - 0.482
+     - 7,871 registers, 16 SRAM clock pins
+     - 2.628 to 3.461
+     - 3.001
+     - 0.556
    * - ``clk``
      - fast
-     - 7,861 registers, 16 SRAM clock pins
-     - 0.894 to 1.181
-     - 1.068
-     - 0.193
+     - 7,871 registers, 16 SRAM clock pins
+     - 0.967 to 1.232
+     - 1.098
+     - 0.163
    * - ``ring_clk``
      - slow
      - 1,061 registers
-     - 2.163 to 2.707
-     - 2.401
-     - 0.316
+     - 2.030 to 2.645
+     - 2.426
+     - 0.401
    * - ``ring_clk``
      - fast
      - 1,061 registers
-     - 0.780 to 0.972
-     - 0.858
-     - 0.110
+     - 0.752 to 0.951
+     - 0.871
+     - 0.119
 
 These figures count from an ideal edge at the clock pin, as the timing
-models do. The block's own clock check drives ``clk`` through the
-constraints' ``clkbuf_4`` and reads 3.371 ns of insertion and 0.481 ns of
-skew at the slow corner, 1.228 and 0.193 ns at the fast corner
-(``make clock-check``), against limits of 3.5 and 0.6 ns. The SRAMs' clock
-pin loads come from their typical-only view, so the ``clk`` figures are
-estimates.
+models do, and are the same at both grades. The block's own clock check
+drives ``clk`` through the constraints' ``clkbuf_4`` and reads 3.609 ns of
+insertion and 0.556 ns of skew at the slow corner, 1.283 and 0.163 ns at the
+fast corner (``make clock-check``), against limits of 3.5 and 0.6 ns. The
+insertion misses its limit by 0.109 ns on two gated branches
+(``u_mac.u_energy_gate`` and ``clock_gated_11``), which end about 0.15 ns
+above every other branch. Release 1.4 read 3.371 ns. The chip's tree must
+allow for the mean arrival above. The SRAMs' clock pin loads come from
+their typical-only view, so the ``clk`` figures are estimates.
 
 Port budgets
 ------------
@@ -384,7 +416,7 @@ other side of the edge. An output changes between the early and the late
 figure after the edge, into 10 fF. Each figure is the worst of the
 interface's ports.
 
-.. list-table:: Port timing at the pins (``make model-check``, release run signoff-14)
+.. list-table:: Port timing at the pins (``make model-check``, release run signoff-15)
    :header-rows: 1
 
    * - interface
@@ -395,95 +427,96 @@ interface's ports.
      - output late (ns)
    * - records
      - slow
-     - 0.364
-     - 2.184
-     - 3.823
-     - 4.303
+     - -0.815
+     - 2.418
+     - 3.728
+     - 4.222
    * - events
      - slow
-     - 0.541
-     - 2.100
-     - 3.862
-     - 5.293
+     - 0.285
+     - 2.252
+     - 3.687
+     - 5.319
    * - pass-through in
      - slow
-     - -0.565
-     - 2.225
+     - -0.727
+     - 2.193
      -
      -
    * - pass-through out
      - slow
      -
      -
-     - 3.989
-     - 5.191
+     - 3.663
+     - 4.574
    * - ring
      - slow
-     - 3.779
-     - -1.862
-     - 3.623
-     - 4.913
+     - 6.022
+     - -1.671
+     - 3.433
+     - 5.197
    * - scan
      - slow
-     - -0.630
-     - 2.259
-     - 3.513
-     - 4.550
+     - -0.448
+     - 2.431
+     - 3.359
+     - 4.338
    * - records
      - fast
-     - -0.035
-     - 0.847
-     - 1.356
-     - 1.520
+     - -0.435
+     - 0.951
+     - 1.355
+     - 1.529
    * - events
      - fast
-     - 0.038
-     - 0.803
-     - 1.376
-     - 1.865
+     - -0.013
+     - 0.842
+     - 1.333
+     - 1.896
    * - pass-through in
      - fast
-     - -0.340
-     - 0.855
+     - -0.379
+     - 0.839
      -
      -
    * - pass-through out
      - fast
      -
      -
-     - 1.420
-     - 1.845
+     - 1.319
+     - 1.618
    * - ring
      - fast
-     - 1.125
-     - -0.583
-     - 1.280
-     - 1.683
+     - 1.855
+     - -0.556
+     - 1.207
+     - 1.809
    * - scan
      - fast
-     - -0.265
-     - 0.835
-     - 1.239
-     - 1.635
+     - -0.252
+     - 0.899
+     - 1.189
+     - 1.552
 
-Release 1.4 moves only the records interface: the kind bits of
-``s_axis_tuser`` now reach the ready rule through a spare AND gate, so its
-setup rises from 0.040 to 0.364 ns at the slow corner and from -0.151 to
--0.035 ns at the fast one, and its hold and outputs move by 0.003 to
-0.011 ns (release runs signoff-13 and signoff-14). The models give the same
-figures. ``make model-check`` allows each setup,
+The models and these figures hold at both grades, since the budgets are
+the same in ns. At 100 MHz an input with the records' 5.0 ns outside delay
+reaches the pin 5.0 ns before the next edge, and an output with the events'
+5.6 ns budget must leave the pin by 4.4 ns after the edge, against 7.5 and
+6.9 ns at 80 MHz. The sign-off runs of both grades time every port at these
+budgets with 0.499 ns (100 MHz) and 2.578 ns (80 MHz) of worst setup slack in
+``func``. ``make model-check`` allows each setup,
 hold, early and late figure to differ from the routed block's by 1% of the
 figure or 5 ps, whichever is larger, and each pin load by 2%. It found every
-figure of the 343 ports within its tolerance, at most 32.8 ps (slow) and
-4.3 ps (fast) from the block's, and every pin load equal to the block's net
+figure of the 343 ports within its tolerance, at most 4.9 ps (slow) and
+2.0 ps (fast) from the block's, and every pin load equal to the block's net
 load at that corner::
 
-   model: slow model agrees with the routed block: 343 ports, timing within 32.8 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
-   model: fast model agrees with the routed block: 343 ports, timing within 4.3 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
+   model: slow model agrees with the routed block: 343 ports, timing within 4.9 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
+   model: fast model agrees with the routed block: 343 ports, timing within 2.0 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
 
 Given the slow model in place of the fast one
 (``make model-check MODEL_LIB_fast=build/pfit/handoff/pfit_slow.lib``), the
-check fails on this layout, the first miss being ``evt_ready`` (load 5.1 fF
+check failed on release 1.4's layout, the first miss being ``evt_ready`` (load 5.1 fF
 in the model against 4.7 fF in the block).
 
 Resets
@@ -573,7 +606,7 @@ both clocks run at 25 MHz. ``scan_en`` enables every clock gate, and
 ``rst_n`` and ``ring_rst_n`` high itself. In functional mode both are 0. The
 SRAMs' content is not defined after scan.
 
-.. list-table:: Chains of the handed-over netlist (``make eco2-handoff``, chain trace, release run signoff-14)
+.. list-table:: Chains of the handed-over netlist (``make handoff``, chain trace, release run signoff-15)
    :header-rows: 1
    :widths: 8 14 14 10 8 23 23
 
@@ -588,58 +621,58 @@ SRAMs' content is not defined after scan.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk``
-     - 1,121
-     - ``u_ring.thr[3]$_DFF_PP1_``
-     - ``u_ring.thr[31]$_DFF_PP1_``
+     - 1,122
+     - ``u_ring.thr[345]$_DFF_PP1_``
+     - ``u_ring.thr[854]$_DFF_PP1_``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
-     - 1,121
-     - ``u_ring.thr[306]$_DFF_PP1_``
-     - ``u_ring.thr[859]$_DFF_PP1_``
+     - 1,122
+     - ``u_ring.ack$_DFF_PP0_``
+     - ``u_ring.thr[918]$_DFF_PP1_``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
-     - 1,121
-     - ``u_ring.thr[592]$_DFF_PP1_``
-     - ``u_ring.thr[600]$_DFF_PP1_``
+     - 1,122
+     - ``u_ring.thr[929]$_DFF_PP1_``
+     - ``u_ring.thr[937]$_DFF_PP1_``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk``
-     - 1,121
-     - ``u_ring.thr[180]$_DFF_PP1_``
-     - ``u_ring.thr[204]$_DFF_PP1_``
+     - 1,122
+     - ``u_ring.thr[421]$_DFF_PP1_``
+     - ``u_ring.thr[389]$_DFF_PP1_``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
-     - 1,120
-     - ``u_ring.thr[714]$_DFF_PP1_``
-     - ``u_ring.thr[754]$_DFF_PP1_``
+     - 1,122
+     - ``u_ring.thr[544]$_DFF_PP1_``
+     - ``u_ring.thr[956]$_DFF_PP1_``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
-     - 1,120
-     - ``u_ring.thr[65]$_DFF_PP1_``
-     - ``u_ring.thr[81]$_DFF_PP1_``
+     - 1,122
+     - ``u_ring.thr[978]$_DFF_PP1_``
+     - ``u_ring.thr[922]$_DFF_PP1_``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk``
-     - 1,121
-     - ``u_ring.thr[737]$_DFF_PP1_``
-     - ``u_ring.thr[745]$_DFF_PP1_``
+     - 1,123
+     - ``u_ring.thr[407]$_DFF_PP1_``
+     - ``u_ring.thr[415]$_DFF_PP1_``
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``ring_clk``
      - 1,061
-     - ``u_ring.segment[268]$_DFF_P_``
-     - ``u_ring.segment[276]$_DFF_P_``
+     - ``u_ring.segment[389]$_DFF_P_``
+     - ``u_ring.segment[381]$_DFF_P_``
 
 Each chain runs from its ``scan_in`` port through the scan data pin of every
 flop, in the order of the list above, to its ``scan_out`` port, and a bit
@@ -648,12 +681,12 @@ Repair put buffers and pairs of inverters into some links, and no link
 inverts. The chain trace, run by ``make handoff`` on the final database,
 follows every link from port to port and holds the order to the stitch list
 of the placement stage. A copy of the list with two flops swapped failed it
-on an earlier layout. In release run signoff-14 the scan shift test then
-ran 512 bits through every chain of ``build/pfit_eco2/handoff/pfit.v`` with
-no bit wrong. ECO 2 stitched its three spare flops into chains 0, 1 and 2,
-one each, which grew from 1,120 to 1,121 flops. The other 122 spare flops
-are scan flops outside the chains (see Spare cells), which the test counts
-apart.
+on an earlier layout. In release run signoff-15 the scan shift test then
+ran 512 bits through every chain of ``build/pfit/handoff/pfit.v`` with no
+bit wrong. The chains hold the 8,916 registers, ten more than release 1.4's
+base since the detector's onset stage and the single-pass records are now
+in the RTL. The 125 spare flops are scan flops outside the chains (see
+Spare cells), which the test counts apart.
 
 Spare cells
 -----------
@@ -715,25 +748,20 @@ prints the worst distance and the 95th percentile for each kind. It is part
 of the layout checks of ``make signoff``, and ``SPARE_REACH_UM`` sets the
 limit.
 
+On release 1.5's layout every kind but one lies within 125 um of every
+register (95th percentiles 93.3 to 96.6 um). The aoi21 nearest to
+``u_mac.accumulator_b[0]`` is 128.36 um away, so ``make spare-check`` fails
+and the item stays open. Four or five rows a group, in place of three,
+brought every kind within 123.7 um, but changed the routing so that the
+clock trunk's antenna passes left a pin failing (``runs/speed-2.rst``).
+
 The free spare flops are scan flops outside the scan chains. Their ``SCE``
 and ``SCD`` are tied low and they are not in the stitch list, so the chain
 trace and the scan shift test do not see them, though the test counts them
-(122 in release 1.4). They stay out of the chains until an ECO uses them,
-and an ECO that stitches one into a chain changes the stitch list with it,
-as ECO 2 did. They have no clock, so the timing models and the clock check
-do not count them.
-
-ECO 2 used 21 spares of 11 groups (``runs/eco2-single-pass.rst``): the
-flops, buffers and muxes of groups 3, 51 and 67, the buffer, NAND, inverter
-and mux of group 4, the NAND and inverter of group 5, the mux and the tie's
-``HI`` of group 38, the mux of group 52 and the buffers of groups 36, 37,
-107 and 108. Those groups' other cells stay free on their tie nets, the tie
-of group 38 included, whose ``LO`` still holds them. 1,229 spare cells are
-free. Near ingest, in the south band between x = 550 and 910 um and in the
-column at x = 750 um, the nearest free buffer, NAND and inverter now lie
-up to 268, 243 and 235 um from a register, where the base had all kinds
-within 125 um (``make spare-check`` on release 1.4's layout, which reports
-the free spares only).
+(125). They stay out of the chains until an ECO uses them, and an ECO that
+stitches one into a chain changes the stitch list with it, as ECO 2 of
+release 1.4 did. They have no clock, so the timing models and the clock
+check do not count them. Every spare of release 1.5 is free.
 
 ``make handoff`` writes the list of spare cells, ``pfit_spares.txt``, and a
 copy is committed as ``handoff/pfit_spares.txt``. It has one line per cell
@@ -789,17 +817,20 @@ Power
      - value
      - source
    * - power at the testbench workload, typical corner, 80 MHz
-     - 128.2 mW, of which 80.8 mW in the SRAMs (estimate)
-     - release run signoff-14, check power
-   * - static drop, fed at the met5 pins, on ``VGND``
-     - 0.37% (6.6 mV), against 3% (estimate)
-     - release run signoff-14, check ir
-   * - static drop, fed at the met5 pins, on ``VPWR``
-     - 0.36% (6.5 mV), against 3% (estimate)
-     - release run signoff-14, check ir
+     - 129.5 mW, of which 80.8 mW in the SRAMs at 6 mW each (estimate)
+     - release run signoff-15, ``signoff/pfit.toml``, check power
+   * - power at the testbench workload, typical corner, 100 MHz
+     - 161.7 mW, of which 101.0 mW in the SRAMs at 7.5 mW each (estimate)
+     - release run signoff-15, ``signoff/pfit_100mhz.toml``, check power
+   * - static drop, fed at the met5 pins, worst rail, 80 MHz
+     - 0.39% (7.0 mV), against 3% (estimate)
+     - release run signoff-15, check ir
+   * - static drop, fed at the met5 pins, worst rail, 100 MHz
+     - 0.49% (8.8 mV), against 3% (estimate)
+     - release run signoff-15, check ir
 
 The SRAMs have a typical view only. Each is counted at its Liberty power
-plus 6 mW, so both figures are estimates.
+plus the limit's figure, so all these figures are estimates.
 
 Not checked
 -----------
@@ -818,20 +849,22 @@ Not checked
   final netlist. Timing them together with the chip's own constraints was
   not tried.
 - The failing trials of the hand-off checks were not repeated in the
-  release run. On the release layout, built in the work tree from the same
-  flow, the slow model in place of the fast one fails ``make model-check``,
-  and ``make spare-check SPARE_REACH_UM=100`` fails on every kind. A copy of
-  the abstract without the ``evt_ready`` pin, a copy without its rule
-  width, a stitch list with two flops swapped, the widened opening and the
-  opening over a macro were tried on earlier layouts only.
-- ECO 2 is the one change that has used the spare cells. Its paths needed
-  no repair after routing, so picking spares for a timing fix was not
-  exercised (``doc/plan.rst``, Metal-only ECO).
-- The rule report is handed over with two open items. 23 of 361 clock nets
-  above the leaf buffers have 77.3 um of wire below met4, all of it short
-  ways into trunk buffer pins. 57 shapes of 56 nets, each 0.005 um long,
-  lie on closed reserved tracks at SRAM pins (see Reserved tracks).
-  ``make signoff`` therefore ends in an error, although the sign-off command
-  gives SIGNOFF PASS in the release run.
+  release run. On release 1.5's layout ``make dropin-check`` was seen to
+  fail on copies of release 1.4's abstract with a pin moved, a pin on
+  another layer, two pins swapped and a track closed. The slow model in
+  place of the fast one, a copy of the abstract without a pin or without
+  its rule width, a stitch list with two flops swapped, the widened opening
+  and the opening over a macro were tried on earlier layouts only.
+- No change has used the spare cells of this layout, so picking spares for a
+  fix was not exercised here (``doc/plan.rst``, Metal-only ECO, for release
+  1.4's ECO 2).
+- The rule report is handed over with two open items. 23 of 383 clock nets
+  above the leaf buffers have 28.0 um of wire below met4, all of it short
+  ways into trunk buffer pins. 55 shapes of 53 nets, each at most 0.01 um
+  long, lie on closed reserved tracks at SRAM pins (see Reserved tracks).
+- The clock check's insertion (3.609 ns against 3.5 ns) and one spare's
+  reach (128.36 um against 125 um) miss their limits (see Clocks and Spare
+  cells). ``make signoff`` therefore ends in an error, although the sign-off
+  command gives SIGNOFF PASS at both grades in the release run.
 - The block is not signed off against the requirements' exit criteria while
-  these two rules stay open.
+  these items stay open.
