@@ -160,6 +160,7 @@ module pfit
   pfit_rec_store u_rec_store (
     .clk    (clk),
     .rst_n  (core_rst_n),
+    .scan_en(scan_en),
     .wr_en  (rec_wr_en),
     .wr_buf (rec_wr_buf),
     .wr_beat(rec_wr_beat),
@@ -172,6 +173,7 @@ module pfit
   pfit_tmpl_bank u_tmpl_bank (
     .clk     (clk),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (tmpl_wr_en),
     .wr_phase(tmpl_wr_phase),
     .wr_beat (tmpl_wr_beat),
@@ -184,6 +186,7 @@ module pfit
   pfit_res_store u_res_store (
     .clk    (clk),
     .rst_n  (core_rst_n),
+    .scan_en(scan_en),
     .wr_en  (res_wr_en),
     .wr_addr(res_wr_addr),
     .wr_data(res_wr_data),

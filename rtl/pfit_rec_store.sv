@@ -1,6 +1,7 @@
 module pfit_rec_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic        wr_buf,
   input  logic [8:0]  wr_beat,
@@ -36,6 +37,7 @@ module pfit_rec_store (
     pfit_sram_512x32 u_sram (
       .clk    (clk),
       .rst_n  (rst_n),
+      .scan_en(scan_en),
       .wr_en  (write_enable[m]),
       .wr_mask(4'b1111),
       .wr_addr(write_address),

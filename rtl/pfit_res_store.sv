@@ -1,6 +1,7 @@
 module pfit_res_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
   input  logic [63:0] wr_data,
@@ -34,6 +35,7 @@ module pfit_res_store (
     pfit_sram_256x32 u_sram (
       .clk    (clk),
       .rst_n  (rst_n),
+      .scan_en(scan_en),
       .wr_en  (write_enable),
       .wr_mask(4'b1111),
       .wr_addr(write_address),

@@ -1,6 +1,7 @@
 module pfit_tmpl_bank (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             wr_en,
   input  logic [1:0]       wr_phase,
   input  logic [8:0]       wr_beat,
@@ -37,6 +38,7 @@ module pfit_tmpl_bank (
     pfit_sram_512x32 u_sram (
       .clk    (clk),
       .rst_n  (rst_n),
+      .scan_en(scan_en),
       .wr_en  (write_enable),
       .wr_mask(write_mask),
       .wr_addr(write_address),
