@@ -404,7 +404,7 @@ abstract-trial: $(HANDOFF_CHECKS)/trial_$(notdir $(CHECK_LEF)).pass
 # The abstract held to the last release's, so that the block drops into the
 # same slot: outline, pins by layer, edge, place and order, and the met4
 # tracks left open.
-DROPIN_REFERENCE ?= handoff/release-1.4/pfit.lef
+DROPIN_REFERENCE ?= handoff/release-1.5/pfit.lef
 
 .PHONY: dropin-check
 dropin-check: $(HANDOFF)/pfit.lef $(DROPIN_REFERENCE) checks/dropin_check.py
@@ -503,10 +503,10 @@ net-picture:
 
 # Sign-off: every stage to GDS and the views, the sign-off command at both
 # speed grades on the one layout, then the layout checks against release
-# 1.4's rule report and abstract, and the verification checks. Each part
+# 1.5's rule report and abstract, and the verification checks. Each part
 # runs even when one before it failed, and the target fails if any did.
 SIGNOFF_GRADES := signoff/pfit_100mhz.toml signoff/pfit.toml
-RELEASE_BEFORE := handoff/release-1.4
+RELEASE_BEFORE := handoff/release-1.5
 
 .PHONY: signoff
 signoff: gds handoff

@@ -6,3 +6,9 @@ patience = 3
 
 [vars]
 core_period = "12.5"
+
+# Power at the workload, 15% below release 1.5's 129.5 mW at 80 MHz
+# (signoff-15); the SRAM estimate per macro is the limits' own.
+[[goal]]
+figure = "power_mw"
+max = 110.0

@@ -6,3 +6,9 @@ patience = 3
 
 [vars]
 core_period = "10.0"
+
+# Power at the workload, 15% below release 1.5's 161.7 mW at 100 MHz
+# (signoff-15); the SRAM estimate per macro is the limits' own.
+[[goal]]
+figure = "power_mw"
+max = 137.4
