@@ -516,5 +516,12 @@ signoff: gds handoff
 	$(MAKE) --no-print-directory own-checks || rc=1; \
 	exit $$rc
 
+# power of both grades' sign-off runs by unit and class, as tables for runs/
+POWER_RUNS ?= build/signoff/pfit build/signoff/pfit_100mhz
+
+.PHONY: power-split
+power-split:
+	python3 checks/power_split.py $(POWER_RUNS)
+
 -include checks/checks.mk
 -include formal/formal.mk
