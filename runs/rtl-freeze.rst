@@ -65,3 +65,16 @@ Changes after the freeze
        (``speed-2.rst``). Same cycle and outputs, proven against the former
        stage by ``formal/detect_onset.sby`` (``make formal``). Bench 16 of
        16 with unchanged cycle counts; 10 registers more.
+   * - 91d60a9
+     - a clock gate on each SRAM port (``rtl/pfit_sram_512x32.sv``,
+       ``pfit_sram_256x32.sv``, ``scan_en`` through the three stores and
+       ``rtl/pfit.sv``), open in the port's selected cycles and in the cycle
+       after each, with flags that reset to 1
+     - The SRAM clock pins drew 32.7 mW of the block's 81.5 mW at 80 MHz,
+       charged on every edge whatever the chip select, with the ports
+       selected in 2% to 64% of the cycles (``power-1.rst``). The cycle
+       after a selected one is clocked because the macro keeps its wordline,
+       and on port 0 its write drivers, on while its clock rests low, so the
+       port must sample its chip select high before its clock stops; the
+       reset value gives that edge after a reset. Scan shift opens the
+       gates. Bench 16 of 16 with unchanged cycle counts.
