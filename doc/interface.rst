@@ -539,6 +539,12 @@ transfer while the logic behind it is in reset.
 At power-up the segment's data are unknown until the controller has shifted
 a full segment in.
 
+Each SRAM port is clocked only in the cycles in which it is selected and in
+the cycle after each, through a clock gate beside the macro. While ``rst_n``
+is low, and for the first ``clk`` edge after the core's reset is released,
+every port is clocked with its chip select high, so no port is left with a
+selected edge as its last one.
+
 Where requests meet
 -------------------
 
@@ -574,4 +580,6 @@ In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are
 1 and ``clk`` and ``ring_clk`` run at 25 MHz. There are eight chains, from
 ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the core domain's
 registers, and chain 7 the ring domain's. Clock gates are enabled while
-``scan_en`` is high. The content of the memories is not defined after scan.
+``scan_en`` is high, the SRAM ports' gates among them, so the memories are
+clocked while the chains shift. The content of the memories is not defined
+after scan.
