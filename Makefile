@@ -152,6 +152,7 @@ ci: ci-function ci-flow
 	$(MAKE) early
 	$(MAKE) handoff-sdc-check
 	$(MAKE) -j 3 formal
+	$(MAKE) sram-gate-unit
 
 # testbench, coverage and mutants on the RTL
 .PHONY: ci-function

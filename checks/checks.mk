@@ -75,4 +75,26 @@ endef
 $(foreach stage,$(XCHECK_STAGES),$(eval $(call xcheck_rule,$(stage))))
 
 .PHONY: own-checks
-own-checks: scan-shift reset-x
+own-checks: scan-shift reset-x sram-gate-unit
+
+# SRAM port clock gates
+
+# The wrappers with the macro models: a burst, a long idle stretch and reads
+# of the last word, a reset just after a write, and scan shift.
+# SRAM_GATE_RTL can name another copy of the wrappers, such as a mutant, with
+# SRAM_GATE_DIR as its run folder.
+SRAM_GATE_RTL ?= $(filter %/pfit_clock_gate.sv %/pfit_sram_512x32.sv %/pfit_sram_256x32.sv,$(RTL_FILES))
+SRAM_GATE_DIR ?= $(CHECK_DIR)/sram_gate
+SRAM_GATE_SOURCES := $(CELL_MODELS) $(MACRO_MODELS) $(SRAM_GATE_RTL) tb/unit/sram_gate_tb.sv
+
+.PHONY: sram-gate-unit
+sram-gate-unit: $(SRAM_GATE_DIR)/pass
+
+$(SRAM_GATE_DIR)/inputs.sha256: FORCE $(SRAM_GATE_SOURCES)
+	$(call content_stamp,echo $(SRAM_GATE_SOURCES),$(SRAM_GATE_SOURCES) $(CHECK_SETUP))
+
+$(SRAM_GATE_DIR)/pass: $(SRAM_GATE_DIR)/inputs.sha256
+	rm -f $@
+	$(call sim_run,sram_gate_tb,$(SRAM_GATE_SOURCES),,$(@D)/sim.log)
+	$(call bench_passed,$(@D)/sim.log,^sram_gate:)
+	touch $@

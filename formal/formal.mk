@@ -2,7 +2,7 @@
 
 FORMAL ?= sby
 FORMAL_DIR := $(BUILD)/formal
-FORMAL_PROOFS := seq_equal detect_reset detect_start ingest_stale template_reads detect_onset
+FORMAL_PROOFS := seq_equal detect_reset detect_start ingest_stale template_reads detect_onset sram_gate
 MUTANTS := $(FORMAL_DIR)/mutants
 
 # RTL copies without the concurrent assertions, which the formal front end
@@ -48,6 +48,9 @@ INGEST_VOID = -e 's/^      if ((&phase_valid) && !rec_full\[write_buf\]) begin$$
 # the onsets at and before the sample swapped
 DETECT_ONSET_SWAP = -e 's/^    onset = onset_before;$$/    onset = onset_at;/' \
 	-e 's/^      onset = onset_at;$$/      onset = onset_before;/'
+# SRAM port clocks gated by the selects alone, with no closing edge
+SRAM_NO_CLOSE = -e 's/^\(    \.enable (wr_en\) || write_was_selected),$$/\1),/' \
+	-e 's/^\(    \.enable (rd_en\) || read_was_selected),$$/\1),/'
 
 $(MUTANTS)/pfit_seq_94.sv: $(FORMAL_DIR)/rtl/pfit_seq.sv
 	$(call mutate,pfit_seq,pfit_seq_mutant,$(SEQ_94))
@@ -82,6 +85,10 @@ $(MUTANTS)/pfit_seq_no_record.sv: $(FORMAL_DIR)/rtl/pfit_seq.sv
 $(MUTANTS)/pfit_detect_onset_swap.sv: $(FORMAL_DIR)/rtl/pfit_detect.sv
 	$(call mutate,pfit_detect,pfit_detect,$(DETECT_ONSET_SWAP))
 
+$(MUTANTS)/pfit_sram_%_no_close.sv: $(FORMAL_DIR)/rtl/pfit_sram_%.sv
+	$(call mutate,pfit_sram_$*,pfit_sram_$*,$(SRAM_NO_CLOSE))
+	@! grep -q '_was_selected)' $@ || { echo "$@: a closing term is left"; exit 1; }
+
 # inputs of each proof besides its own .sby and .sv
 BLOCK_FORMAL := $(FORMAL_RTL) $(addprefix $(FORMAL_SOURCE)/,clock_gate_cell.sv clock_toggle.v pass_lemmas.svh) \
 	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
@@ -92,6 +99,10 @@ FORMAL_INPUTS_ingest_stale := $(FORMAL_RTL) $(MUTANTS)/pfit_ingest_20_pair.sv $(
 	$(MUTANTS)/pfit_ingest_20_void_pair.sv
 FORMAL_INPUTS_template_reads := $(BLOCK_FORMAL) $(MUTANTS)/pfit_ingest_20.sv $(MUTANTS)/pfit_seq_no_record.sv
 FORMAL_INPUTS_detect_onset := $(FORMAL_RTL) $(MUTANTS)/pfit_detect_onset_swap.sv
+FORMAL_INPUTS_sram_gate := $(addprefix $(FORMAL_DIR)/rtl/,pfit_clock_gate.sv pfit_sram_512x32.sv pfit_sram_256x32.sv) \
+	$(addprefix $(FORMAL_SOURCE)/,clock_gate_cell.sv clock_toggle.v) \
+	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
+	$(MUTANTS)/pfit_sram_512x32_no_close.sv $(MUTANTS)/pfit_sram_256x32_no_close.sv
 
 # One proof file, both runs. The run proof must end PASS. The run counter
 # takes the same script to a bad input (a mutant that an output shows, or an
