@@ -20,7 +20,7 @@ FLOP = re.compile(r"sky130_fd_sc_hd__(s?dfx|s?dfr|s?dfs|s?dfb|s?edf|dfxbp|dfrbp|
 GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp")
 PHYSICAL = re.compile(r"sky130_fd_sc_hd__(tap|fill|decap|diode)")
 ACTIVITY = re.compile(r'set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
-PORT_GATE = re.compile(r"\.u_(write|read)_gate\.")
+PORT_GATE = re.compile(r"\.u_sram\.u_(write|read)_gate\.")
 
 
 def fail(message):

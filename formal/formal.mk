@@ -92,10 +92,11 @@ $(MUTANTS)/pfit_sram_%_no_close.sv: $(FORMAL_DIR)/rtl/pfit_sram_%.sv
 # inputs of each proof besides its own .sby and .sv
 BLOCK_FORMAL := $(FORMAL_RTL) $(addprefix $(FORMAL_SOURCE)/,clock_gate_cell.sv clock_toggle.v pass_lemmas.svh) \
 	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
-FORMAL_INPUTS_seq_equal := $(FORMAL_RTL) $(MUTANTS)/pfit_seq_94.sv $(MUTANTS)/pfit_seq_94_counter.sv
+UNIT_FORMAL := $(FORMAL_RTL) $(addprefix $(FORMAL_SOURCE)/,clock_gate_cell.sv clock_toggle.v)
+FORMAL_INPUTS_seq_equal := $(UNIT_FORMAL) $(MUTANTS)/pfit_seq_94.sv $(MUTANTS)/pfit_seq_94_counter.sv
 FORMAL_INPUTS_detect_reset := $(FORMAL_RTL) $(MUTANTS)/pfit_detect_97.sv
 FORMAL_INPUTS_detect_start := $(BLOCK_FORMAL) $(MUTANTS)/pfit_detect_99.sv $(MUTANTS)/pfit_seq_no_wait.sv
-FORMAL_INPUTS_ingest_stale := $(FORMAL_RTL) $(MUTANTS)/pfit_ingest_20_pair.sv $(MUTANTS)/pfit_ingest_void.sv \
+FORMAL_INPUTS_ingest_stale := $(UNIT_FORMAL) $(MUTANTS)/pfit_ingest_20_pair.sv $(MUTANTS)/pfit_ingest_void.sv \
 	$(MUTANTS)/pfit_ingest_20_void_pair.sv
 FORMAL_INPUTS_template_reads := $(BLOCK_FORMAL) $(MUTANTS)/pfit_ingest_20.sv $(MUTANTS)/pfit_seq_no_record.sv
 FORMAL_INPUTS_detect_onset := $(FORMAL_RTL) $(MUTANTS)/pfit_detect_onset_swap.sv

@@ -16,7 +16,7 @@ module ingest_stale
 
   // the unit as written and the mutant, on the same inputs
   pfit_ingest u_original (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
     .s_axis_tdata(s_axis_tdata), .s_axis_tvalid(s_axis_tvalid), .s_axis_tlast(s_axis_tlast),
     .s_axis_tuser(s_axis_tuser), .s_axis_tready(),
     .rec_wr_en(), .rec_wr_buf(), .rec_wr_beat(), .rec_wr_data(),
@@ -27,7 +27,7 @@ module ingest_stale
   );
 
   pfit_ingest_mutant u_mutant (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
     .s_axis_tdata(s_axis_tdata), .s_axis_tvalid(s_axis_tvalid), .s_axis_tlast(s_axis_tlast),
     .s_axis_tuser(s_axis_tuser), .s_axis_tready(),
     .rec_wr_en(), .rec_wr_buf(), .rec_wr_beat(), .rec_wr_data(),
@@ -36,6 +36,8 @@ module ingest_stale
     .rec_full(), .rec_pixel(), .rec_thr(), .rec_holdoff(), .rec_lead(), .rec_window(),
     .rec_release(rec_release)
   );
+
+  clock_toggle u_clock (.clk(clk));
 
   // every register of the unit but tmpl_wr_en, whose output alone differs
   `define INGEST_STATE(u) { \

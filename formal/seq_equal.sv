@@ -51,7 +51,7 @@ module seq_equal
 
   // the unit as written and the mutant, on the same inputs
   pfit_seq u_original (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
     .rec_full(rec_full), .rec_pixel(rec_pixel), .rec_thr(rec_thr), .rec_holdoff(rec_holdoff),
     .rec_lead(rec_lead), .rec_window(rec_window), .rec_single(rec_single), .rec_release(original.rec_release),
     .pass_start(original.pass_start), .pass_cmd(original.pass_cmd), .pass_done(pass_done),
@@ -66,7 +66,7 @@ module seq_equal
   );
 
   pfit_seq_mutant u_mutant (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
     .rec_full(rec_full), .rec_pixel(rec_pixel), .rec_thr(rec_thr), .rec_holdoff(rec_holdoff),
     .rec_lead(rec_lead), .rec_window(rec_window), .rec_single(rec_single), .rec_release(mutant.rec_release),
     .pass_start(mutant.pass_start), .pass_cmd(mutant.pass_cmd), .pass_done(pass_done),
@@ -79,6 +79,8 @@ module seq_equal
     .solve_c(mutant.solve_c), .solve_done(solve_done), .solve_keep(solve_keep), .solve_amp(solve_amp),
     .push_valid(mutant.push_valid), .push_word(mutant.push_word), .push_ready(push_ready)
   );
+
+  clock_toggle u_clock (.clk(clk));
 
   // every register of the unit
   `define SEQ_STATE(u) { \

@@ -128,6 +128,7 @@ module pfit
   pfit_ingest u_ingest (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .s_axis_tdata (s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tlast (s_axis_tlast),
@@ -245,21 +246,23 @@ module pfit
   );
 
   pfit_solver u_solver (
-    .clk  (clk),
-    .rst_n(core_rst_n),
-    .start(solve_start),
-    .count(solve_count),
-    .g    (solve_g),
-    .c    (solve_c),
-    .done (solve_done),
-    .keep (solve_keep),
-    .amp  (solve_amp)
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .scan_en(scan_en),
+    .start  (solve_start),
+    .count  (solve_count),
+    .g      (solve_g),
+    .c      (solve_c),
+    .done   (solve_done),
+    .keep   (solve_keep),
+    .amp    (solve_amp)
   );
 
   // control
   pfit_seq u_seq (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .rec_full    (rec_full),
     .rec_pixel   (rec_pixel),
     .rec_thr     (rec_thr),
@@ -303,6 +306,7 @@ module pfit
   pfit_event u_event (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .push_valid(push_valid),
     .push_word (push_word),
     .push_ready(push_ready),

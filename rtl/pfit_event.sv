@@ -3,6 +3,7 @@ module pfit_event
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        push_valid,
   input  logic [63:0] push_word,
@@ -29,11 +30,23 @@ module pfit_event
   // evt_ready goes to its enable without a register of its own.
   assign pop = (count != '0) && (!evt_valid || evt_ready);
 
-  // queue
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[write_ptr] <= push_word;
+  // queue, one clock for each entry
+  for (genvar i = 0; i < EVENT_DEPTH; i++) begin : g_entry
+    logic        entry_clock;
+    logic [63:0] word;
+
+    pfit_clock_gate u_entry_gate (
+      .clk    (clk),
+      .enable (push && write_ptr == PTR_BITS'(i)),
+      .scan_en(scan_en),
+      .gclk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      word <= push_word;
     end
+
+    assign queue[i] = word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -67,10 +80,17 @@ module pfit_event
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      evt_data <= queue[read_ptr];
-    end
+  logic data_clock;
+
+  pfit_clock_gate u_data_gate (
+    .clk    (clk),
+    .enable (pop),
+    .scan_en(scan_en),
+    .gclk   (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    evt_data <= queue[read_ptr];
   end
 
 endmodule

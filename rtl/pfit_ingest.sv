@@ -3,6 +3,7 @@ module pfit_ingest
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic [31:0]          s_axis_tdata,
   input  logic                 s_axis_tvalid,
@@ -200,15 +201,22 @@ module pfit_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_take) begin
-      rec_wr_buf <= write_buf;
-      rec_wr_beat <= beat_index;
-      rec_wr_data <= beat_data;
-      tmpl_wr_phase <= first_beat ? beat_user[1:0] : template_phase;
-      tmpl_wr_beat <= beat_index;
-      tmpl_wr_data <= beat_data;
-    end
+  logic beat_clock;
+
+  pfit_clock_gate u_beat_gate (
+    .clk    (clk),
+    .enable (beat_take),
+    .scan_en(scan_en),
+    .gclk   (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    rec_wr_buf <= write_buf;
+    rec_wr_beat <= beat_index;
+    rec_wr_data <= beat_data;
+    tmpl_wr_phase <= first_beat ? beat_user[1:0] : template_phase;
+    tmpl_wr_beat <= beat_index;
+    tmpl_wr_data <= beat_data;
   end
 
   // buffer hand-over and release
@@ -251,15 +259,22 @@ module pfit_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_meta) begin
-      rec_pixel[write_buf] <= sel_pixel;
-      rec_thr[write_buf] <= sel_thr;
-      rec_holdoff[write_buf] <= sel_holdoff;
-      rec_lead[write_buf] <= sel_lead;
-      rec_window[write_buf] <= sel_window;
-      rec_single[write_buf] <= sel_single;
-    end
+  logic meta_clock;
+
+  pfit_clock_gate u_meta_gate (
+    .clk    (clk),
+    .enable (capture_meta),
+    .scan_en(scan_en),
+    .gclk   (meta_clock)
+  );
+
+  always_ff @(posedge meta_clock) begin
+    rec_pixel[write_buf] <= sel_pixel;
+    rec_thr[write_buf] <= sel_thr;
+    rec_holdoff[write_buf] <= sel_holdoff;
+    rec_lead[write_buf] <= sel_lead;
+    rec_window[write_buf] <= sel_window;
+    rec_single[write_buf] <= sel_single;
   end
 
 endmodule

@@ -25,11 +25,18 @@ module pfit_rec_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wr_en) begin
-      write_address <= {wr_buf, wr_beat[8:1]};
-      write_data <= wr_data;
-    end
+  logic write_clock;
+
+  pfit_clock_gate u_write_gate (
+    .clk    (clk),
+    .enable (wr_en),
+    .scan_en(scan_en),
+    .gclk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_address <= {wr_buf, wr_beat[8:1]};
+    write_data <= wr_data;
   end
 
   // macros

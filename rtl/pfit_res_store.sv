@@ -14,6 +14,7 @@ module pfit_res_store (
   // its own write registers on the far side of the channel
   for (genvar m = 0; m < 2; m++) begin : g_macro
     logic        write_enable;
+    logic        write_clock;
     logic [7:0]  write_address;
     logic [31:0] write_data;
 
@@ -25,11 +26,16 @@ module pfit_res_store (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (wr_en) begin
-        write_address <= wr_addr;
-        write_data <= wr_data[32*m +: 32];
-      end
+    pfit_clock_gate u_write_gate (
+      .clk    (clk),
+      .enable (wr_en),
+      .scan_en(scan_en),
+      .gclk   (write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+      write_address <= wr_addr;
+      write_data <= wr_data[32*m +: 32];
     end
 
     pfit_sram_256x32 u_sram (

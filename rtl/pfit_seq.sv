@@ -3,6 +3,7 @@ module pfit_seq
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic [1:0]                rec_full,
   input  logic [1:0][5:0]           rec_pixel,
@@ -474,84 +475,151 @@ module pfit_seq
   end
 
   // settings held for the record
-  always_ff @(posedge clk) begin
-    if ((state == S_IDLE) && rec_full[record_buf]) begin
-      pixel <= rec_pixel[record_buf];
-      det_thr <= rec_thr[record_buf];
-      det_holdoff <= rec_holdoff[record_buf];
-      det_lead <= rec_lead[record_buf];
-      det_window <= rec_window[record_buf];
-    end
+  logic settings_clock;
+
+  pfit_clock_gate u_settings_gate (
+    .clk    (clk),
+    .enable ((state == S_IDLE) && rec_full[record_buf]),
+    .scan_en(scan_en),
+    .gclk   (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock) begin
+    pixel <= rec_pixel[record_buf];
+    det_thr <= rec_thr[record_buf];
+    det_holdoff <= rec_holdoff[record_buf];
+    det_lead <= rec_lead[record_buf];
+    det_window <= rec_window[record_buf];
   end
 
   // pass command
-  always_ff @(posedge clk) begin
-    if (state == S_ISSUE) begin
-      pass_cmd <= '0;
-      pass_cmd.rec_buf <= record_buf;
-      pass_cmd.sum_a <= SUM_XT1;
-      pass_cmd.sum_b <= SUM_XT1;
-      case (step)
-        STEP_DETECT: begin
-          pass_cmd.kind <= PASS_DETECT;
-          pass_cmd.energy <= 1'b1;
-          pass_cmd.detect <= 1'b1;
-        end
-        STEP_FIT: begin
-          pass_cmd.kind <= PASS_FIT;
-          pass_cmd.sum_a <= fit.sel_a;
-          pass_cmd.sum_b <= fit.sel_b;
-          pass_cmd.t1 <= pulse(onset[fit.t1], phase[fit.t1], amp[fit.t1][31:4], 1'b1);
-          pass_cmd.t2 <= pulse(onset[fit.t2], phase[fit.t2], amp[fit.t2][31:4], fit.t2_enable);
-        end
-        STEP_SUB_FIRST: begin
-          pass_cmd.kind <= PASS_SUBTRACT;
-          pass_cmd.write_residual <= 1'b1;
+  logic command_clock;
+
+  pfit_clock_gate u_command_gate (
+    .clk    (clk),
+    .enable (state == S_ISSUE),
+    .scan_en(scan_en),
+    .gclk   (command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
+    pass_cmd <= '0;
+    pass_cmd.rec_buf <= record_buf;
+    pass_cmd.sum_a <= SUM_XT1;
+    pass_cmd.sum_b <= SUM_XT1;
+    case (step)
+      STEP_DETECT: begin
+        pass_cmd.kind <= PASS_DETECT;
+        pass_cmd.energy <= 1'b1;
+        pass_cmd.detect <= 1'b1;
+      end
+      STEP_FIT: begin
+        pass_cmd.kind <= PASS_FIT;
+        pass_cmd.sum_a <= fit.sel_a;
+        pass_cmd.sum_b <= fit.sel_b;
+        pass_cmd.t1 <= pulse(onset[fit.t1], phase[fit.t1], amp[fit.t1][31:4], 1'b1);
+        pass_cmd.t2 <= pulse(onset[fit.t2], phase[fit.t2], amp[fit.t2][31:4], fit.t2_enable);
+      end
+      STEP_SUB_FIRST: begin
+        pass_cmd.kind <= PASS_SUBTRACT;
+        pass_cmd.write_residual <= 1'b1;
+        pass_cmd.t1 <= pulse(onset[0], phase[0], amp[0][31:4], 1'b1);
+        pass_cmd.t2 <= pulse(onset[1], phase[1], amp[1][31:4], 1'b1);
+      end
+      STEP_SUB_LAST: begin
+        pass_cmd.kind <= PASS_SUBTRACT;
+        pass_cmd.write_residual <= 1'b1;
+        pass_cmd.from_residual <= (count > 3'd2);
+        pass_cmd.energy <= count[0];
+        pass_cmd.detect <= issue_detect;
+        if (count > 3'd2) begin
+          pass_cmd.t1 <= pulse(onset[2], phase[2], amp[2][31:4], 1'b1);
+          pass_cmd.t2 <= pulse(onset[3], phase[3], amp[3][31:4], count == 3'd4);
+        end else begin
           pass_cmd.t1 <= pulse(onset[0], phase[0], amp[0][31:4], 1'b1);
-          pass_cmd.t2 <= pulse(onset[1], phase[1], amp[1][31:4], 1'b1);
+          pass_cmd.t2 <= pulse(onset[1], phase[1], amp[1][31:4], count == 3'd2);
         end
-        STEP_SUB_LAST: begin
-          pass_cmd.kind <= PASS_SUBTRACT;
-          pass_cmd.write_residual <= 1'b1;
-          pass_cmd.from_residual <= (count > 3'd2);
-          pass_cmd.energy <= count[0];
-          pass_cmd.detect <= issue_detect;
-          if (count > 3'd2) begin
-            pass_cmd.t1 <= pulse(onset[2], phase[2], amp[2][31:4], 1'b1);
-            pass_cmd.t2 <= pulse(onset[3], phase[3], amp[3][31:4], count == 3'd4);
-          end else begin
-            pass_cmd.t1 <= pulse(onset[0], phase[0], amp[0][31:4], 1'b1);
-            pass_cmd.t2 <= pulse(onset[1], phase[1], amp[1][31:4], count == 3'd2);
-          end
-        end
-        default: begin
-          pass_cmd.kind <= PASS_ENERGY;
-          pass_cmd.from_residual <= 1'b1;
-          pass_cmd.energy <= 1'b1;
-        end
-      endcase
-    end
+      end
+      default: begin
+        pass_cmd.kind <= PASS_ENERGY;
+        pass_cmd.from_residual <= 1'b1;
+        pass_cmd.energy <= 1'b1;
+      end
+    endcase
   end
 
   assign excl_onset = onset;
 
   // pulse table
-  always_ff @(posedge clk) begin
-    if ((state == S_PASS) && found_valid && det_wait && (found_slot < 3'd4)) begin
-      onset[found_slot[1:0]] <= found_onset;
-      phase[found_slot[1:0]] <= found_phase;
-    end
+  // A dropped row moves the rows above it down. Any other edge of a part's
+  // clock writes a detection, a solve or a fit pass into that part.
+  logic drop_shift;
+  logic found_write;
+  logic solve_write;
+  logic fit_write;
+  logic onset_clock;
+  logic amp_clock;
+  logic sums_clock;
 
-    if ((state == S_SOLVE) && solve_done) begin
-      amp <= solve_amp;
-    end
+  assign drop_shift = (state == S_DROP) && drop_any;
+  assign found_write = (state == S_PASS) && found_valid && det_wait && (found_slot < 3'd4);
+  assign solve_write = (state == S_SOLVE) && solve_done;
+  assign fit_write = (state == S_PASS) && (step == STEP_FIT) && pass_complete;
 
-    if ((state == S_DROP) && drop_any) begin
+  pfit_clock_gate u_onset_gate (
+    .clk    (clk),
+    .enable (found_write || drop_shift),
+    .scan_en(scan_en),
+    .gclk   (onset_clock)
+  );
+
+  pfit_clock_gate u_amp_gate (
+    .clk    (clk),
+    .enable (solve_write || drop_shift),
+    .scan_en(scan_en),
+    .gclk   (amp_clock)
+  );
+
+  pfit_clock_gate u_sums_gate (
+    .clk    (clk),
+    .enable (fit_write || drop_shift),
+    .scan_en(scan_en),
+    .gclk   (sums_clock)
+  );
+
+  // onsets and phases
+  always_ff @(posedge onset_clock) begin
+    if (state == S_DROP) begin
       for (int j = 0; j < 3; j++) begin
         if (j >= drop_row) begin
           onset[j] <= onset[j+1];
           phase[j] <= phase[j+1];
+        end
+      end
+    end else begin
+      onset[found_slot[1:0]] <= found_onset;
+      phase[found_slot[1:0]] <= found_phase;
+    end
+  end
+
+  // amplitudes
+  always_ff @(posedge amp_clock) begin
+    if (state == S_DROP) begin
+      for (int j = 0; j < 3; j++) begin
+        if (j >= drop_row) begin
           amp[j] <= amp[j+1];
+        end
+      end
+    end else begin
+      amp <= solve_amp;
+    end
+  end
+
+  // correlations and the Gram matrix
+  always_ff @(posedge sums_clock) begin
+    if (state == S_DROP) begin
+      for (int j = 0; j < 3; j++) begin
+        if (j >= drop_row) begin
           corr[j] <= corr[j+1];
         end
       end
@@ -566,9 +634,7 @@ module pfit_seq
           end
         end
       end
-    end
-
-    if ((state == S_PASS) && (step == STEP_FIT) && pass_complete) begin
+    end else begin
       for (int j = 0; j < 4; j++) begin
         if ((fit.sel_a == SUM_XT1) && (fit.t1 == j[1:0])) begin
           corr[j] <= sum_a;
@@ -605,38 +671,54 @@ module pfit_seq
   end
 
   // energies
-  always_ff @(posedge clk) begin
-    if ((state == S_PASS) && pass_complete) begin
-      if (step == STEP_DETECT) begin
-        record_energy <= energy[40:10];
-        trigger_count <= found;
-      end
-      if (((step == STEP_SUB_LAST) && pass_energy) || (step == STEP_ENERGY)) begin
-        residual_energy <= energy[40:10];
-      end
-    end
+  logic energy_write;
+  logic energy_clock;
+
+  assign energy_write = (state == S_PASS) && pass_complete &&
+                        ((step == STEP_DETECT) || ((step == STEP_SUB_LAST) && pass_energy) || (step == STEP_ENERGY));
+
+  pfit_clock_gate u_energy_gate (
+    .clk    (clk),
+    .enable (energy_write || (state == S_WRAP)),
+    .scan_en(scan_en),
+    .gclk   (energy_clock)
+  );
+
+  always_ff @(posedge energy_clock) begin
     if (state == S_WRAP) begin
       energy_field <= (|final_energy[40:34]) ? 24'hffffff : final_energy[33:10];
+    end else if (step == STEP_DETECT) begin
+      record_energy <= energy[40:10];
+      trigger_count <= found;
+    end else begin
+      residual_energy <= energy[40:10];
     end
   end
 
   // event words
-  always_ff @(posedge clk) begin
-    if ((state == S_EVENT) && (!push_valid || push_ready) && (event_index != event_count)) begin
-      push_word[63:58] <= pixel;
-      push_word[45] <= (event_index == event_count - 3'd1);
-      push_word[44] <= empty;
-      push_word[23:0] <= energy_field;
-      // an empty event counts the triggers of the detect pass, all dropped
-      if (empty) begin
-        push_word[57:48] <= {7'd0, trigger_count};
-        push_word[47:46] <= '0;
-        push_word[43:24] <= '0;
-      end else begin
-        push_word[57:48] <= onset[event_index[1:0]];
-        push_word[47:46] <= phase[event_index[1:0]];
-        push_word[43:24] <= event_amp(amp[event_index[1:0]]);
-      end
+  logic push_clock;
+
+  pfit_clock_gate u_push_gate (
+    .clk    (clk),
+    .enable ((state == S_EVENT) && (!push_valid || push_ready) && (event_index != event_count)),
+    .scan_en(scan_en),
+    .gclk   (push_clock)
+  );
+
+  always_ff @(posedge push_clock) begin
+    push_word[63:58] <= pixel;
+    push_word[45] <= (event_index == event_count - 3'd1);
+    push_word[44] <= empty;
+    push_word[23:0] <= energy_field;
+    // an empty event counts the triggers of the detect pass, all dropped
+    if (empty) begin
+      push_word[57:48] <= {7'd0, trigger_count};
+      push_word[47:46] <= '0;
+      push_word[43:24] <= '0;
+    end else begin
+      push_word[57:48] <= onset[event_index[1:0]];
+      push_word[47:46] <= phase[event_index[1:0]];
+      push_word[43:24] <= event_amp(amp[event_index[1:0]]);
     end
   end
 

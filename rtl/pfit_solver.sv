@@ -3,6 +3,7 @@ module pfit_solver
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  start,
   input  logic [2:0]            count,
   input  logic [3:0][3:0][31:0] g,
@@ -412,22 +413,47 @@ module pfit_solver
     end
   end
 
-  // product as four 16x16 parts, then their sum
-  always_ff @(posedge clk) begin
-    if (issue_valid) begin
-      mul_x <= factor_read(factor, factor_index(factor_row, factor_col));
-      mul_y <= operand_y;
-    end
-    if (mul_valid) begin
-      part_hh <= $signed(mul_x[31:16]) * $signed(mul_y[31:16]);
-      part_hl <= $signed(mul_x[31:16]) * $signed({1'b0, mul_y[15:0]});
-      part_lh <= $signed({1'b0, mul_x[15:0]}) * $signed(mul_y[31:16]);
-      part_ll <= mul_x[15:0] * mul_y[15:0];
-    end
-    if (part_valid) begin
-      product <= 40'(((64'(part_hh) <<< 32) + (64'(part_hl) <<< 16) + (64'(part_lh) <<< 16)
-                      + $signed({32'b0, part_ll})) >>> L_FRACTION);
-    end
+  // product as four 16x16 parts, then their sum, each stage clocked only for a valid term
+  logic operand_clock;
+  logic part_clock;
+  logic product_clock;
+
+  pfit_clock_gate u_operand_gate (
+    .clk    (clk),
+    .enable (issue_valid),
+    .scan_en(scan_en),
+    .gclk   (operand_clock)
+  );
+
+  pfit_clock_gate u_part_gate (
+    .clk    (clk),
+    .enable (mul_valid),
+    .scan_en(scan_en),
+    .gclk   (part_clock)
+  );
+
+  pfit_clock_gate u_product_gate (
+    .clk    (clk),
+    .enable (part_valid),
+    .scan_en(scan_en),
+    .gclk   (product_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
+    mul_x <= factor_read(factor, factor_index(factor_row, factor_col));
+    mul_y <= operand_y;
+  end
+
+  always_ff @(posedge part_clock) begin
+    part_hh <= $signed(mul_x[31:16]) * $signed(mul_y[31:16]);
+    part_hl <= $signed(mul_x[31:16]) * $signed({1'b0, mul_y[15:0]});
+    part_lh <= $signed({1'b0, mul_x[15:0]}) * $signed(mul_y[31:16]);
+    part_ll <= mul_x[15:0] * mul_y[15:0];
+  end
+
+  always_ff @(posedge product_clock) begin
+    product <= 40'(((64'(part_hh) <<< 32) + (64'(part_hl) <<< 16) + (64'(part_lh) <<< 16)
+                    + $signed({32'b0, part_ll})) >>> L_FRACTION);
   end
 
   // one quotient bit a step
@@ -439,14 +465,34 @@ module pfit_solver
   assign div_bit = div_shifted >= {1'b0, div_divisor};
   assign div_trial = 31'(div_shifted - {1'b0, div_divisor});
 
-  always_ff @(posedge clk) begin
+  logic divisor_clock;
+  logic divide_clock;
+
+  pfit_clock_gate u_divisor_gate (
+    .clk    (clk),
+    .enable (div_load),
+    .scan_en(scan_en),
+    .gclk   (divisor_clock)
+  );
+
+  pfit_clock_gate u_divide_gate (
+    .clk    (clk),
+    .enable (div_load || (state == DIVIDE)),
+    .scan_en(scan_en),
+    .gclk   (divide_clock)
+  );
+
+  always_ff @(posedge divisor_clock) begin
+    div_divisor <= div_divisor_next;
+    div_negative <= acc[31];
+    div_over <= !div_fits[0];
+  end
+
+  always_ff @(posedge divide_clock) begin
     if (div_load) begin
       div_remainder <= div_remainder_first;
       div_quotient <= div_quotient_first;
-      div_divisor <= div_divisor_next;
-      div_negative <= acc[31];
-      div_over <= !div_fits[0];
-    end else if (state == DIVIDE) begin
+    end else begin
       div_remainder <= div_bit ? div_trial : div_shifted[30:0];
       div_quotient <= {div_quotient[29:0], div_bit};
     end
@@ -465,6 +511,8 @@ module pfit_solver
   end
 
   // accumulator
+  // It stays on the free clock, because its load condition runs through the
+  // pivot test and would arrive at a gate too late.
   logic signed [31:0] product_sat;
   logic signed [40:0] acc_difference;
 
@@ -481,29 +529,80 @@ module pfit_solver
     end
   end
 
-  // results
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (group_done && group == GROUP_COLUMN && col == 2'(i) && i < 3) begin
+  // results, one clock for each kind
+  logic partial_clock;
+  logic pivot_clock;
+  logic forward_clock;
+  logic factor_clock;
+  logic amp_clock;
+
+  pfit_clock_gate u_partial_gate (
+    .clk    (clk),
+    .enable (group_done && group == GROUP_COLUMN),
+    .scan_en(scan_en),
+    .gclk   (partial_clock)
+  );
+
+  pfit_clock_gate u_pivot_gate (
+    .clk    (clk),
+    .enable (group_done && group == GROUP_DIAGONAL),
+    .scan_en(scan_en),
+    .gclk   (pivot_clock)
+  );
+
+  pfit_clock_gate u_forward_gate (
+    .clk    (clk),
+    .enable (group_done && group == GROUP_FORWARD),
+    .scan_en(scan_en),
+    .gclk   (forward_clock)
+  );
+
+  pfit_clock_gate u_factor_gate (
+    .clk    (clk),
+    .enable (write_factor),
+    .scan_en(scan_en),
+    .gclk   (factor_clock)
+  );
+
+  pfit_clock_gate u_amp_gate (
+    .clk    (clk),
+    .enable ((state == IDLE && start) || write_amp || (group_done && group == GROUP_BACK)),
+    .scan_en(scan_en),
+    .gclk   (amp_clock)
+  );
+
+  always_ff @(posedge partial_clock) begin
+    for (int i = 0; i < 3; i++) begin
+      if (col == 2'(i)) begin
         partial_row[i] <= acc;
       end
-      if (group_done && group == GROUP_DIAGONAL && row == 2'(i)) begin
-        pivot[i] <= acc[30:0];
-      end
-      if (group_done && group == GROUP_FORWARD && row == 2'(i) && i < 3) begin
+    end
+  end
+
+  always_ff @(posedge pivot_clock) begin
+    pivot[row] <= acc[30:0];
+  end
+
+  always_ff @(posedge forward_clock) begin
+    for (int i = 0; i < 3; i++) begin
+      if (row == 2'(i)) begin
         forward[i] <= acc;
       end
     end
+  end
 
+  always_ff @(posedge factor_clock) begin
     for (int i = 0; i < 6; i++) begin
-      if (write_factor && write_index == 3'(i)) begin
+      if (write_index == 3'(i)) begin
         factor[i] <= acc;
       end
     end
+  end
 
-    if (state == IDLE && start) begin
+  always_ff @(posedge amp_clock) begin
+    if (state == IDLE) begin
       amp <= '0;
-    end else if (write_amp || (group_done && group == GROUP_BACK)) begin
+    end else begin
       amp[row] <= acc;
     end
   end

@@ -11,6 +11,18 @@ module pfit_tmpl_bank (
   output logic [3:0][31:0] rd_data
 );
 
+  // write clocks, one for each pair of macros
+  logic [1:0] write_clock;
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    pfit_clock_gate u_write_gate (
+      .clk    (clk),
+      .enable (wr_en && (wr_beat[0] == pair[0])),
+      .scan_en(scan_en),
+      .gclk   (write_clock[pair])
+    );
+  end
+
   // beat b carries template values 2b and 2b+1; beat bit 0 picks macros 0 and 1
   // or 2 and 3, and beat bit 1 picks the half word (values n and n+4 share a word)
   for (genvar m = 0; m < 4; m++) begin : g_macro
@@ -27,12 +39,10 @@ module pfit_tmpl_bank (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (wr_en && (wr_beat[0] == m[1])) begin
-        write_mask <= wr_beat[1] ? 4'b1100 : 4'b0011;
-        write_address <= {wr_phase, wr_beat[8:2]};
-        write_value <= wr_data[16*m[0] +: 16];
-      end
+    always_ff @(posedge write_clock[m/2]) begin
+      write_mask <= wr_beat[1] ? 4'b1100 : 4'b0011;
+      write_address <= {wr_phase, wr_beat[8:2]};
+      write_value <= wr_data[16*m[0] +: 16];
     end
 
     pfit_sram_512x32 u_sram (

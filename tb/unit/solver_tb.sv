@@ -35,15 +35,16 @@ module solver_tb;
   always #5 clk = ~clk;
 
   pfit_solver dut (
-    .clk  (clk),
-    .rst_n(rst_n),
-    .start(start),
-    .count(count),
-    .g    (g),
-    .c    (c),
-    .done (done),
-    .keep (keep),
-    .amp  (amp)
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .scan_en(1'b0),
+    .start  (start),
+    .count  (count),
+    .g      (g),
+    .c      (c),
+    .done   (done),
+    .keep   (keep),
+    .amp    (amp)
   );
 
   longint cycle = 0;
