@@ -78,7 +78,7 @@ Changes after the freeze
        port must sample its chip select high before its clock stops; the
        reset value gives that edge after a reset. Scan shift opens the
        gates. Bench 16 of 16 with unchanged cycle counts.
-   * - uncommitted
+   * - acb5689
      - register clock gating in the sequencer, the solver, the event queue,
        the ingest and the write registers of the stores (``rtl/pfit_seq.sv``,
        ``pfit_solver.sv``, ``pfit_event.sv``, ``pfit_ingest.sv``,
