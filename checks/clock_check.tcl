@@ -45,14 +45,27 @@ proc spread {early late} {
 }
 
 # core registers and every SRAM clock pin
-set registers [all_registers -clock [get_clocks $core_clock] -clock_pins]
+# The timer counts the macros among the registers, so their pins are taken
+# out of that list to be counted once.
 set macro_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach pin $macro_clock_pins {
-    lappend macro_pins [get_pins [get_full_name [sta::db_to_sta_pin [$inst findITerm $pin]]]]
+    set sta_pin [get_pins [get_full_name [sta::db_to_sta_pin [$inst findITerm $pin]]]]
+    if {[get_property $sta_pin arrival_max_rise] eq ""} {
+      say "miss: [get_full_name $sta_pin] has no arrival of $core_clock"
+      incr misses
+      continue
+    }
+    lappend macro_pins $sta_pin
+  }
+}
+set registers {}
+foreach pin [all_registers -clock [get_clocks $core_clock] -clock_pins] {
+  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend registers $pin
   }
 }
 set sinks [concat $registers $macro_pins]
@@ -74,6 +87,66 @@ foreach pin [lrange [lsort -real -index 1 [lmap pin $sinks arrival $late {list [
 }
 foreach pin [lrange [lsort -real -index 1 [lmap pin $sinks arrival $early {list [get_full_name $pin] $arrival}]] 0 4] {
   puts $report [format "  earliest %-60s %.3f" {*}$pin]
+}
+
+# Each SRAM clock pin with the cell that drives it, its insertion, and its
+# skew: the largest difference between its arrival and that of a register
+# which launches into its port or captures from it.
+proc clocked_registers {pins direction} {
+  set found {}
+  foreach pin $pins {
+    if {$direction eq "in"} {
+      set ends [get_fanin -to $pin -startpoints_only]
+    } else {
+      set ends [get_fanout -from $pin -endpoints_only]
+    }
+    foreach end $ends {
+      set inst [get_cells -quiet -of_objects $end]
+      if {$inst ne ""} {
+        lappend found {*}[get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"]
+      }
+    }
+  }
+  return $found
+}
+foreach pin $macro_pins {
+  set inst [get_cells -of_objects $pin]
+  set port [string index [get_property $pin lib_pin_name] end]
+  set inputs {}
+  set outputs {}
+  foreach other [get_pins -of_objects $inst] {
+    set name [get_property $other lib_pin_name]
+    if {[regexp "^(csb|web|wmask|addr|din)$port" $name]} {
+      lappend inputs $other
+    } elseif {[regexp "^dout$port" $name]} {
+      lappend outputs $other
+    }
+  }
+  set partners {}
+  foreach register [concat [clocked_registers $inputs in] [clocked_registers $outputs out]] {
+    if {[get_full_name $register] ne [get_full_name $pin] && [get_property $register arrival_max_rise] ne ""} {
+      lappend partners $register
+    }
+  }
+  set partners [lsort -unique -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $partners]
+  if {[llength $partners] == 0} {
+    say "miss: [get_full_name $pin] reaches no clocked register"
+    incr misses
+    continue
+  }
+  set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+  lassign [arrivals [list $pin]] pin_early pin_late
+  lassign [arrivals $partners] partner_early partner_late
+  set pin_skew 0.0
+  foreach early $partner_early late $partner_late {
+    set pin_skew [expr {max($pin_skew, abs($late - $pin_late), abs($early - $pin_early))}]
+  }
+  say [format "clock: %s %s, %s through %s (%s), insertion %.3f ns, skew %.3f ns to %d registers" $mode $corner \
+    [get_full_name $pin] [$driver getName] [[$driver getMaster] getName] $pin_late $pin_skew [llength $partners]]
+  if {$pin_late > $clock_insertion_limit || $pin_skew > $clock_skew_limit} {
+    say [format "miss: %s insertion %.3f ns, skew %.3f ns" [get_full_name $pin] $pin_late $pin_skew]
+    incr misses
+  }
 }
 
 # registers on each port interface, first behind the inputs and last before

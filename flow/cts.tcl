@@ -76,6 +76,60 @@ foreach iterm $macro_pins {
   $iterm disconnect
 }
 
+# A gate that drives a macro clock pin (an SRAM port's gate, with the read
+# registers behind a read port's gate) is no register gate to the tree. It
+# is neither copied nor moved to a band, since the balance would count its
+# branch without the macro pin and hang delay buffers ahead of it. It
+# stands beside its pin, off the net while the tree is built, and joins a
+# leaf net afterwards as the SRAM pins do.
+set sram_gates {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] findMTerm GCLK] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set pins {}
+  foreach load [$gated getITerms] {
+    if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]
+        && [[$load getMTerm] getName] in $macro_clock_pins} {
+      lappend pins $load
+    }
+  }
+  if {[llength $pins] == 1} {
+    dict set sram_gates $inst [lindex $pins 0]
+  } elseif {[llength $pins] > 1} {
+    error "clock gate [$inst getName] drives [llength $pins] macro clock pins"
+  }
+}
+# each gate outside the halo next to its pin, where the address drivers stand
+dict for {gate pin} $sram_gates {
+  [$gate findITerm CLK] disconnect
+  $gate swapMaster [[ord::get_db] findMaster $clock_gate_master]
+  set box [[$pin getInst] getBBox]
+  set pin_box [$pin getBBox]
+  set x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set reach [expr {$macro_halo + $sram_driver_gap}]
+  if {[$pin_box xMin] <= [$box xMin]} {
+    set x [expr {[um [$box xMin]] - $reach - [um [[$gate getMaster] getWidth]]}]
+  } elseif {[$pin_box xMax] >= [$box xMax]} {
+    set x [expr {[um [$box xMax]] + $reach}]
+  } elseif {[$pin_box yMin] <= [$box yMin]} {
+    set y [expr {[um [$box yMin]] - $reach - [um [[$gate getMaster] getHeight]]}]
+  } else {
+    set y [expr {[um [$box yMax]] + $reach}]
+  }
+  $gate setLocation [dbu $x] [dbu $y]
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %s beside %s/%s at (%.1f, %.1f) um" [$gate getName] [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] $x $y]
+}
+puts "cts: [dict size $sram_gates] SRAM port gates stay beside their macro clock pins"
+
 proc key_of {inst} {
   lassign [centre $inst] x y
   return "[band_of $y] [nearest_column $x]"
@@ -433,13 +487,10 @@ foreach net [$block getNets] {
     }
   }
 }
-foreach iterm $macro_pins {
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+proc nearest_leaf {x y} {
   set best ""
   set distance 1e18
-  foreach leaf $leaves {
+  foreach leaf $::leaves {
     lassign $leaf net place
     set d [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
     if {$d < $distance} {
@@ -447,6 +498,13 @@ foreach iterm $macro_pins {
       set best $net
     }
   }
+  return [list $best $distance]
+}
+foreach iterm $macro_pins {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [nearest_leaf $x $y] best distance
   $iterm connect $best
   if {$distance > [dbu $sram_clock_reach]} {
     lappend far_macro_pins $iterm
@@ -455,8 +513,50 @@ foreach iterm $macro_pins {
     [[$iterm getMTerm] getName] [$best getName] [um $distance]]
 }
 
+# each SRAM gate likewise, measured from its place beside the pin
+dict for {gate pin} $sram_gates {
+  lassign [centre $gate] x y
+  lassign [nearest_leaf $x $y] leaf distance
+  [$gate findITerm CLK] connect $leaf
+  if {$distance > [dbu $sram_clock_reach]} {
+    lappend far_macro_pins [$gate findITerm CLK]
+  }
+  puts [format "cts: %s on %s, %.0f um from its driver %s" [$gate getName] [$leaf getName] [um $distance] \
+    [[[$leaf getFirstOutput] getInst] getName]]
+}
+
+# An SRAM clock pin or gate far from every leaf buffer gets a buffer of its
+# own beside the driver of the net that it joined, fed from that driver's
+# input, so that its long wire stays off the registers' net and its clock
+# keeps their depth. On a tap's net, 374 um of wire to one such pin gave the
+# tap's 29 registers 169 ps of slew at the typical corner, against
+# sign-off's 150 ps. These buffers go in ahead of the balance, which then
+# measures the macro pins on their own wires.
+foreach iterm $far_macro_pins {
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  set feed [[input_of $driver] getNet]
+  # the net's name differs from the buffer's, or the parasitics file reads
+  # the net's nodes as the buffer's pins
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sram_buffer] [free_name clock_sram]]
+  set net [odb::dbNet_create $block [free_name clock_sram_wire]]
+  set name [$buffer getName]
+  $net setSigType CLOCK
+  set held [$feed isDoNotTouch]
+  $feed setDoNotTouch 0
+  [$buffer findITerm A] connect $feed
+  $feed setDoNotTouch $held
+  [$buffer findITerm X] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend trunk_cells $buffer
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name beside [$driver getName]"
+}
+
 # Balance: every branch is brought to the latest one at the slow corner by
-# delay buffers ahead of its root, one step at a time.
+# delay buffers ahead of its root, one step at a time. A branch counts the
+# macro pin behind each SRAM gate on it as a sink.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 proc branch_latency {root} {
@@ -476,7 +576,11 @@ proc branch_latency {root} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {[$iterm isClocked] && [$master isSequential] && ![$master isBlock]} {
+      if {[dict exists $::sram_gates [$iterm getInst]]} {
+        set pin [dict get $::sram_gates [$iterm getInst]]
+        set latest [expr {max($latest, [get_property [sta::db_to_sta_pin $pin] arrival_max_rise])}]
+        incr seen
+      } elseif {[$iterm isClocked] && [$master isSequential] && ![$master isBlock]} {
         set latest [expr {max($latest, [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise])}]
         incr seen
       } elseif {![$master isSequential]} {
@@ -523,33 +627,24 @@ proc balance {clock roots} {
 balance $core_clock $branch_roots
 balance $ring_clock $ring_roots
 
-# An SRAM clock pin far from every leaf buffer gets a buffer of its own
-# beside the driver of the net that it joined, fed from that driver's input,
-# so that its long wire stays off the registers' net and its clock keeps
-# their depth. On a tap's net, 374 um of wire to one such pin gave the tap's
-# 29 registers 169 ps of slew at the typical corner, against sign-off's
-# 150 ps.
-foreach iterm $far_macro_pins {
-  set driver [[[$iterm getNet] getFirstOutput] getInst]
-  set feed [[input_of $driver] getNet]
-  # the net's name differs from the buffer's, or the parasitics file reads
-  # the net's nodes as the buffer's pins
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sram_buffer] [free_name clock_sram]]
-  set net [odb::dbNet_create $block [free_name clock_sram_wire]]
-  set name [$buffer getName]
-  $net setSigType CLOCK
-  set held [$feed isDoNotTouch]
-  $feed setDoNotTouch 0
-  [$buffer findITerm A] connect $feed
-  $feed setDoNotTouch $held
-  [$buffer findITerm X] connect $net
-  $iterm disconnect
-  $iterm connect $net
-  $buffer setLocation {*}[$driver getLocation]
-  $buffer setPlacementStatus PLACED
-  lappend trunk_cells $buffer
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name beside [$driver getName]"
+# way from each SRAM gate up to its tap
+dict for {gate pin} $sram_gates {
+  set net [[$gate findITerm CLK] getNet]
+  set way {}
+  set delays 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set inst [[$net getFirstOutput] getInst]
+    lappend way [$inst getName]
+    incr delays [string match clock_delay* [$inst getName]]
+    if {[string match clock_tap_* [$inst getName]]} {
+      break
+    }
+    set net [[input_of $inst] getNet]
+  }
+  puts [format "cts: %s/%s at %.3f ns, through %s, %d delay buffers below the tap" [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] [get_property [sta::db_to_sta_pin $pin] arrival_max_rise] [join $way " < "] $delays]
 }
+
 lappend trunk_cells $ring_tap {*}$ring_buffers
 
 foreach inst $trunk_cells {

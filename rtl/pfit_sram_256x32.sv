@@ -61,10 +61,8 @@ module pfit_sram_256x32 (
     .dout1 (read_port_data)
   );
 
-  // Read register beside the pins, on the read port's clock. Its closing
-  // edge is the one that takes the last word read, and between reads the
-  // macro's output holds.
-  always_ff @(posedge read_clock) begin
+  // read register beside the pins
+  always_ff @(posedge clk) begin
     rd_data <= read_port_data;
   end
 
