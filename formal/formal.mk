@@ -51,6 +51,8 @@ DETECT_ONSET_SWAP = -e 's/^    onset = onset_before;$$/    onset = onset_at;/' \
 # SRAM port clocks gated by the selects alone, with no closing edge
 SRAM_NO_CLOSE = -e 's/^\(    \.enable (wr_en\) || write_was_selected),$$/\1),/' \
 	-e 's/^\(    \.enable (rd_en\) || read_was_selected),$$/\1),/'
+# the same flags reset to 0, so that no closing edge follows a reset
+SRAM_RESET_ZERO = -e "s/^\(      \(write\|read\)_was_selected <= 1'b\)1;$$/\10;/"
 
 $(MUTANTS)/pfit_seq_94.sv: $(FORMAL_DIR)/rtl/pfit_seq.sv
 	$(call mutate,pfit_seq,pfit_seq_mutant,$(SEQ_94))
@@ -89,6 +91,10 @@ $(MUTANTS)/pfit_sram_%_no_close.sv: $(FORMAL_DIR)/rtl/pfit_sram_%.sv
 	$(call mutate,pfit_sram_$*,pfit_sram_$*,$(SRAM_NO_CLOSE))
 	@! grep -q '_was_selected)' $@ || { echo "$@: a closing term is left"; exit 1; }
 
+$(MUTANTS)/pfit_sram_%_reset_zero.sv: $(FORMAL_DIR)/rtl/pfit_sram_%.sv
+	$(call mutate,pfit_sram_$*,pfit_sram_$*,$(SRAM_RESET_ZERO))
+	@[ $$(grep -c "_was_selected <= 1'b0;" $@) = 2 ] || { echo "$@: both flags must reset to 0"; exit 1; }
+
 # inputs of each proof besides its own .sby and .sv
 BLOCK_FORMAL := $(FORMAL_RTL) $(addprefix $(FORMAL_SOURCE)/,clock_gate_cell.sv clock_toggle.v pass_lemmas.svh) \
 	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
@@ -103,25 +109,28 @@ FORMAL_INPUTS_detect_onset := $(FORMAL_RTL) $(MUTANTS)/pfit_detect_onset_swap.sv
 FORMAL_INPUTS_sram_gate := $(addprefix $(FORMAL_DIR)/rtl/,pfit_clock_gate.sv pfit_sram_512x32.sv pfit_sram_256x32.sv) \
 	$(addprefix $(FORMAL_SOURCE)/,clock_gate_cell.sv clock_toggle.v) \
 	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
-	$(MUTANTS)/pfit_sram_512x32_no_close.sv $(MUTANTS)/pfit_sram_256x32_no_close.sv
+	$(MUTANTS)/pfit_sram_512x32_no_close.sv $(MUTANTS)/pfit_sram_256x32_no_close.sv \
+	$(MUTANTS)/pfit_sram_512x32_reset_zero.sv $(MUTANTS)/pfit_sram_256x32_reset_zero.sv
 
-# One proof file, both runs. The run proof must end PASS. The run counter
-# takes the same script to a bad input (a mutant that an output shows, or an
-# assumption dropped) and must end FAIL, so that the script is seen to find a
-# fault. Any other ending, such as UNKNOWN or a time-out, fails. MAKEFLAGS is
+# One proof file, two runs or more. The run proof must end PASS. Each run
+# counter (counter, counter_NAME) takes the same script to a bad input (a
+# mutant that an output shows, or an assumption dropped) and must end FAIL,
+# so that the script is seen to find a fault. Any other ending, such as UNKNOWN or a time-out, fails. MAKEFLAGS is
 # cleared because the prover otherwise takes make's job slots and waits for
 # more, which stalls a parallel make.
 define formal_rule
 $(FORMAL_DIR)/$(1).pass: $(FORMAL_SOURCE)/$(1).sby $(FORMAL_SOURCE)/$(1).sv $(FORMAL_INPUTS_$(1)) formal/formal.mk
-	rm -rf $$@ $(FORMAL_DIR)/$(1)_proof $(FORMAL_DIR)/$(1)_counter
+	rm -rf $$@ $(FORMAL_DIR)/$(1)_proof $(FORMAL_DIR)/$(1)_counter*
 	MAKEFLAGS= FORMAL_BUILD=$(abspath $(FORMAL_DIR)) FORMAL_SOURCE=$(abspath $(FORMAL_SOURCE)) \
 		$(FORMAL) -f --prefix $(FORMAL_DIR)/$(1) $(FORMAL_SOURCE)/$(1).sby \
 		> $(FORMAL_DIR)/$(1).log 2>&1 || true
 	@grep -h 'summary: \(engine\|successful\|  failed\)\|DONE' $(FORMAL_DIR)/$(1).log
 	@read -r result rest < $(FORMAL_DIR)/$(1)_proof/status && [ "$$$$result" = PASS ] \
 		|| { echo "$(1): the proof did not pass"; exit 1; }
-	@read -r result rest < $(FORMAL_DIR)/$(1)_counter/status && [ "$$$$result" = FAIL ] \
-		|| { echo "$(1): the bad input was not found"; exit 1; }
+	@test -d $(FORMAL_DIR)/$(1)_counter || { echo "$(1): no counter run"; exit 1; }
+	@for run in $(FORMAL_DIR)/$(1)_counter*; do \
+		read -r result rest < $$$$run/status && [ "$$$$result" = FAIL ] \
+			|| { echo "$$$$run: the bad input was not found"; exit 1; }; done
 	touch $$@
 endef
 $(foreach proof,$(FORMAL_PROOFS),$(eval $(call formal_rule,$(proof))))

@@ -191,26 +191,30 @@ Checks
 
 ``signoff run signoff/pfit.toml --only design,bench,coverage,mutants -j 4``
 on the RTL with both the SRAM port gates and these register gates (run
-fn4) passed: bench 16 of 16 with the same figures (single pulse 881 cycles,
-four pulses 4777, single pass 3343, single pass single pulse 873, 4 lanes),
-coverage 97.1% of lines and 94.5% of branches, mutants 96.7% of the general
-draw and 90% of the control draw. Release 1.5's survivors 20, 97 and 99
-survive as 20, 100 and 101, and the condition of its 94 in ``u_seq.gram`` is
-now drawn and caught. No mutant in a gate's enable, a gated block or the
-SRAM wrappers survived:
+fn5, at 4586174) passed: bench 16 of 16 with the same figures (single
+pulse 881 cycles, four pulses 4777, single pass 3343, single pass single
+pulse 873, 4 lanes), coverage 97.1% of lines and 94.5% of branches,
+mutants 96.7% of the general draw and 85% of the control draw. Release
+1.5's survivors 20, 97 and 99 survive as 20, 100 and 101, and the
+condition of its 94 in ``u_seq.gram`` is now drawn and caught. No mutant in
+a gate's enable or a gated block survived:
 
 ::
 
-   PASS  mutants      2 of 2 items passed, 568 s
+   PASS  mutants      2 of 2 items passed, 598 s
          note: survivor 20 (all): rtl/pfit_ingest.sv:200: u_ingest.overrun stuck at 0 in '!overrun', in the logic of u_ingest.tmpl_wr_en
+         note: survivor 94 (control): rtl/pfit_sram_512x32.sv:25: u_rec_store.g_macro[0].u_sram.read_was_selected inverted
          note: survivor 100 (control): rtl/pfit_detect.sv:161: u_detect.stage3_last is never reset
          note: survivor 101 (control): rtl/pfit_detect.sv:550: '!start' stuck at 1 in 'quarter_valid && !start', in the logic of u_detect.found_valid
 
-A run on the SRAM port gates alone, before the read registers moved to the
-read port's clock (fn2), left one survivor in new logic: the read flag's
-reset value inverted (``read_was_selected``), which the SRAM models cannot
-show, since a read port stopped with its select high changes no data in
-them. The proof ``formal/sram_gate.sby`` fails on that mutant at step 1.
+Survivor 94 is in the SRAM wrapper: the read flag resets to 0, so a read
+port that was selected at the last edge before a reset is left with its
+select high and its clock stopped. The SRAM models cannot show it, since a
+read port stopped so changes no data in them, and a read register on the
+read port's clock (9cfdf60, fn3 without this survivor) left the gate's net
+with 274 slew misses in layout run i1, so it was taken back (4586174). The
+proof ``formal/sram_gate.sby`` answers it: its run ``counter_reset``, with
+both flags reset to 0, fails at step 1 (``make formal``).
 
 Synthesis at 10 ns meets the clock with 0.03 ns to spare (0.02 ns before).
 The netlist has 29 more clock gates, and 6,736 of its 8,932 flops are
