@@ -41,12 +41,12 @@ proc clock_input {inst} {
 
 # Balance on the routed tree. The tree stage brought every branch of the
 # core clock to the latest one with delay buffers ahead of its tap or gate,
-# on estimated wires. Each branch that ends later than the latest branch
-# would without its delay buffers gives buffers back, one at a time from the
-# bottom of its chain, while it stays within a share of a buffer's delay
-# under that target. The share sets how far a branch may end above the
-# target, which adds to the insertion delay, and below it, which adds to
-# the skew.
+# on estimated wires. The target is the latest that a branch would end
+# without its delay buffers, which no buffer can lower. Each branch gives
+# buffers back, one at a time from the bottom of its chain, while it ends
+# above the target or would stay within a share of a buffer's delay under
+# it, so a padded branch never adds to the insertion delay and the share
+# bounds only the skew. Returns the number taken out and the cells added.
 proc trim_clock_delays {} {
   set block [ord::get_db_block]
   set branches {}
@@ -80,7 +80,7 @@ proc trim_clock_delays {} {
     # roots that share a chain are one branch
     set key [expr {[llength $chain] ? [[lindex $chain end] getName] : $root}]
     if {![dict exists $branches $key] || $arrival > [lindex [dict get $branches $key] 0]} {
-      dict set branches $key [list $arrival $chain]
+      dict set branches $key [list $arrival $chain $root]
     }
   }
 
@@ -104,12 +104,18 @@ proc trim_clock_delays {} {
   }
 
   set removed 0
-  dict for {root entry} $branches {
-    lassign $entry arrival chain
-    foreach inst $chain delay [dict get $steps $root] {
-      if {$arrival - $delay < $target - $::clock_trim_share * $delay} {
+  set ends {}
+  set trimmed {}
+  dict for {key entry} $branches {
+    lassign $entry arrival chain root
+    foreach inst $chain delay [dict get $steps $key] {
+      if {$arrival <= $target && $arrival - $delay < $target - $::clock_trim_share * $delay} {
         break
       }
+      if {[dict exists $::clock_padded $root]} {
+        dict set ::clock_held $root 1
+      }
+      dict set trimmed $key 1
       set input [clock_input $inst]
       set above [$input getNet]
       set below [[$inst findITerm X] getNet]
@@ -137,9 +143,52 @@ proc trim_clock_delays {} {
       set arrival [expr {$arrival - $delay}]
       incr removed
     }
+    dict set ends $key $arrival
   }
-  puts [format "clock: %d delay buffers taken out, branches aimed at %.3f ns, the latest %s" $removed $target $latest]
-  return $removed
+
+  # A branch that ends far under the target, as those behind a driver
+  # copied for slew did, takes one more delay buffer ahead of its chain.
+  # One that the trim took such a buffer from again is left as it is, so
+  # that no branch swings between the two.
+  set delays [lsort -real [concat {*}[dict values $steps]]]
+  set step [lindex $delays [expr {[llength $delays] / 2}]]
+  set master [[ord::get_db] findMaster $::clock_delay_buffer]
+  set added {}
+  dict for {key entry} $branches {
+    lassign $entry arrival chain root
+    if {$step eq "" || [dict get $ends $key] > $target - $::clock_pad_steps * $step || [dict exists $trimmed $key]
+        || [dict exists $::clock_held $root]} {
+      continue
+    }
+    set top [expr {[llength $chain] ? [lindex $chain end] : [$block findInst $root]}]
+    set input [clock_input $top]
+    set above [$input getNet]
+    set buffer [odb::dbInst_create $block $master [free_name clock_delay]]
+    set net [odb::dbNet_create $block [free_name clock_delay_wire]]
+    $net setSigType CLOCK
+    set above_held [$above isDoNotTouch]
+    set top_held [$top isDoNotTouch]
+    $above setDoNotTouch 0
+    $top setDoNotTouch 0
+    [$buffer findITerm A] connect $above
+    [$buffer findITerm X] connect $net
+    $input disconnect
+    $input connect $net
+    $top setDoNotTouch $top_held
+    if {[$above getWire] ne "NULL"} {
+      odb::dbWire_destroy [$above getWire]
+    }
+    $above setDoNotTouch $above_held
+    $buffer setLocation {*}[$top getLocation]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+    lappend added $buffer
+    dict set ::clock_padded $root 1
+  }
+  puts [format "clock: %d delay buffers taken out and %d added, branches aimed at %.3f ns, the latest %s" \
+    $removed [llength $added] $target $latest]
+  return [list $removed $added]
 }
 
 # A driver at the largest size gets a copy beside it, which takes the loads
@@ -266,6 +315,23 @@ proc upsize_clock_drivers {} {
   return [concat $resized $copies]
 }
 
+# The smallest delay buffers on a drop hang from its met5 wire by a via4 of
+# their own, at a ratio of 6.01 against 6.00, so a failing one is mended
+# together with every other on its net. Mended one at a time, each new route
+# of the drop failed the next, seven in turn on one net.
+proc with_delay_siblings {pins} {
+  set all $pins
+  foreach name $pins {
+    foreach iterm [[[pin_iterm $name] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $::clock_delay_buffer} {
+        lappend all [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return [lsort -unique $all]
+}
+
 # Long met4 and met5 trunk wires into small gates fail the open antenna
 # check, which reads each net's own wires, so the trunk is mended here,
 # before any other net is routed. New and larger cells stand over free met4
@@ -282,7 +348,7 @@ proc mend_trunk_antennas {dir tag} {
       error "the open antenna check still fails [llength $pins] trunk pins, the first [lindex $pins 0]"
     }
     global_route -start_incremental
-    lassign [mend_antenna_pins $pins] changed added
+    lassign [mend_antenna_pins [with_delay_siblings $pins]] changed added
     foreach inst $changed {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -298,32 +364,6 @@ proc mend_trunk_antennas {dir tag} {
     global_route -end_incremental
     route_clock_trunk $dir ${tag}_antenna_$pass
     incr total [llength $changed]
-  }
-}
-
-mend_trunk_antennas $dir start
-clock_parasitics $dir before
-report_clock_skew -digits 3 > $dir/skew_before.txt
-
-set rounds 0
-set changed 1
-while {$changed && $rounds < $clock_balance_rounds} {
-  incr rounds
-  global_route -start_incremental
-  set trimmed [trim_clock_delays]
-  set moved [upsize_clock_drivers]
-  if {[llength $moved]} {
-    align_trunk_cells $moved
-    detailed_placement
-    check_placement -verbose
-  }
-  global_connect
-  global_route -end_incremental
-  set changed [expr {$trimmed + [llength $moved]}]
-  if {$changed} {
-    route_clock_trunk $dir $rounds
-    mend_trunk_antennas $dir round_$rounds
-    clock_parasitics $dir round_$rounds
   }
 }
 
@@ -344,7 +384,7 @@ proc low_length_by_net {wires} {
 # clear of the other trunk wires lies over the pin, and its nets are routed
 # again. A round that leaves more nets or more wire below met4 ends the
 # mending, and is taken back unless the antenna check changed cells in it.
-proc mend_trunk_landings {dir} {
+proc mend_trunk_landings {dir tag} {
   for {set round 0} {$round < $::clock_landing_rounds} {incr round} {
     set wires [trunk_wires]
     lassign [trunk_low_length $wires] nets length
@@ -354,7 +394,7 @@ proc mend_trunk_landings {dir} {
     if {[llength $cells] == 0} {
       return
     }
-    write_clock_wires [clock_trunk_nets] $dir/landing_${round}_before.txt
+    write_clock_wires [clock_trunk_nets] $dir/${tag}_landing_${round}_before.txt
     set places [lmap inst $cells {list $inst [$inst getLocation]}]
     foreach inst $cells {
       $inst setPlacementStatus PLACED
@@ -388,8 +428,8 @@ proc mend_trunk_landings {dir} {
     check_placement -verbose
     global_connect
     global_route -end_incremental
-    route_clock_trunk $dir landing_$round
-    set mended [mend_trunk_antennas $dir landing_$round]
+    route_clock_trunk $dir ${tag}_landing_$round
+    set mended [mend_trunk_antennas $dir ${tag}_landing_$round]
     set after_wires [trunk_wires]
     lassign [trunk_low_length $after_wires] after_nets after_length
     set after [low_length_by_net $after_wires]
@@ -404,6 +444,50 @@ proc mend_trunk_landings {dir} {
       puts "clock: landing round $round, longer below met4: [join [lrange $grown 0 9] {, }]"
     }
     set better [expr {($after_length < $length && $after_nets <= $nets) || ($after_nets < $nets && $after_length <= $length)}]
+
+    # A round that is no better as a whole often mends most of its nets and
+    # spoils a few, so the cells on the nets that it spoiled go back first,
+    # and the round is judged again.
+    set spoiled {}
+    dict for {name um} $after {
+      if {$um > ([dict exists $before $name] ? [dict get $before $name] : 0)} {
+        dict set spoiled $name 1
+      }
+    }
+    set back [lmap place $places {
+      set on 0
+      foreach iterm [[lindex $place 0] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [dict exists $spoiled [[$iterm getNet] getName]]} {
+          set on 1
+        }
+      }
+      if {!$on} continue
+      set place
+    }]
+    if {!$better && $mended == 0 && [llength $back] && [llength $back] < [llength $places]} {
+      global_route -start_incremental
+      foreach place $back {
+        lassign $place inst location
+        $inst setPlacementStatus PLACED
+        $inst setLocation {*}$location
+        $inst setPlacementStatus LOCKED
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [dict exists $wires [$net getName]] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+      }
+      detailed_placement
+      check_placement -verbose
+      global_connect
+      global_route -end_incremental
+      route_clock_trunk $dir ${tag}_landing_${round}_back
+      set mended [mend_trunk_antennas $dir ${tag}_landing_${round}_back]
+      lassign [trunk_low_length [trunk_wires]] after_nets after_length
+      set better [expr {($after_length < $length && $after_nets <= $nets) || ($after_nets < $nets && $after_length <= $length)}]
+      puts [format "clock: landing round %d, %d cells back, %d nets with %.1f um" $round [llength $back] $after_nets $after_length]
+    }
     if {!$better && $mended == 0} {
       puts [format "clock: landing round %d left %d nets with %.1f um, so it is taken back" $round $after_nets $after_length]
       global_route -start_incremental
@@ -418,7 +502,7 @@ proc mend_trunk_landings {dir} {
           odb::dbWire_destroy [$net getWire]
         }
       }
-      read_clock_wires $dir/landing_${round}_before.txt
+      read_clock_wires $dir/${tag}_landing_${round}_before.txt
       detailed_placement
       check_placement -verbose
       global_connect
@@ -431,11 +515,48 @@ proc mend_trunk_landings {dir} {
   }
 }
 
-mend_trunk_landings $dir
+# The landing rounds move trunk cells and route their nets again on met4
+# and met5, which made a chain of five delay buffers 0.36 ns slower than the
+# balance had measured it. Each round therefore mends the landings before
+# the tree is measured, and the balance ends, after one round at least, on
+# a measure of the tree as it stands, with nothing left to trim.
+mend_trunk_antennas $dir start
+clock_parasitics $dir before
+set clock_padded {}
+set clock_held {}
+report_clock_skew -digits 3 > $dir/skew_before.txt
+
+set rounds 0
+while {1} {
+  global_route -start_incremental
+  lassign [trim_clock_delays] trimmed added
+  set moved [concat $added [upsize_clock_drivers]]
+  if {[llength $moved]} {
+    align_trunk_cells $moved
+    detailed_placement
+    check_placement -verbose
+  }
+  global_connect
+  global_route -end_incremental
+  if {$trimmed + [llength $moved] == 0 && $rounds > 0} {
+    break
+  }
+  if {$rounds == $clock_balance_rounds} {
+    error "the clock balance still changes the tree after $rounds rounds"
+  }
+  incr rounds
+  route_clock_trunk $dir $rounds
+  mend_trunk_antennas $dir round_$rounds
+  mend_trunk_landings $dir round_$rounds
+  clock_parasitics $dir round_$rounds
+}
 
 report_clock_skew -digits 3 > $dir/skew.txt
+set arrivals [lmap pin [all_registers -clock [get_clocks $core_clock] -clock_pins] {get_property $pin arrival_max_rise}]
 lassign [trunk_low_length [trunk_wires]] nets length
-puts [format "clock: %d balance rounds, %d trunk nets with %.1f um below met4 beyond the pin allowance" $rounds $nets $length]
+puts [format "clock: %d balance rounds, registers of %s measured from %.3f to %.3f ns" $rounds $core_clock \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+puts [format "clock: %d trunk nets with %.1f um below met4 beyond the pin allowance" $nets $length]
 
 check_flow
 save_stage cbal

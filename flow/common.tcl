@@ -609,16 +609,24 @@ proc mend_antenna_pins {pins} {
     }
     # A macro pin's gate is small and its met4 long, and diodes beside it
     # left the open checker's ratio where it was, so a buffer outside the
-    # macro's nearer edge takes the pin on a short net of its own.
+    # macro's nearest edge takes the pin on a short net of its own. A pin on
+    # a side edge once got its buffer under the macro's corner, 230 um away,
+    # and its new wire failed again, four times over.
     if {[[$inst getMaster] isBlock]} {
       set pin [$iterm getBBox]
       set box [$inst getBBox]
       set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+      set gaps [list \
+        left [expr {[$pin xMin] - [$box xMin]}] right [expr {[$box xMax] - [$pin xMax]}] \
+        below [expr {[$pin yMin] - [$box yMin]}] above [expr {[$box yMax] - [$pin yMax]}]]
+      set edge [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
       set x [$pin xMin]
-      if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
-        set y [expr {[$box yMin] - 2 * $row_height}]
-      } else {
-        set y [expr {[$box yMax] + $row_height}]
+      set y [$pin yMin]
+      switch $edge {
+        left { set x [expr {[$box xMin] - [dbu $::macro_halo] - 2 * $row_height}] }
+        right { set x [expr {[$box xMax] + [dbu $::macro_halo]}] }
+        below { set y [expr {[$box yMin] - 2 * $row_height}] }
+        above { set y [expr {[$box yMax] + $row_height}] }
       }
       set net [$iterm getNet]
       set held [$net isDoNotTouch]

@@ -345,6 +345,19 @@ foreach position $north_row {
 region_group ring [expr {$core_x0 + $corridor_width}] [expr {$north_edge + $macro_halo}] \
   [expr {$core_x1 - $corridor_width}] $core_y1 $ring_cells
 
+# The event queue is held to the south band by its ports. Placed for 10 ns
+# without a region, two thirds of it moved to the centre band, and its own
+# nets crossed the south row through the middle channel, which global
+# routing then overflowed from end to end.
+set south_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp "^\\\\?([join $south_band_units |])\[./\]" [$inst getName]]} {
+    lappend south_cells $inst
+  }
+}
+set south_edge [tcl::mathfunc::min {*}[lmap position $south_row {um [[[dict get $macros $position] getBBox] yMin]}]]
+region_group south $core_x0 $core_y0 $core_x1 [expr {$south_edge - $macro_halo}] $south_cells
+
 # every signal port placed
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {

@@ -75,6 +75,7 @@ set trace_pin_pitch 0.68
 set trace_pin_top 2.0
 set corridor_width 120.0
 set north_band_units {u_ring u_ring_reset}
+set south_band_units {u_event}
 
 # targets that the floorplan check holds the placed design to
 set utilization_min 40
@@ -221,21 +222,28 @@ set clock_slew_limit 0.5
 # the clock trunk is routed alone first, with no wire below this layer but
 # the ways into its pins
 set clock_bottom_layer met4
-# a trunk pin's via stack lands on met4 within the rule's allowance when a
-# free met4 track lies this far inside the grown pin box (half the met3 pad)
-set clock_landing_inset 0.2
+# A trunk pin's via stack lands on met4 within the rule's allowance when a
+# free met4 track lies this far inside the grown pin box. The router pads the
+# via's met3 landing to met3's least area (0.24 um2, 0.83 um long), up to
+# 0.67 um from the via on one side; at half the pad, ten nets ended 0.38 um
+# below met4, the patch 0.03 um past the allowance.
+set clock_landing_inset 0.67
 # met4 landing of a via3, half its width, and its spacing
 set clock_landing_half_width 0.165
 # farthest a trunk cell moves to find a free met4 track, in sites
 set clock_align_sites 16
-# rounds of moving trunk cells whose way in runs below met4
-set clock_landing_rounds 3
-# rounds of the balance on the routed tree
-set clock_balance_rounds 3
-# A branch keeps a delay buffer while it would then end more than this share
-# of the buffer's delay under the latest branch. At 0.6 a branch ended up to
-# 0.12 ns above it, and the insertion delay with it.
+# Rounds of moving trunk cells whose way in runs below met4. More than three
+# cost the routed setup 0.28 ns while the balance came before them.
+set clock_landing_rounds 6
+# rounds of the balance on the routed tree, each with its landings
+set clock_balance_rounds 5
+# A branch at or under the target keeps a delay buffer while it would then
+# end more than this share of the buffer's delay under the target.
 set clock_trim_share 0.8
+# A branch more than this many delay buffers' delays under the target gets
+# one more. At one, 30 branches took one each, and each new trunk net was
+# one more way into a pin to land on met4.
+set clock_pad_steps 2
 set route_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.05}
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30

@@ -42,9 +42,17 @@ proc band_points {band y pitch shift} {
 set points [band_points south [expr {([$core yMin] + $south_bottom) / 2}] $spare_south_pitch 0]
 set low [expr {$south_top + [dbu $spare_centre_margin]}]
 set high [expr {$north_bottom - [dbu $spare_centre_margin]}]
+# A shifted row ends three quarters of a step from one edge of the core, and
+# with the rows 100 um apart a register at that edge between two rows lay
+# 128 um from its nearest aoi21, so each row gets one more group a quarter
+# step from that edge.
+set centre_step [expr {double($width) / ceil(double($width) / [dbu $spare_centre_pitch])}]
 for {set row 0} {$row < $spare_centre_rows} {incr row} {
   set y [expr {round($low + double($high - $low) * $row / ($spare_centre_rows - 1))}]
-  lappend points {*}[band_points centre $y $spare_centre_pitch [expr {$row % 2 ? -0.25 : 0.25}]]
+  set shift [expr {$row % 2 ? -0.25 : 0.25}]
+  lappend points {*}[band_points centre $y $spare_centre_pitch $shift]
+  set x [expr {$shift > 0 ? $x0 + 0.25 * $centre_step : $x0 + $width - 0.25 * $centre_step}]
+  lappend points [list centre [expr {round($x)}] $y]
 }
 for {set row 0} {$row < $spare_north_rows} {incr row} {
   set y [expr {round($north_top + double([$core yMax] - $north_top) * ($row + 0.5) / $spare_north_rows)}]
