@@ -14,6 +14,19 @@ foreach lib $macro_libs {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# met5 closed over the macros and 1.6 um past their edges, as the routing
+# stage closes it, since the gated branches' nets along the south row
+# strayed onto it by a few um
+set met5 [[ord::get_db_tech] findLayer met5]
+set closures {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend closures [odb::dbObstruction_create [ord::get_db_block] $met5 [$box xMin] \
+      [expr {[$box yMin] - [dbu 1.6]}] [$box xMax] [expr {[$box yMax] + [dbu 1.6]}]]
+  }
+}
+
 # To measure the tree, the clock balance has every other net routed around
 # the trunk here, as the routing stage will route them, and the design
 # extracted, since the signal wires beside the clock nets add a quarter to
@@ -86,6 +99,9 @@ detailed_route {*}[trunk_route_options] -bottom_routing_layer $clock_bottom_laye
 
 # The router may move the wires of the trunk nets that it was given with
 # their wires to make way for the others, so every trunk net is written.
+foreach closure $closures {
+  odb::dbObstruction_destroy $closure
+}
 set shapes [write_clock_wires $trunk $wires]
 puts "route: clock trunk written, [llength $trunk] nets, $shapes wire operations"
 

@@ -110,6 +110,19 @@ proc buffer_tree {loads leaf_master master name} {
 # Nets of the clock network above the leaf buffers: traced from the clock
 # ports through buffers, inverters and the clock inputs of gates, keeping
 # every net that reaches no register or macro clock pin.
+proc drives_macro {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc clock_trunk_nets {} {
   set block [ord::get_db_block]
   set frontier [lmap name [list $::core_clock $::ring_clock] {[$block findBTerm $name] getNet}]
@@ -130,6 +143,12 @@ proc clock_trunk_nets {} {
       set master [$inst getMaster]
       set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
       set gate [expr {[$master findMTerm GCLK] ne "NULL"}]
+      # an SRAM port's gate ends the trunk as a leaf buffer would, so that
+      # its feed is routed with the leaf nets and not over the macros
+      if {$gate && [drives_macro $inst]} {
+        set leaf 1
+        continue
+      }
       if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter] || $gate)} {
         if {$gate && [[$iterm getMTerm] getName] ne "CLK"} {
           continue
@@ -292,9 +311,13 @@ proc align_trunk_cells {insts {extra {}}} {
   foreach name [concat [padded_masters] $::npc_masters [list $::diode_master]] {
     dict set padded $name $site
   }
+  # cells locked by an earlier alignment are aligned again
   set movers {}
   foreach inst $insts {
     dict set movers [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
   set taken {}
   foreach inst [$block getInsts] {

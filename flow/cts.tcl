@@ -76,12 +76,11 @@ foreach iterm $macro_pins {
   $iterm disconnect
 }
 
-# A gate that drives a macro clock pin (an SRAM port's gate, with the read
-# registers behind a read port's gate) is no register gate to the tree. It
-# is neither copied nor moved to a band, since the balance would count its
-# branch without the macro pin and hang delay buffers ahead of it. It
-# stands beside its pin, off the net while the tree is built, and joins a
-# leaf net afterwards as the SRAM pins do.
+# A gate that drives a macro clock pin (an SRAM port's gate) is no register
+# gate to the tree. It is neither copied nor moved to a band, since the
+# balance would count its branch without the macro pin and hang delay
+# buffers ahead of it. It stands beside its pin, off the net while the tree
+# is built, and joins the leaf level afterwards as the SRAM pins did.
 set sram_gates {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -513,16 +512,47 @@ foreach iterm $macro_pins {
     [[$iterm getMTerm] getName] [$best getName] [um $distance]]
 }
 
-# each SRAM gate likewise, measured from its place beside the pin
+# Each SRAM gate takes the place of a leaf buffer: it joins the input net
+# of a leaf buffer, the one whose driver is nearest, so that the macro pin
+# behind it keeps the registers' depth. On a leaf's own net the pins came a
+# gate's delay, 0.35 to 0.45 ns, after the registers. A net that drives
+# registers itself is no feed, since a gate on it ends a gate's delay after
+# them, which left a tap's registers 0.64 ns early.
+set feeds {}
+foreach leaf $leaves {
+  set driver [[[lindex $leaf 0] getFirstOutput] getInst]
+  if {[string match clock_tap_* [$driver getName]]} {
+    continue
+  }
+  set feed [[input_of $driver] getNet]
+  set registers 0
+  foreach iterm [$feed getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$iterm isClocked] && [$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
+      incr registers
+    }
+  }
+  if {$registers == 0} {
+    dict set feeds [$feed getName] [list $feed [centre [[$feed getFirstOutput] getInst]]]
+  }
+}
 dict for {gate pin} $sram_gates {
   lassign [centre $gate] x y
-  lassign [nearest_leaf $x $y] leaf distance
-  [$gate findITerm CLK] connect $leaf
+  set distance 1e18
+  dict for {name entry} $feeds {
+    lassign $entry net place
+    set d [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set feed $net
+    }
+  }
+  [$gate findITerm CLK] connect $feed
   if {$distance > [dbu $sram_clock_reach]} {
     lappend far_macro_pins [$gate findITerm CLK]
   }
-  puts [format "cts: %s on %s, %.0f um from its driver %s" [$gate getName] [$leaf getName] [um $distance] \
-    [[[$leaf getFirstOutput] getInst] getName]]
+  puts [format "cts: %s on %s, %.0f um from its driver %s" [$gate getName] [$feed getName] [um $distance] \
+    [[[$feed getFirstOutput] getInst] getName]]
 }
 
 # An SRAM clock pin or gate far from every leaf buffer gets a buffer of its
@@ -535,6 +565,11 @@ dict for {gate pin} $sram_gates {
 foreach iterm $far_macro_pins {
   set driver [[[$iterm getNet] getFirstOutput] getInst]
   set feed [[input_of $driver] getNet]
+  # a gate's feed is already a level above the leaves, so its buffer hangs
+  # on that same net, in a leaf buffer's place
+  if {[[$iterm getMTerm] getName] eq "CLK"} {
+    set feed [$iterm getNet]
+  }
   # the net's name differs from the buffer's, or the parasitics file reads
   # the net's nodes as the buffer's pins
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sram_buffer] [free_name clock_sram]]
@@ -632,7 +667,7 @@ dict for {gate pin} $sram_gates {
   set net [[$gate findITerm CLK] getNet]
   set way {}
   set delays 0
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 32 && [$net getFirstOutput] ne "NULL"} {incr depth} {
     set inst [[$net getFirstOutput] getInst]
     lappend way [$inst getName]
     incr delays [string match clock_delay* [$inst getName]]

@@ -198,7 +198,10 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set clock_driver_sizes [concat $clock_buffers sky130_fd_sc_hd__buf_16]
 set clock_max_skew 0.25
 set port_buffer sky130_fd_sc_hd__buf_4
-set clock_tap_sinks 200
+# With the idle register groups behind gates, about 2,300 registers stay on
+# the free clock, and at 200 a tap most band columns took one tap whose leaf
+# tree came 0.5 ns deeper than release 1.5's.
+set clock_tap_sinks 100
 set clock_gate_sinks 120
 set clock_repeater_distance 900
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
