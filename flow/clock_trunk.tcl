@@ -143,12 +143,6 @@ proc clock_trunk_nets {} {
       set master [$inst getMaster]
       set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
       set gate [expr {[$master findMTerm GCLK] ne "NULL"}]
-      # an SRAM port's gate ends the trunk as a leaf buffer would, so that
-      # its feed is routed with the leaf nets and not over the macros
-      if {$gate && [drives_macro $inst]} {
-        set leaf 1
-        continue
-      }
       if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter] || $gate)} {
         if {$gate && [[$iterm getMTerm] getName] ne "CLK"} {
           continue
