@@ -110,19 +110,6 @@ proc buffer_tree {loads leaf_master master name} {
 # Nets of the clock network above the leaf buffers: traced from the clock
 # ports through buffers, inverters and the clock inputs of gates, keeping
 # every net that reaches no register or macro clock pin.
-proc drives_macro {gate} {
-  set net [[$gate findITerm GCLK] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc clock_trunk_nets {} {
   set block [ord::get_db_block]
   set frontier [lmap name [list $::core_clock $::ring_clock] {[$block findBTerm $name] getNet}]

@@ -191,7 +191,7 @@ Checks
 
 ``signoff run signoff/pfit.toml --only design,bench,coverage,mutants -j 4``
 on the RTL with both the SRAM port gates and these register gates (run
-fn5, at 4586174) passed: bench 16 of 16 with the same figures (single
+fn5, at c1dc795) passed: bench 16 of 16 with the same figures (single
 pulse 881 cycles, four pulses 4777, single pass 3343, single pass single
 pulse 873, 4 lanes), coverage 97.1% of lines and 94.5% of branches,
 mutants 96.7% of the general draw and 85% of the control draw. Release
@@ -212,7 +212,7 @@ port that was selected at the last edge before a reset is left with its
 select high and its clock stopped. The SRAM models cannot show it, since a
 read port stopped so changes no data in them, and a read register on the
 read port's clock (9cfdf60, fn3 without this survivor) left the gate's net
-with 274 slew misses in layout run i1, so it was taken back (4586174). The
+with 274 slew misses in layout run i1, so it was taken back (c1dc795). The
 proof ``formal/sram_gate.sby`` answers it: its run ``counter_reset``, with
 both flags reset to 0, fails at step 1 (``make formal``).
 
