@@ -55,12 +55,18 @@ proc trim_clock_delays {} {
     set net [[$block findITerm [get_full_name $pin]] getNet]
     set root ""
     set chain {}
+    set far 0
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} {
         break
       }
       set inst [$driver getInst]
+      # a macro pin behind a far SRAM gate's buffer, as in the tree stage
+      if {[string match clock_sram* [$inst getName]]} {
+        set far 1
+        break
+      }
       if {[string match clock_delay* [$inst getName]]} {
         lappend chain $inst
       } elseif {[llength $chain] || [regexp {^clock_(drop|spine|root)} [$inst getName]]} {
@@ -74,7 +80,7 @@ proc trim_clock_delays {} {
       }
       set net [$input getNet]
     }
-    if {$root eq ""} {
+    if {$root eq "" || $far} {
       continue
     }
     # roots that share a chain are one branch
@@ -317,14 +323,17 @@ proc upsize_clock_drivers {} {
 
 # The smallest delay buffers on a drop hang from its met5 wire by a via4 of
 # their own, at a ratio of 6.01 against 6.00, so a failing one is mended
-# together with every other on its net. Mended one at a time, each new route
-# of the drop failed the next, seven in turn on one net.
+# together with every other delay buffer on its net, of whatever size.
+# Mended one at a time, each new route of the drop failed the next, seven in
+# turn on one net, and when only the smallest went along, the ones already
+# grown once failed in turn.
 proc with_delay_siblings {pins} {
   set all $pins
   foreach name $pins {
     foreach iterm [[[pin_iterm $name] getNet] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $::clock_delay_buffer} {
+      if {[$iterm isInputSignal] && [string match clock_delay* [$inst getName]]
+          && [[$inst getMaster] getName] ne [lindex $::clock_buffers end]} {
         lappend all [$inst getName]/[[$iterm getMTerm] getName]
       }
     }

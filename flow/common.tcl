@@ -599,11 +599,15 @@ proc mend_antenna_pins {pins} {
       set size $largest
     }
     if {$size ne ""} {
+      # a locked cell keeps its master
       set held [$inst isDoNotTouch]
       $inst setDoNotTouch 0
+      $inst setPlacementStatus PLACED
       $inst swapMaster [[ord::get_db] findMaster $size]
       $inst setDoNotTouch $held
-      $inst setPlacementStatus PLACED
+      if {[[$inst getMaster] getName] ne $size} {
+        error "[$inst getName] keeps [[$inst getMaster] getName] in place of $size"
+      }
       lappend changed $inst
       continue
     }

@@ -612,9 +612,14 @@ proc branch_latency {root} {
       }
       set master [[$iterm getInst] getMaster]
       if {[dict exists $::sram_gates [$iterm getInst]]} {
-        set pin [dict get $::sram_gates [$iterm getInst]]
-        set latest [expr {max($latest, [get_property [sta::db_to_sta_pin $pin] arrival_max_rise])}]
-        incr seen
+        # A far gate's pin ends after its tap's registers whatever the
+        # balance does, so it is left out, or those registers end early; one
+        # left the records' port registers 0.55 ns under the mean at ss.
+        if {![string match clock_sram* [[[$net getFirstOutput] getInst] getName]]} {
+          set pin [dict get $::sram_gates [$iterm getInst]]
+          set latest [expr {max($latest, [get_property [sta::db_to_sta_pin $pin] arrival_max_rise])}]
+          incr seen
+        }
       } elseif {[$iterm isClocked] && [$master isSequential] && ![$master isBlock]} {
         set latest [expr {max($latest, [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise])}]
         incr seen

@@ -203,7 +203,10 @@ set port_buffer sky130_fd_sc_hd__buf_4
 # tree came 0.5 ns deeper than release 1.5's.
 set clock_tap_sinks 100
 set clock_gate_sinks 120
-set clock_repeater_distance 900
+# A spine wire longer than this gets a repeater halfway. At 900 um the
+# 730 um wire to the second column, with five drops and copies of two of
+# them for slew, ended at 0.503 ns of slew at ss.
+set clock_repeater_distance 600
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
 set clock_balance_step 0.12
