@@ -2,11 +2,11 @@
 """Power of a sign-off run split by unit and by class, with the workload's
 SRAM port and clock gate activity, as reStructuredText tables.
 
-usage: power_split.py SIGNOFF_FOLDER [SIGNOFF_FOLDER ...]
+usage: power_split.py [LABEL=]SIGNOFF_FOLDER ...
 
 Each folder is a sign-off output (report.json, power/instances.tsv,
 power/macro*.lib, activity/activity.tcl). With several folders the tables
-get one column for each."""
+get one column for each, headed by its label and the clock's frequency."""
 
 import json
 import re
@@ -187,9 +187,10 @@ def table(title, head, rows):
 
 def main():
     if len(sys.argv) < 2:
-        fail("usage: power_split.py SIGNOFF_FOLDER [SIGNOFF_FOLDER ...]")
-    runs = [load(folder) for folder in sys.argv[1:]]
-    names = [f"{run['clock_mhz']:.0f} MHz (mW)" for run in runs]
+        fail("usage: power_split.py [LABEL=]SIGNOFF_FOLDER ...")
+    labels = [argument.split("=", 1)[0] if "=" in argument else "" for argument in sys.argv[1:]]
+    runs = [load(argument.split("=", 1)[-1]) for argument in sys.argv[1:]]
+    names = [f"{label} {run['clock_mhz']:.0f} MHz (mW)".strip() for label, run in zip(labels, runs)]
 
     table("Groups", ["group"] + names,
           [[group.replace("_mw", "").replace("_", " ")] + [f"{run['figures'][group]:.2f}" for run in runs]
