@@ -203,11 +203,12 @@ def main():
 
     keys = keyed("unit", lambda entry: entry[3] if entry else 0)
     table("By unit", ["unit", "cells"] + names,
-          [[key, runs[0]["unit"][key][4]] + [f"{run['unit'][key][3]:.2f}" for run in runs] for key in keys])
+          [[key, " / ".join(str(run["unit"][key][4]) for run in runs)] + [f"{run['unit'][key][3]:.2f}" for run in runs]
+           for key in keys])
 
     keys = keyed("class", lambda entry: entry[3] if entry else 0)
     table("By class", ["class", "cells"] + [f"{name} internal / switching / total" for name in names],
-          [[key, runs[0]["class"][key][4]] +
+          [[key, " / ".join(str(run["class"][key][4]) for run in runs)] +
            [f"{run['class'][key][0]:.2f} / {run['class'][key][1]:.2f} / {run['class'][key][3]:.2f}" for run in runs]
            for key in keys])
 

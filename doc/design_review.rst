@@ -268,3 +268,61 @@ reviewed the same way. Rows SG-1 to SG-5 give its faults.
        whenever the rounding takes each value. Sign-off's mutant check was
        run on the new RTL before it landed.
      - sign-off ``mutants`` on the release 1.5 RTL
+
+Power recovery (release 1.6)
+----------------------------
+
+The plan to gate the SRAM ports' clocks and the idle register groups was
+reviewed for failures at limits, errors and mode changes. The review found
+the SRAM read data used only under its tags, scan shift opening the gates
+as the clocks run, an asynchronous reset unable to cut a gated pulse, and
+the equivalence check taking clock gates as enables. The SRAM clock pins
+draw 408 pJ a cycle, so the goals need about 60% of it, or savings in the
+logic besides. Rows PW-1 and PW-2 give its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - PW-1
+     - high
+     - A port gated to its selected cycles only gets the edge that samples
+       ``csb`` low and no later edge. The macro keeps its wordline, and on
+       port 0 its write drivers, on while the clock rests low, so a write
+       port keeps writing its last word, and the SRAM models return X on a
+       read of that word. Residual word 255, the record store's last beats
+       and template word 127 of the last phase are all hit in the workload.
+     - Each port's gate is open in its selected cycles and in the cycle
+       after each, so the macro samples ``csb`` high before its clock
+       stops. The flags that hold the last cycle's selects reset to 1,
+       which gives that edge after a reset. The SRAM models are unchanged.
+     - ``formal/sram_gate.sby`` (PASS; the counter-run without the closing
+       term fails at step 1); ``make sram-gate-unit`` (a burst, 300 idle
+       cycles, reads of the last word, a reset after a write, scan shift;
+       28 failures without the closing term); the locked bench on the RTL
+       (run fn4) and sign-off's gatesim on the synthesized and final
+       netlists at both grades (``runs/release-1.6.rst``)
+   * - PW-2
+     - high
+     - The tree script takes SRAM clock pins only from the core clock net,
+       moves every gate on ``clk`` to the middle of the band, and its
+       balance counts no macro pin, so a gate that drives only a macro pin
+       reads 0 ns and gets a delay buffer in each of 16 passes: 2 to 3 ns
+       more insertion, about 1 ns of hold at ff on the SRAM inputs, and 300
+       to 800 um of gated clock wire.
+     - SRAM port gates are not register gates to the tree. Each stays
+       beside its pin and takes a leaf buffer's place, fed from the input
+       net of the nearest leaf buffer, and the balance counts the macro pin
+       behind a gate as a sink. The six gates beyond the reach of a leaf
+       level have a buffer of their own, and their pins are left out of the
+       balance, since counting them left a tap's registers, among them the
+       records' port registers, 0.55 ns early (run i12).
+     - ``runs/cts-4.rst`` and ``runs/power-2.rst`` (no delay buffer ahead
+       of an SRAM gate in the tree log); ``make clock-check`` listing the
+       16 macro pins at ss and ff; sign-off hold at ff and SRAM read setup
+       at 10 ns (``runs/release-1.6.rst``)

@@ -8,18 +8,19 @@ high, with eight SRAM macros inside. It runs on two clocks, ``clk`` at
 and the clock trunks are routed on met4 and met5. The chip routes over the
 block only on the reserved met4 tracks that cross it clear of the macros.
 
-The figures below are those of the layout of release 1.5, built and checked
-from a clean checkout in the release run signoff-15
-(``runs/release-1.5.rst``). Release 1.5 is a new layout with the same
-outline, pins, reserved tracks, macro places, power grid, clock structure
-and spare cells as release 1.4, so it drops into the same slot of the chip.
-It has the single-pass pulse record of kind 10 in its RTL
-(``doc/interface.rst``, Record stream) and runs at either of two speed
-grades (see Speed grades). Each table names the run or the make target that
-gives its figures. The sign-off command passes on this layout at both
-grades, but one rule of the project's rule report is still open, so the
-block is not signed off against the requirements' exit criteria (see Not
-checked).
+The figures below are those of the layout of release 1.6, built and checked
+from a clean checkout in the release run signoff-16
+(``runs/release-1.6.rst``). Release 1.6 gates the clocks of the SRAM ports
+and of the idle register groups to recover power, and is a new layout with
+the same outline, pins, reserved tracks, macro places and power grid as
+releases 1.4 and 1.5, so it drops into the same slot of the chip. The
+boundary is unchanged: ``make dropin-check`` finds the outline, every pin
+and the open reserved tracks equal to release 1.5's abstract. It runs at
+either of two speed grades (see Speed grades). Each table names the run or
+the make target that gives its figures. The sign-off command passes on this
+layout at both grades, but the project's clock check and two rules of its
+rule report are open, so the block is not signed off against the
+requirements' exit criteria (see Not checked).
 
 Speed grades
 ------------
@@ -47,7 +48,7 @@ the clock it gives ``clk``, and nothing in its floorplan: the abstract,
 timing models, spare list and pins are the same for both. The block's
 constraints take the period from ``CORE_PERIOD_NS``, and its functional
 bound on the ring crossings and on ``rst_n`` is one core period at each
-grade. Power at the workload is 129.4 mW at 80 MHz and 161.6 mW at
+grade. Power at the workload is 95.7 mW at 80 MHz and 119.4 mW at
 100 MHz (see Power).
 
 Views
@@ -56,7 +57,7 @@ Views
 ``make handoff`` builds every view of the final database into
 ``build/pfit/handoff`` and checks it. The abstract, the two timing models
 and the spare-cell list are also committed under ``handoff/``, and release
-1.4's under ``handoff/release-1.4`` with its rule report, against which
+1.5's under ``handoff/release-1.5`` with its rule report, against which
 ``make dropin-check`` and ``make rule-compare`` hold the new layout. Sign-off
 compares the committed copies with the ones just built, and ``make
 handoff-refresh`` renews them. GDS, netlist, parasitics and constraints are
@@ -73,7 +74,7 @@ not committed.
      - ``pfit.gds``
      - The final layout with the cells' and macros' own layouts merged in.
        Pin shapes are on the drawing datatype as well as the pin datatype.
-       DRC and LVS clean in release run signoff-15.
+       DRC and LVS clean in release run signoff-16.
    * - abstract
      - ``pfit.lef``
      - Pins, outline and obstructions, checked against the routed database
@@ -227,9 +228,9 @@ The widest such shape on this layout is 2.76 um (``make lef-check``).
 A track that meets an SRAM is closed over the whole height of the block. The
 SRAMs' own met4 obstruction blocks it anyway. A used SRAM pin on such a
 track is reached by a via set into the pin, whose met4 landing reaches
-0.005 um past the macro edge, so the routed block has 55 shapes of 53 nets
+0.005 um past the macro edge, so the routed block has 57 shapes of 54 nets
 on these closed tracks, each at most 0.01 um long (``make rule-report``,
-release 1.5; 57 of 56 in releases 1.3 and 1.4).
+release 1.6; 55 of 53 in release 1.5, 57 of 56 in releases 1.3 and 1.4).
 
 .. list-table:: Reserved met4 tracks open across the block (``make lef-check``)
    :header-rows: 1
@@ -296,22 +297,27 @@ Clocks
 ------
 
 ``clk`` enters on the south edge and ``ring_clk`` on the north edge. Each
-clock has a trunk of its own. The ``clk`` trunk has 54 buffers and 32 taps
-over five columns. The ``ring_clk`` trunk has a buffer in each of the five
-columns, driven from buffers beside the ``ring_clk`` pin, 12 buffers in all.
-Both trunks are routed first, alone, on met4 and met5, and no later route
-moves them. Before the signal nets are routed, the tree is balanced by taking
-out delay buffers (63 on this layout), measured on the whole design routed in
-a copy and extracted the same way as sign-off. An SRAM clock pin far from
-every leaf buffer has a buffer of its own (one on this layout). The timing
-models and the clock check use the final extraction.
+clock has a trunk of its own. The ``clk`` trunk has 54 buffers and 30 taps
+over five columns, with a repeater on every spine wire over 600 um. The
+``ring_clk`` trunk has a buffer in each of the five columns, driven from
+buffers beside the ``ring_clk`` pin, 13 buffers in all. Both trunks are
+routed first, alone, on met4 and met5, and no later route moves them.
+Before the signal nets are routed, the tree is balanced by taking out delay
+buffers (211 on this layout), measured on the whole design routed in a
+copy and extracted the same way as sign-off. The 39 register clock gates
+are copied for each tap region their registers lie in, 109 gates in all.
+Each of the 16 SRAM port gates stands beside its macro clock pin and takes
+a leaf buffer's place. Six of them lie far from every leaf level and have
+a buffer of their own, and their pins are the latest sinks of the tree at
+the slow corner. The timing models and the clock check use
+the final extraction.
 
 The port budgets of ``clk`` count from the mean arrival of ``clk`` at the
 block's registers, so the chip balances its tree against that insertion
 delay. The chip does not balance ``ring_clk``, and the ring ports count from
 the ``ring_clk`` pin.
 
-.. list-table:: Clock insertion and skew (``make handoff``, model sessions, release run signoff-15)
+.. list-table:: Clock insertion and skew (``make handoff``, model sessions, release run signoff-16)
    :header-rows: 1
 
    * - clock
@@ -322,39 +328,39 @@ the ``ring_clk`` pin.
      - skew (ns)
    * - ``clk``
      - slow
-     - 7,871 registers, 16 SRAM clock pins
-     - 2.628 to 3.461
-     - 3.001
-     - 0.556
+     - 7,887 registers, 16 SRAM clock pins
+     - 2.440 to 3.698
+     - 2.845
+     - 1.001
    * - ``clk``
      - fast
-     - 7,871 registers, 16 SRAM clock pins
-     - 0.967 to 1.232
-     - 1.098
-     - 0.163
+     - 7,887 registers, 16 SRAM clock pins
+     - 0.922 to 1.342
+     - 1.048
+     - 0.323
    * - ``ring_clk``
      - slow
      - 1,061 registers
-     - 2.030 to 2.645
-     - 2.426
-     - 0.401
+     - 2.098 to 2.850
+     - 2.372
+     - 0.532
    * - ``ring_clk``
      - fast
      - 1,061 registers
-     - 0.752 to 0.951
-     - 0.871
-     - 0.119
+     - 0.752 to 1.018
+     - 0.855
+     - 0.187
 
 These figures count from an ideal edge at the clock pin, as the timing
 models do, and are the same at both grades. The block's own clock check
-drives ``clk`` through the constraints' ``clkbuf_4`` and reads 3.609 ns of
-insertion and 0.556 ns of skew at the slow corner, 1.283 and 0.163 ns at the
-fast corner (``make clock-check``), against limits of 3.5 and 0.6 ns. The
-insertion misses its limit by 0.109 ns on two gated branches
-(``u_mac.u_energy_gate`` and ``clock_gated_11``), which end about 0.15 ns
-above every other branch. Release 1.4 read 3.371 ns. The chip's tree must
-allow for the mean arrival above. The SRAMs' clock pin loads come from
-their typical-only view, so the ``clk`` figures are estimates.
+drives ``clk`` through the constraints' ``clkbuf_4`` and reads 3.851 ns of
+insertion and 1.001 ns of skew at the slow corner, 1.394 and 0.323 ns at
+the fast corner (``make clock-check``), against limits of 3.5 and 0.6 ns.
+Both miss at the slow corner on the pins behind the six far SRAM gates
+(``rec0`` ``clk0`` the latest). Sign-off's clock checks, the skew of the
+port registers and the clock slew, pass. The chip's tree must allow for
+the mean arrival above. The SRAMs' clock pin loads come from their
+typical-only view, so the ``clk`` figures are estimates.
 
 Port budgets
 ------------
@@ -416,7 +422,7 @@ other side of the edge. An output changes between the early and the late
 figure after the edge, into 10 fF. Each figure is the worst of the
 interface's ports.
 
-.. list-table:: Port timing at the pins (``make model-check``, release run signoff-15)
+.. list-table:: Port timing at the pins (``make model-check``, release run signoff-16)
    :header-rows: 1
 
    * - interface
@@ -427,91 +433,92 @@ interface's ports.
      - output late (ns)
    * - records
      - slow
-     - -0.815
-     - 2.418
-     - 3.728
-     - 4.222
+     - 0.095
+     - 2.033
+     - 4.639
+     - 5.251
    * - events
      - slow
-     - 0.285
-     - 2.252
-     - 3.687
-     - 5.319
+     - 0.363
+     - 1.732
+     - 3.828
+     - 6.216
    * - pass-through in
      - slow
-     - -0.727
-     - 2.193
+     - -0.574
+     - 2.427
      -
      -
    * - pass-through out
      - slow
      -
      -
-     - 3.663
-     - 4.574
+     - 3.731
+     - 4.596
    * - ring
      - slow
-     - 6.022
-     - -1.671
-     - 3.433
-     - 5.197
+     - 4.159
+     - -1.675
+     - 3.323
+     - 4.335
    * - scan
      - slow
-     - -0.448
-     - 2.431
-     - 3.359
-     - 4.338
+     - -0.401
+     - 2.107
+     - 3.531
+     - 4.535
    * - records
      - fast
-     - -0.435
-     - 0.951
-     - 1.355
-     - 1.529
+     - -0.146
+     - 0.808
+     - 1.660
+     - 1.849
    * - events
      - fast
-     - -0.013
-     - 0.842
-     - 1.333
-     - 1.896
+     - 0.079
+     - 0.679
+     - 1.355
+     - 2.176
    * - pass-through in
      - fast
-     - -0.379
-     - 0.839
+     - -0.320
+     - 0.920
      -
      -
    * - pass-through out
      - fast
      -
      -
-     - 1.319
-     - 1.618
+     - 1.346
+     - 1.640
    * - ring
      - fast
-     - 1.855
-     - -0.556
-     - 1.207
-     - 1.809
+     - 1.496
+     - -0.573
+     - 1.176
+     - 1.517
    * - scan
      - fast
-     - -0.252
-     - 0.899
-     - 1.189
-     - 1.552
+     - -0.207
+     - 0.803
+     - 1.278
+     - 1.581
+
 
 The models and these figures hold at both grades, since the budgets are
 the same in ns. At 100 MHz an input with the records' 5.0 ns outside delay
 reaches the pin 5.0 ns before the next edge, and an output with the events'
 5.6 ns budget must leave the pin by 4.4 ns after the edge, against 7.5 and
 6.9 ns at 80 MHz. The sign-off runs of both grades time every port at these
-budgets with 0.499 ns (100 MHz) and 2.578 ns (80 MHz) of worst setup slack in
+budgets with 0.110 ns (100 MHz) and 2.610 ns (80 MHz) of worst setup slack in
 ``func``. ``make model-check`` allows each setup,
 hold, early and late figure to differ from the routed block's by 1% of the
 figure or 5 ps, whichever is larger, and each pin load by 2%. It found every
-figure of the 343 ports within its tolerance, at most 4.9 ps (slow) and
+figure of the 343 ports within its tolerance, at most 5.0 ps (slow) and
 2.0 ps (fast) from the block's, and every pin load equal to the block's net
-load at that corner::
+load at that corner (release run signoff-16)::
 
-   model: slow model agrees with the routed block: 343 ports, timing within 4.9 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
+   model: slow model agrees with the routed block: 343 ports, timing within 5.0 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
    model: fast model agrees with the routed block: 343 ports, timing within 2.0 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
 
 Given the slow model in place of the fast one
@@ -606,7 +613,7 @@ both clocks run at 25 MHz. ``scan_en`` enables every clock gate, and
 ``rst_n`` and ``ring_rst_n`` high itself. In functional mode both are 0. The
 SRAMs' content is not defined after scan.
 
-.. list-table:: Chains of the handed-over netlist (``make handoff``, chain trace, release run signoff-15)
+.. list-table:: Chains of the handed-over netlist (``make handoff``, chain trace, release run signoff-16)
    :header-rows: 1
    :widths: 8 14 14 10 8 23 23
 
@@ -621,58 +628,58 @@ SRAMs' content is not defined after scan.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk``
-     - 1,122
-     - ``u_ring.thr[345]$_DFF_PP1_``
-     - ``u_ring.thr[854]$_DFF_PP1_``
+     - 1,124
+     - ``u_ring.thr[586]$_DFF_PP1_``
+     - ``u_ring.thr[554]$_DFF_PP1_``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
-     - 1,122
-     - ``u_ring.ack$_DFF_PP0_``
-     - ``u_ring.thr[918]$_DFF_PP1_``
+     - 1,124
+     - ``u_ring.thr[548]$_DFF_PP1_``
+     - ``u_ring.thr[540]$_DFF_PP1_``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
-     - 1,122
-     - ``u_ring.thr[929]$_DFF_PP1_``
-     - ``u_ring.thr[937]$_DFF_PP1_``
+     - 1,125
+     - ``u_ring.thr[565]$_DFF_PP1_``
+     - ``u_ring.thr[573]$_DFF_PP1_``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk``
-     - 1,122
-     - ``u_ring.thr[421]$_DFF_PP1_``
-     - ``u_ring.thr[389]$_DFF_PP1_``
+     - 1,124
+     - ``u_ring.thr[479]$_DFF_PP1_``
+     - ``u_ring.thr[487]$_DFF_PP1_``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
-     - 1,122
-     - ``u_ring.thr[544]$_DFF_PP1_``
-     - ``u_ring.thr[956]$_DFF_PP1_``
+     - 1,125
+     - ``u_ring.thr[568]$_DFF_PP1_``
+     - ``u_ring.thr[977]$_DFF_PP1_``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
-     - 1,122
-     - ``u_ring.thr[978]$_DFF_PP1_``
-     - ``u_ring.thr[922]$_DFF_PP1_``
+     - 1,124
+     - ``u_ring.thr[966]$_DFF_PP1_``
+     - ``u_ring.thr[846]$_DFF_PP1_``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk``
-     - 1,123
-     - ``u_ring.thr[407]$_DFF_PP1_``
-     - ``u_ring.thr[415]$_DFF_PP1_``
+     - 1,125
+     - ``u_ring.thr[344]$_DFF_PP1_``
+     - ``u_ring.thr[0]$_DFF_PP1_``
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``ring_clk``
      - 1,061
-     - ``u_ring.segment[389]$_DFF_P_``
-     - ``u_ring.segment[381]$_DFF_P_``
+     - ``u_ring.segment[79]$_DFF_P_``
+     - ``u_ring.segment[87]$_DFF_P_``
 
 Each chain runs from its ``scan_in`` port through the scan data pin of every
 flop, in the order of the list above, to its ``scan_out`` port, and a bit
@@ -681,12 +688,11 @@ Repair put buffers and pairs of inverters into some links, and no link
 inverts. The chain trace, run by ``make handoff`` on the final database,
 follows every link from port to port and holds the order to the stitch list
 of the placement stage. A copy of the list with two flops swapped failed it
-on an earlier layout. In release run signoff-15 the scan shift test then
+on an earlier layout. In release run signoff-16 the scan shift test then
 ran 512 bits through every chain of ``build/pfit/handoff/pfit.v`` with no
-bit wrong. The chains hold the 8,916 registers, ten more than release 1.4's
-base since the detector's onset stage and the single-pass records are now
-in the RTL. The 125 spare flops are scan flops outside the chains (see
-Spare cells), which the test counts apart.
+bit wrong. The chains hold the 8,932 registers, among them the 16 flags of
+the SRAM port gates. The 129 spare flops are scan flops outside the chains
+(see Spare cells), which the test counts apart.
 
 Spare cells
 -----------
@@ -748,20 +754,20 @@ prints the worst distance and the 95th percentile for each kind. It is part
 of the layout checks of ``make signoff``, and ``SPARE_REACH_UM`` sets the
 limit.
 
-On release 1.5's layout every kind but one lies within 125 um of every
-register (95th percentiles 93.3 to 96.6 um). The aoi21 nearest to
-``u_mac.accumulator_b[0]`` is 128.36 um away, so ``make spare-check`` fails
-and the item stays open. Four or five rows a group, in place of three,
-brought every kind within 123.7 um, but changed the routing so that the
-clock trunk's antenna passes left a pin failing (``runs/speed-2.rst``).
+On release 1.6's layout every kind lies within 125 um of every register,
+the worst 118.00 um (aoi21), with 95th percentiles of 92.6 to 98.2 um
+(``make spare-check``, release run signoff-16). Release 1.5 left one aoi21
+128.36 um away; each centre row of groups now has one group more, a
+quarter step from the core edge that the shifted row left open, so there
+are 129 groups (``runs/closure-1.rst``).
 
 The free spare flops are scan flops outside the scan chains. Their ``SCE``
 and ``SCD`` are tied low and they are not in the stitch list, so the chain
 trace and the scan shift test do not see them, though the test counts them
-(125). They stay out of the chains until an ECO uses them, and an ECO that
+(129). They stay out of the chains until an ECO uses them, and an ECO that
 stitches one into a chain changes the stitch list with it, as ECO 2 of
 release 1.4 did. They have no clock, so the timing models and the clock
-check do not count them. Every spare of release 1.5 is free.
+check do not count them. Every spare of release 1.6 is free.
 
 ``make handoff`` writes the list of spare cells, ``pfit_spares.txt``, and a
 copy is committed as ``handoff/pfit_spares.txt``. It has one line per cell
@@ -817,20 +823,28 @@ Power
      - value
      - source
    * - power at the testbench workload, typical corner, 80 MHz
-     - 129.5 mW, of which 80.8 mW in the SRAMs at 6 mW each (estimate)
-     - release run signoff-15, ``signoff/pfit.toml``, check power
+     - 95.7 mW, of which 56.7 mW in the SRAMs at 6 mW each (estimate);
+       release 1.5: 129.5 mW
+     - release run signoff-16, ``signoff/pfit.toml``, check power
    * - power at the testbench workload, typical corner, 100 MHz
-     - 161.7 mW, of which 101.0 mW in the SRAMs at 7.5 mW each (estimate)
-     - release run signoff-15, ``signoff/pfit_100mhz.toml``, check power
+     - 119.4 mW, of which 70.8 mW in the SRAMs at 7.5 mW each (estimate);
+       release 1.5: 161.7 mW
+     - release run signoff-16, ``signoff/pfit_100mhz.toml``, check power
    * - static drop, fed at the met5 pins, worst rail, 80 MHz
-     - 0.39% (7.0 mV), against 3% (estimate)
-     - release run signoff-15, check ir
+     - 0.28% (5.1 mV), against 3% (estimate)
+     - release run signoff-16, check ir
    * - static drop, fed at the met5 pins, worst rail, 100 MHz
-     - 0.49% (8.8 mV), against 3% (estimate)
-     - release run signoff-15, check ir
+     - 0.35% (6.3 mV), against 3% (estimate)
+     - release run signoff-16, check ir
 
 The SRAMs have a typical view only. Each is counted at its Liberty power
-plus the limit's figure, so all these figures are estimates.
+plus the limit's figure, so all these figures are estimates. Each SRAM
+port is clocked only in its selected cycles and the cycle after each, so
+the SRAMs' power follows the traffic: the bench's workload clocks the
+record store's read ports in 65% of the cycles and the template write
+ports in 4% (``runs/power-2.rst``). A workload with more traffic draws
+more, up to about 32 mW more at 80 MHz with every port clocked in every
+cycle.
 
 Not checked
 -----------
@@ -858,13 +872,14 @@ Not checked
 - No change has used the spare cells of this layout, so picking spares for a
   fix was not exercised here (``doc/plan.rst``, Metal-only ECO, for release
   1.4's ECO 2).
-- The rule report is handed over with two open items. 23 of 383 clock nets
-  above the leaf buffers have 28.0 um of wire below met4, all of it short
-  ways into trunk buffer pins. 55 shapes of 53 nets, each at most 0.01 um
-  long, lie on closed reserved tracks at SRAM pins (see Reserved tracks).
-- The clock check's insertion (3.609 ns against 3.5 ns) and one spare's
-  reach (128.36 um against 125 um) miss their limits (see Clocks and Spare
-  cells). ``make signoff`` therefore ends in an error, although the sign-off
-  command gives SIGNOFF PASS at both grades in the release run.
+- The rule report is handed over with two open items. 15 of 502 clock nets
+  above the leaf buffers have 42.5 um of wire below met4, all of it short
+  ways into trunk pins. 57 shapes of 54 nets, each at most 0.01 um long,
+  lie on closed reserved tracks at SRAM pins (see Reserved tracks).
+- The clock check's insertion (3.851 ns against 3.5 ns) and skew
+  (1.001 ns against 0.6 ns) miss at the slow corner (see Clocks). ``make
+  signoff`` therefore ends in an error, although the sign-off command gives
+  SIGNOFF PASS at both grades in the release run.
+- The power figures are those of the bench's workload only.
 - The block is not signed off against the requirements' exit criteria while
   these items stay open.

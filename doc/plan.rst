@@ -553,6 +553,60 @@ No pipeline stage was added, so every fit time in cycles is release 1.4's.
 The port budgets stay in ns, so the records, events and pass-through keep
 the same outside delays and have 2.5 ns less inside the block.
 
+Power
+-----
+
+Release 1.5 drew 129.5 mW at 80 MHz and 161.7 mW at 100 MHz on the bench's
+workload, of which 48 and 60 mW are the limits' estimate for the SRAMs and
+no design change moves. Of the block's own 81.5 mW at 80 MHz, 32.7 mW was
+the SRAMs' clock pins, whose views charge 13.81 pJ (2 kbyte) or 9.59 pJ
+(1 kbyte) on every edge whatever the chip select, and 16.5 mW the clock pins
+of the 4,758 flops on the free-running clock, most of them enable registers
+that load a few times a record (``runs/power-1.rst``). Release 1.6 gates
+both.
+
+SRAM port clocks
+~~~~~~~~~~~~~~~~
+
+Each port's clock passes a gate in the SRAM wrapper, open in the cycles in
+which the port is selected and in the cycle after each. The macro registers
+``csb`` on the rising edge and keeps its wordline, and on port 0 its write
+drivers, on while the clock rests low, so the edge after the last selected
+one must sample the select high before the clock stops. A flag for each
+port holds the last cycle's select, and it resets to 1, so that while
+``rst_n`` is low and at the first edge after the core's reset the ports are
+clocked with their selects high. ``scan_en`` opens the gates, so the macros
+are clocked in shift as before. The read registers stay on the free clock,
+since behind the read gate they spread along the macro's read edge.
+``formal/sram_gate.sby`` proves that no selected cycle is gated and that the
+last edge before a stop samples the select high, after a reset too.
+
+In the tree an SRAM gate is no register gate. It stands beside the pin that
+it drives, outside the halo, and takes the place of a leaf buffer: its clock
+comes from the input net of the leaf buffer whose driver is nearest, and
+never from a net that drives registers, so the macro pin keeps the
+registers' depth. No delay buffer stands ahead of an SRAM gate, and the
+balance counts the macro pin behind a gate as a sink of its tap's branch.
+A gate farther than ``sram_clock_reach`` from that driver gets a buffer of
+its own beside the driver, on the same net. Its pin ends after the tap's
+registers whatever the balance does, so the balance leaves it out, or the
+tap's registers would end early and with them the records' port
+registers. The feeds of the gates are clock trunk nets, routed on met4 and
+met5 by the trunk's own pass.
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+The idle register groups of the sequencer, the solver, the event queue,
+the ingest and the stores' write registers have a gate each, 29 in all,
+whose enable is the group's former load condition, and the registers
+behind a gate load at every edge of their clock. The detector's history
+and the pass-through stay on the free clock, since they shift in every
+cycle. The MAC's and solver's multiplier inputs are registers that hold
+between uses, so no operand isolation is needed. With fewer registers on
+the free clock a tap serves at most 100 sinks, or most band columns would
+take one tap with a deeper leaf tree.
+
 ECO procedures
 --------------
 

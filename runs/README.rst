@@ -517,6 +517,35 @@ of its rows are at 10 ns.
      -
      - 0
      - 587,642
+   * - `closure-1m <closure-1.rst>`_, release 1.5's layout mended
+     - work tree on b4e9458 with the flow changes of 5509bb1, netlist
+       4cd423cf
+     - final
+     - 0.517 (ECO stage); 0.517 (sign-off, ss)
+     - 0
+     - 0.051
+     - 42 edges over the adjusted capacity (release 1.5: 563), all with
+       free tracks
+     - 0
+     -
+   * - `i16 <power-2.rst>`_, SRAM port gates and register clock gates
+     - 4224b30, netlist 8300622a
+     - final
+     - 0.110 (ECO stage); 0.110 (sign-off, ss, 100 MHz)
+     - 0
+     - 0.056 (ECO stage); 0.060 (sign-off, ff)
+     -
+     - 0
+     -
+   * - `signoff-16 <release-1.6.rst>`_
+     - 2bc7786 from a clean checkout, netlist 8300622a
+     - make signoff: both grades sign-off pass (and the release bars); own checks miss on the rule report (two rules), the clock check's insertion and skew
+     - 0.110 (100 MHz), 2.610 (80 MHz)
+     - 0
+     - 0.060
+     -
+     - 0
+     - 585,961
 
 Netlists are named by the first eight digits of their SHA-256. The place-1
 figures are from global placement, before any repair of slew and load.

@@ -165,3 +165,11 @@ the trunk's routes change.
 
 Sign-off's LVS, equivalence and simulation items, the 80 MHz grade and the
 row in ``README.rst`` of this folder were not run or written.
+
+Later
+-----
+
+On the RTL with the register gates as well, the gates of this record moved
+up one level: each joins the input net of a leaf buffer and takes its
+place, a far one through a buffer on that net, and the balance leaves the
+pins behind the far gates out. Those runs are in ``power-2.rst``.
