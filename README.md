@@ -118,7 +118,7 @@ and the register clock gates, are recorded in `runs/rtl-freeze.rst`.
 | document | content |
 |---|---|
 | `doc/interface.rst` | the specification: ports, record stream, fixed-point rules, detection, solver, events, ring, resets |
-| `doc/plan.rst` | structure, memories, passes, clocking, floorplan, spare cells, budgets, size, the 100 MHz grade and the ECO procedures |
+| `doc/plan.rst` | structure, memories, passes, clocking, floorplan, spare cells, budgets, size, the 100 MHz grade, power and the ECO procedures |
 | `doc/integration.rst` | speed grades, outline, pins, reserved tracks, clocks, budgets, resets, ring, scan and spare cells for the chip |
 | `doc/design_review.rst` | the review findings, their fixes and covering runs |
 | `tb/README.rst` | the testbench runs |
