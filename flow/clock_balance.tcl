@@ -55,18 +55,12 @@ proc trim_clock_delays {} {
     set net [[$block findITerm [get_full_name $pin]] getNet]
     set root ""
     set chain {}
-    set far 0
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} {
         break
       }
       set inst [$driver getInst]
-      # a macro pin behind a far SRAM gate's buffer, as in the tree stage
-      if {[string match clock_sram* [$inst getName]]} {
-        set far 1
-        break
-      }
       if {[string match clock_delay* [$inst getName]]} {
         lappend chain $inst
       } elseif {[llength $chain] || [regexp {^clock_(drop|spine|root)} [$inst getName]]} {
@@ -80,7 +74,7 @@ proc trim_clock_delays {} {
       }
       set net [$input getNet]
     }
-    if {$root eq "" || $far} {
+    if {$root eq ""} {
       continue
     }
     # roots that share a chain are one branch

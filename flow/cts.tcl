@@ -255,6 +255,7 @@ dict for {key pins} $groups {
 # taps and gates of that band, through the channel on met4 for the outer bands.
 set drop_buffers {}
 set drop_columns {}
+set drop_of {}
 set spine_y [dict get $band_y centre]
 set roots_by_drop {}
 foreach column [lsort -integer [dict keys $tap_buffers]] {
@@ -281,6 +282,7 @@ dict for {key members} $roots_by_drop {
     -net_name clock_drop_${band}_$column]
   lappend drop_buffers [db_inst $buffer]
   dict lappend drop_columns $column [db_inst $buffer]
+  dict set drop_of $key [db_inst $buffer]
 }
 
 # Spine along the centre band on met5: from the clock channel one buffer for
@@ -547,34 +549,37 @@ dict for {gate pin} $sram_gates {
       set feed $net
     }
   }
-  [$gate findITerm CLK] connect $feed
   if {$distance > [dbu $sram_clock_reach]} {
     lappend far_macro_pins [$gate findITerm CLK]
+    continue
   }
+  [$gate findITerm CLK] connect $feed
   puts [format "cts: %s on %s, %.0f um from its driver %s" [$gate getName] [$feed getName] [um $distance] \
     [[[$feed getFirstOutput] getInst] getName]]
 }
 
-# An SRAM clock pin or gate far from every leaf buffer gets a buffer of its
-# own beside the driver of the net that it joined, fed from that driver's
-# input, so that its long wire stays off the registers' net and its clock
-# keeps their depth. On a tap's net, 374 um of wire to one such pin gave the
-# tap's 29 registers 169 ps of slew at the typical corner, against
-# sign-off's 150 ps. These buffers go in ahead of the balance, which then
-# measures the macro pins on their own wires.
+# An SRAM gate or clock pin far from every leaf buffer gets a branch of its
+# own: a buffer beside the drop of its band in its column, on the drop's net,
+# whose long wire runs down the channel to the gate. The branch starts at a
+# tap's level, carries no registers, and is balanced like a tap by delay
+# buffers ahead of its buffer, in the centre band. Hung below a tap, the
+# buffer's wire and the gate came 0.4 to 0.85 ns after the tap's registers
+# (layout run i16), and a tap padded for the pin would have made its
+# registers late instead.
 foreach iterm $far_macro_pins {
-  set driver [[[$iterm getNet] getFirstOutput] getInst]
-  set feed [[input_of $driver] getNet]
-  # a gate's feed is already a level above the leaves, so its buffer hangs
-  # on that same net, in a leaf buffer's place
-  if {[[$iterm getMTerm] getName] eq "CLK"} {
-    set feed [$iterm getNet]
+  set inst [$iterm getInst]
+  lassign [centre $inst] x y
+  set column [nearest_column $x]
+  set band [band_of $y]
+  if {![dict exists $drop_of "$column $band"]} {
+    set band centre
   }
+  set drop [dict get $drop_of "$column $band"]
+  set feed [output_net $drop]
   # the net's name differs from the buffer's, or the parasitics file reads
   # the net's nodes as the buffer's pins
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sram_buffer] [free_name clock_sram]]
   set net [odb::dbNet_create $block [free_name clock_sram_wire]]
-  set name [$buffer getName]
   $net setSigType CLOCK
   set held [$feed isDoNotTouch]
   $feed setDoNotTouch 0
@@ -583,10 +588,12 @@ foreach iterm $far_macro_pins {
   [$buffer findITerm X] connect $net
   $iterm disconnect
   $iterm connect $net
-  $buffer setLocation {*}[$driver getLocation]
+  $buffer setLocation {*}[$drop getLocation]
   $buffer setPlacementStatus PLACED
   lappend trunk_cells $buffer
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name beside [$driver getName]"
+  lappend branch_roots $buffer
+  puts [format "cts: %s/%s on %s, a branch from %s, %.0f um away" [$inst getName] [[$iterm getMTerm] getName] \
+    [$buffer getName] [$drop getName] [um [expr {abs([lindex [centre $drop] 0] - $x) + abs([lindex [centre $drop] 1] - $y)}]]]
 }
 
 # Balance: every branch is brought to the latest one at the slow corner by
@@ -612,14 +619,9 @@ proc branch_latency {root} {
       }
       set master [[$iterm getInst] getMaster]
       if {[dict exists $::sram_gates [$iterm getInst]]} {
-        # A far gate's pin ends after its tap's registers whatever the
-        # balance does, so it is left out, or those registers end early; one
-        # left the records' port registers 0.55 ns under the mean at ss.
-        if {![string match clock_sram* [[[$net getFirstOutput] getInst] getName]]} {
-          set pin [dict get $::sram_gates [$iterm getInst]]
-          set latest [expr {max($latest, [get_property [sta::db_to_sta_pin $pin] arrival_max_rise])}]
-          incr seen
-        }
+        set pin [dict get $::sram_gates [$iterm getInst]]
+        set latest [expr {max($latest, [get_property [sta::db_to_sta_pin $pin] arrival_max_rise])}]
+        incr seen
       } elseif {[$iterm isClocked] && [$master isSequential] && ![$master isBlock]} {
         set latest [expr {max($latest, [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise])}]
         incr seen
@@ -667,22 +669,25 @@ proc balance {clock roots} {
 balance $core_clock $branch_roots
 balance $ring_clock $ring_roots
 
-# way from each SRAM gate up to its tap
+# way from each SRAM gate up to its drop
 dict for {gate pin} $sram_gates {
   set net [[$gate findITerm CLK] getNet]
   set way {}
   set delays 0
+  set own 0
   for {set depth 0} {$depth < 32 && [$net getFirstOutput] ne "NULL"} {incr depth} {
     set inst [[$net getFirstOutput] getInst]
     lappend way [$inst getName]
     incr delays [string match clock_delay* [$inst getName]]
-    if {[string match clock_tap_* [$inst getName]]} {
+    incr own [string match clock_sram* [$inst getName]]
+    if {[regexp {^clock_(drop|spine)} [$inst getName]]} {
       break
     }
     set net [[input_of $inst] getNet]
   }
-  puts [format "cts: %s/%s at %.3f ns, through %s, %d delay buffers below the tap" [[$pin getInst] getName] \
-    [[$pin getMTerm] getName] [get_property [sta::db_to_sta_pin $pin] arrival_max_rise] [join $way " < "] $delays]
+  puts [format "cts: %s/%s at %.3f ns, %s, %d delay buffers, through %s" [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] [get_property [sta::db_to_sta_pin $pin] arrival_max_rise] \
+    [expr {$own ? "a branch of its own" : "on a tap's branch"}] $delays [join $way " < "]]
 }
 
 lappend trunk_cells $ring_tap {*}$ring_buffers
