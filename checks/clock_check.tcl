@@ -54,7 +54,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   foreach pin $macro_clock_pins {
     set sta_pin [get_pins [get_full_name [sta::db_to_sta_pin [$inst findITerm $pin]]]]
-    if {[get_property $sta_pin arrival_max_rise] eq ""} {
+    # the timer gives an arrival even where no clock reaches
+    if {[get_property $sta_pin arrival_max_rise] eq ""
+        || $core_clock ni [lmap clock [get_property $sta_pin clocks] {get_name $clock}]} {
       say "miss: [get_full_name $sta_pin] has no arrival of $core_clock"
       incr misses
       continue
