@@ -217,7 +217,9 @@ set macro_clock_pins {clk0 clk1}
 set sram_clock_reach 200
 set clock_sram_buffer sky130_fd_sc_hd__buf_16
 set hold_margin 0.05
-set setup_margin 0.05
+# Setup repair aims above zero by this much at 10 ns. The 100 MHz grade keeps
+# 0.25 ns at sign-off, and routing took about 0.04 ns of the placed slack.
+set setup_margin 0.35
 # slew and load kept 10% inside their limits
 set slew_margin 10
 set cap_margin 10
@@ -249,7 +251,7 @@ set clock_trim_share 0.8
 # A branch more than this many delay buffers' delays under the target gets
 # one more. At one, 30 branches took one each, and each new trunk net was
 # one more way into a pin to land on met4.
-set clock_pad_steps 2
+set clock_pad_steps 1.5
 set route_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.05}
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30
