@@ -316,6 +316,7 @@ proc align_trunk_cells {insts {extra {}}} {
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
   }
 
+  set row_height [[[lindex [$block getRows] 0] getBBox] dy]
   set kept 0
   set moved 0
   set missed {}
@@ -348,58 +349,69 @@ proc align_trunk_cells {insts {extra {}}} {
       if {[lindex $blockage 2] < $left - $span || [lindex $blockage 0] > $right + $span} continue
       set blockage
     }]
-    # a free place over a landing, or failing that the nearest free place
+    # A free place over a landing, or failing that the nearest free place.
+    # Taps and locked trunk cells held every landing place of some cells in
+    # their own row, so the rows above and below are tried after it.
     set found ""
     set landed 0
-    for {set step 0} {$step <= 4 * $::clock_align_sites && !$landed} {incr step} {
-      foreach sign [expr {$step ? "1 -1" : "1"}] {
-        set dx [expr {$sign * $step * $site}]
-        set x0 [expr {$left + $dx}]
-        set x1 [expr {$right + $dx}]
-        set inside 0
-        foreach row [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}] {
-          if {$x0 >= [lindex $row 0] && $x1 <= [lindex $row 1]} {
-            set inside 1
+    set found_dy 0
+    foreach dy [list 0 $row_height [expr {-$row_height}]] {
+      set row_y [expr {$y + $dy}]
+      set row_pins [lmap pin $pins {lassign $pin px0 py0 px1 py1; list $px0 [expr {$py0 + $dy}] $px1 [expr {$py1 + $dy}]}]
+      for {set step 0} {$step <= 4 * $::clock_align_sites && !$landed} {incr step} {
+        foreach sign [expr {$step ? "1 -1" : "1"}] {
+          set dx [expr {$sign * $step * $site}]
+          set x0 [expr {$left + $dx}]
+          set x1 [expr {$right + $dx}]
+          set inside 0
+          foreach row [expr {[dict exists $rows $row_y] ? [dict get $rows $row_y] : {}}] {
+            if {$x0 >= [lindex $row 0] && $x1 <= [lindex $row 1]} {
+              set inside 1
+            }
           }
-        }
-        if {!$inside} {
-          continue
-        }
-        set free 1
-        dict for {name span_x} [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
-          if {$name ne [$inst getName] && $x0 - $pad < [lindex $span_x 1] && $x1 + $pad > [lindex $span_x 0]} {
-            set free 0
+          if {!$inside} {
+            continue
+          }
+          set free 1
+          dict for {name span_x} [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}] {
+            if {$name ne [$inst getName] && $x0 - $pad < [lindex $span_x 1] && $x1 + $pad > [lindex $span_x 0]} {
+              set free 0
+              break
+            }
+          }
+          if {!$free} {
+            continue
+          }
+          if {$found eq "" && $dy == 0} {
+            set found $dx
+          }
+          if {$step > $::clock_align_sites} {
+            continue
+          }
+          set landed 1
+          foreach pin $row_pins {
+            if {![pin_has_landing $pin $dx $blockages]} {
+              set landed 0
+              break
+            }
+          }
+          if {$landed} {
+            set found $dx
+            set found_dy $dy
             break
           }
         }
-        if {!$free} {
-          continue
-        }
-        if {$found eq ""} {
-          set found $dx
-        }
-        if {$step > $::clock_align_sites} {
-          continue
-        }
-        set landed 1
-        foreach pin $pins {
-          if {![pin_has_landing $pin $dx $blockages]} {
-            set landed 0
-            break
-          }
-        }
-        if {$landed} {
-          set found $dx
+        if {$found ne "" && $step >= $::clock_align_sites} {
           break
         }
       }
-      if {$found ne "" && $step >= $::clock_align_sites} {
+      if {$landed || ![llength $pins]} {
         break
       }
     }
     if {!$landed} {
       lappend missed [$inst getName]
-    } elseif {$found == 0} {
+    } elseif {$found == 0 && $found_dy == 0} {
       incr kept
     } else {
       incr moved
@@ -409,7 +421,13 @@ proc align_trunk_cells {insts {extra {}}} {
       $inst setPlacementStatus PLACED
       continue
     }
-    if {$found != 0} {
+    if {$found_dy != 0} {
+      dict unset taken $y [$inst getName]
+      lassign [$inst getLocation] x y0
+      $inst setOrient [lindex [dict get $rows [expr {$y + $found_dy}]] 0 2]
+      $inst setLocation [expr {$x + $found}] [expr {$y0 + $found_dy}]
+      dict set taken [expr {$y + $found_dy}] [$inst getName] [list [expr {$left + $found - $pad}] [expr {$right + $found + $pad}]]
+    } elseif {$found != 0} {
       lassign [$inst getLocation] x y0
       $inst setLocation [expr {$x + $found}] $y0
       dict set taken $y [$inst getName] [list [expr {$left + $found - $pad}] [expr {$right + $found + $pad}]]

@@ -370,7 +370,8 @@ set ring_buffers {}
 # one place, legalizing spread them 74 um along the crowded north edge, and
 # the pin's net then missed the slew limit at the slow corner.
 set row_height [[[lindex [$block getRows] 0] getBBox] dy]
-set ring_spine_y $ring_root_y
+set ring_spine_y [expr {$ring_root_y - $row_height}]
+set ring_spines {}
 dict for {column members} $ring_columns {
   set loads {}
   set xs 0
@@ -394,10 +395,18 @@ dict for {column members} $ring_columns {
     lappend ring_buffers $repeater
     set input [sta::db_to_sta_pin [input_of $repeater]]
   }
-  lappend ring_buffers [db_inst [insert_buffer -buffer_cell $clock_trunk_buffer -load_pins [list $input] -load_pins_on_diff_nets \
+  set spine [db_inst [insert_buffer -buffer_cell $clock_trunk_buffer -load_pins [list $input] -load_pins_on_diff_nets \
     -location [list [um $ring_x] [um $ring_spine_y]] -buffer_name clock_ring_spine -net_name clock_ring_spine]]
+  lappend ring_buffers $spine
+  lappend ring_spines $spine
   set ring_spine_y [expr {$ring_spine_y - $row_height}]
 }
+# A root beside the pin drives the column wires' drivers. With the pin's
+# own net on them, spread 100 um along the north edge, their inputs reached
+# 0.506 ns of slew at ss (layout run C).
+lappend ring_buffers [db_inst [insert_buffer -buffer_cell $clock_root_buffer \
+  -load_pins [lmap spine $ring_spines {sta::db_to_sta_pin [input_of $spine]}] -load_pins_on_diff_nets \
+  -location [list [um $ring_x] [um $ring_root_y]] -buffer_name clock_ring_root -net_name clock_ring_trunk]]
 puts "cts: $ring_clock trunk of [llength $ring_buffers] buffers over [dict size $ring_columns] columns"
 source tools/layout_hooks.tcl
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_buffers -root_buf $clock_tap_buffer \
