@@ -677,21 +677,23 @@ proc free_name {base} {
 }
 
 # vias into the macro pins on or beside reserved tracks, as the global route
-# stage placed them: {iterm x y}
+# stage placed them: {iterm x y ...}, the points of a met4 path from the pin
+# to its via, which is one point where the via stands on the pin
 proc read_pin_vias {} {
   set block [ord::get_db_block]
   set pin_vias {}
   set file [open $::build/groute/pin_vias.txt]
   while {[gets $file line] >= 0} {
-    lassign $line inst_name pin_name x y
-    lappend pin_vias [list [[$block findInst $inst_name] findITerm $pin_name] $x $y]
+    set points [lassign $line inst_name pin_name]
+    lappend pin_vias [list [[$block findInst $inst_name] findITerm $pin_name] {*}$points]
   }
   close $file
   return $pin_vias
 }
 
-# Each net without a wire takes its vias as fixed wire, which the router
-# connects to and cannot move. Returns the vias drawn, by net.
+# Each net without a wire takes its vias, and the jogs that lead to some of
+# them, as fixed wire, which the router connects to and cannot move. Returns
+# the vias drawn, by net.
 proc draw_pin_vias {pin_vias} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -710,10 +712,13 @@ proc draw_pin_vias {pin_vias} {
     set encoder [odb::dbWireEncoder]
     $encoder begin [odb::dbWire_create $net]
     foreach entry $vias {
-      lassign $entry iterm x y
+      set points [lassign $entry iterm]
       $encoder newPath $met4 FIXED
-      $encoder addPoint $x $y
+      $encoder addPoint {*}[lrange $points 0 1]
       $encoder addITerm $iterm
+      foreach {x y} [lrange $points 2 end] {
+        $encoder addPoint $x $y
+      }
       $encoder addTechVia $via
     }
     $encoder end
@@ -730,18 +735,16 @@ proc touches {a b} {
 
 # Each routed net is written again with its drawn vias as routed wire, so
 # that antenna repair reaches it. A via that the router did not reach is
-# left out, with the met3 patch on it. Returns the vias left out.
+# left out, with its jog and the met3 patch on it. Returns the vias left out.
 proc release_pin_vias {pin_vias} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set via [$tech findVia $::reserved_via]
   set met3 [$tech findLayer met3]
+  set met4 [$tech findLayer $::reserved_layer]
   foreach box [$via getBoxes] {
-    if {[$box getTechLayer] eq $met3} {
-      set landing [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
+    set landing([[$box getTechLayer] getName]) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  set half_width [expr {[$met3 getWidth] / 2}]
   set unused 0
   dict for {name vias} $pin_vias {
     set net [$block findNet $name]
@@ -772,7 +775,8 @@ proc release_pin_vias {pin_vias} {
     }
     $decoder -delete
 
-    # met3 of each path that can join a landing, and the points each path starts from
+    # met3 and met4 of each path that can join a via or a jog, by layer, and
+    # the points each path starts from
     set reaches {}
     set starts {}
     set places {}
@@ -787,10 +791,12 @@ proc release_pin_vias {pin_vias} {
           }
           point - point_ext {
             lassign $record kind id x y
-            if {[lindex $record end] eq $met3 && [llength $last]} {
+            set layer [lindex $record end]
+            if {$layer in [list $met3 $met4] && [llength $last]} {
               lassign $last lx ly
-              lappend boxes [list [expr {min($x, $lx) - $half_width}] [expr {min($y, $ly) - $half_width}] \
-                [expr {max($x, $lx) + $half_width}] [expr {max($y, $ly) + $half_width}]]
+              set half [expr {[$layer getWidth] / 2}]
+              lappend boxes [list $layer [expr {min($x, $lx) - $half}] [expr {min($y, $ly) - $half}] \
+                [expr {max($x, $lx) + $half}] [expr {max($y, $ly) + $half}]]
             }
             set last [list $x $y]
             dict set places $id $last
@@ -799,8 +805,8 @@ proc release_pin_vias {pin_vias} {
             dict set places [lindex $record 1] $last
             lassign $last x y
             foreach box [[lindex $record 2] getBoxes] {
-              if {[$box getTechLayer] eq $met3} {
-                lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              if {[$box getTechLayer] in [list $met3 $met4]} {
+                lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
                   [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
               }
             }
@@ -810,16 +816,32 @@ proc release_pin_vias {pin_vias} {
       lappend reaches $boxes
     }
 
-    # a drawn via is needed when another path's met3 or a junction reaches it
+    # A drawn via is needed when a junction or another path's met3 reaches
+    # it. The via stands at the last point of its path, and where a jog leads
+    # to it, met4 that reaches the via or the stub joins it as well.
     set dropped {}
     for {set index 0} {$index < [llength $groups]} {incr index} {
       set group [lindex $groups $index]
       if {[lindex $group 0 0] ne "path" || [lindex $group 0 2] ne "FIXED"} {
         continue
       }
-      lassign [lindex $group 1] kind id x y
-      lassign $landing lx0 ly0 lx1 ly1
-      set box [list [expr {$x + $lx0}] [expr {$y + $ly0}] [expr {$x + $lx1}] [expr {$y + $ly1}]]
+      set points {}
+      foreach record $group {
+        if {[lindex $record 0] in {point point_ext}} {
+          lappend points [lrange $record 2 3]
+        }
+      }
+      lassign [lindex $points end] x y
+      lassign $landing([$met3 getName]) lx0 ly0 lx1 ly1
+      set ends [list $met3 [list [expr {$x + $lx0}] [expr {$y + $ly0}] [expr {$x + $lx1}] [expr {$y + $ly1}]]]
+      if {[llength $points] > 1} {
+        lassign $landing([$met4 getName]) lx0 ly0 lx1 ly1
+        lassign [lindex $points end-1] sx sy
+        set half [expr {[$met4 getWidth] / 2}]
+        lappend ends $met4 [list [expr {$x + $lx0}] [expr {$y + $ly0}] [expr {$x + $lx1}] [expr {$y + $ly1}]] \
+          $met4 [list [expr {min($x, $sx) - $half}] [expr {min($y, $sy) - $half}] \
+          [expr {max($x, $sx) + $half}] [expr {max($y, $sy) + $half}]]
+      }
       set needed 0
       foreach record $group {
         if {[lindex $record 0] in {point point_ext tech_via} && [lindex $record 1] in $starts} {
@@ -832,8 +854,10 @@ proc release_pin_vias {pin_vias} {
           continue
         }
         foreach reach [lindex $reaches $other] {
-          if {[touches $reach $box]} {
-            set needed 1
+          foreach {layer box} $ends {
+            if {[lindex $reach 0] eq $layer && [touches [lrange $reach 1 end] $box]} {
+              set needed 1
+            }
           }
         }
         set records [lindex $groups $other]

@@ -16,7 +16,8 @@ set block [ord::get_db_block]
 # these vias from the list written here. The track's obstruction stops one
 # met4 spacing short of the landing, which leaves the router no other legal
 # met4 outside the footprint. The placed design keeps the whole obstruction,
-# which the floorplan check holds it to.
+# which the floorplan check holds it to. Where there is room, a pin on a
+# reserved track takes a jog in place of the via.
 set tech [ord::get_db_tech]
 set met3 [$tech findLayer met3]
 set met4 [$tech findLayer $reserved_layer]
@@ -30,6 +31,7 @@ foreach box [[$tech findVia $reserved_via] getBoxes] {
 }
 set tracks [reserved_tracks]
 set edge_pins {}
+set macro_met4 {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -37,13 +39,29 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set transform [$inst getTransform]
   set met3_obstructions {}
+  set met4_obstructions {}
   foreach obstruction [[$inst getMaster] getObstructions] {
+    set rect [odb::Rect [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+    $transform apply $rect
     if {[$obstruction getTechLayer] eq $met3} {
-      set rect [odb::Rect [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
-      $transform apply $rect
       lappend met3_obstructions [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    } elseif {[$obstruction getTechLayer] eq $met4} {
+      lappend met4_obstructions [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
     }
   }
+  set met4_pins {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq $met4} {
+          set rect [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          $transform apply $rect
+          lappend met4_pins [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] [$mterm getName]]
+        }
+      }
+    }
+  }
+  dict set macro_met4 $inst [list $met4_obstructions $met4_pins]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}
@@ -94,6 +112,122 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A via whose met4 landing lies on a reserved track leaves a shape on the
+# track outside the macro, however little it overhangs. Its pin takes a met4
+# jog in its place where there is room: along the edge inside the footprint
+# to the next track east, or else west, then a stub out on that track to the
+# via, a landing and a met4 spacing past the edge. The reserved track's
+# obstruction stays whole at such a pin. Each pin's points run from the pin
+# to its via.
+proc clear_of {box boxes} {
+  lassign $box x0 y0 x1 y1
+  foreach other $boxes {
+    lassign $other ox0 oy0 ox1 oy1 gap
+    if {$x1 + $gap > $ox0 && $ox1 + $gap > $x0 && $y1 + $gap > $oy0 && $oy1 + $gap > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The macros' met4 obstruction starts 0.62 um inside the edge. Where it is
+# wider than 3 um, as the router merges it with the obstructions that it
+# touches, the layer asks 0.4 um of spacing and a jog under it has no room,
+# so most such pins keep their vias.
+proc merged_width {rect rects} {
+  lassign $rect x0 y0 x1 y1
+  set low $y0
+  set high $y1
+  set left $x0
+  set right $x1
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach other $rects {
+      lassign $other ox0 oy0 ox1 oy1
+      if {$ox0 <= $x0 && $ox1 >= $x1 && $oy0 <= $high && $oy1 >= $low && ($oy0 < $low || $oy1 > $high)} {
+        set low [expr {min($low, $oy0)}]
+        set high [expr {max($high, $oy1)}]
+        set grown 1
+      }
+      if {$oy0 <= $y0 && $oy1 >= $y1 && $ox0 <= $right && $ox1 >= $left && ($ox0 < $left || $ox1 > $right)} {
+        set left [expr {min($left, $ox0)}]
+        set right [expr {max($right, $ox1)}]
+        set grown 1
+      }
+    }
+  }
+  return [expr {max(min($x1 - $x0, $high - $low), min($right - $left, $y1 - $y0))}]
+}
+
+set pitch [$met4 getPitchX]
+set landing $half($reserved_layer)
+set outside {}
+foreach blockage [met4_blockages] {
+  lassign $blockage x0 y0 x1 y1
+  lappend outside [list {*}$blockage [$met4 findV55Spacing [expr {min($x1 - $x0, $y1 - $y0)}] 0]]
+}
+set taken {}
+foreach pin $edge_pins {
+  lassign $pin iterm x y
+  lappend taken [list [list [expr {$x - $landing}] [expr {$y - $landing}] [expr {$x + $landing}] [expr {$y + $landing}] $spacing]]
+}
+set points {}
+set jogs 0
+set kept {}
+for {set index 0} {$index < [llength $edge_pins]} {incr index} {
+  lassign [lindex $edge_pins $index] iterm x y overhang edge side
+  lappend points [list $x $y]
+  set on ""
+  foreach track $tracks {
+    if {$x + $landing > $track - $half_width && $x - $landing < $track + $half_width} {
+      set on $track
+    }
+  }
+  if {$on eq "" || $overhang == 0} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set name [[$iterm getMTerm] getName]
+  set box [$inst getBBox]
+  set window [expr {2 * $pitch}]
+  set near {}
+  lassign [dict get $macro_met4 $inst] obstructions pins
+  foreach rect $obstructions {
+    lassign $rect x0 y0 x1 y1
+    if {$x1 > $x - $window && $x0 < $x + $window && $y1 > $y - $window && $y0 < $y + $window} {
+      lappend near [list {*}$rect [$met4 findV55Spacing [merged_width $rect $obstructions] 0]]
+    }
+  }
+  foreach shape $pins {
+    lassign $shape x0 y0 x1 y1 pin_name
+    if {$pin_name ne $name} {
+      lappend near [list $x0 $y0 $x1 $y1 [$met4 findV55Spacing [expr {min($x1 - $x0, $y1 - $y0)}] 0]]
+    }
+  }
+  set others [concat $near [lsearch -all -inline -not -glob $outside "[$box xMin] [$box yMin] [$box xMax] [$box yMax] *"] \
+    {*}[lreplace $taken $index $index]]
+  set via_y [expr {$side eq "below" ? $edge - $landing - $spacing : $edge + $landing + $spacing}]
+  foreach track [list [expr {$on + $pitch}] [expr {$on - $pitch}]] {
+    set jog [list [expr {min($x, $track) - $half_width}] [expr {$y - $half_width}] \
+      [expr {max($x, $track) + $half_width}] [expr {$y + $half_width}]]
+    set stub [list [expr {$track - $half_width}] [expr {min($y, $via_y) - $half_width}] \
+      [expr {$track + $half_width}] [expr {max($y, $via_y) + $half_width}]]
+    set via [list [expr {$track - $landing}] [expr {$via_y - $landing}] [expr {$track + $landing}] [expr {$via_y + $landing}]]
+    set clear [expr {[clear_of $jog $others] && [clear_of $stub $others] && [clear_of $via $others]}]
+    if {$clear} {
+      lset taken $index [lmap shape [list $jog $stub $via] {list {*}$shape $spacing}]
+      lset points $index [list $x $y $track $y $track $via_y]
+      lset edge_pins $index 3 0
+      incr jogs
+      break
+    }
+  }
+  if {!$clear} {
+    lappend kept "[$inst getName]/$name"
+  }
+}
+
 set opened 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -126,14 +260,15 @@ foreach obstruction [$block getObstructions] {
 }
 set file [open $dir/pin_vias.txt w]
 set longest 0
-foreach pin $edge_pins {
+foreach pin $edge_pins pin_points $points {
   lassign $pin iterm x y overhang
-  puts $file [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $x $y]
+  puts $file [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}$pin_points]
   set longest [expr {max($longest, $overhang)}]
 }
 close $file
 puts [format "route: %d vias into macro pins on or beside reserved tracks, at most %.3f um of met4 past the edge, %d obstructions opened" \
   [llength $edge_pins] [um $longest] $opened]
+puts "route: $jogs pins on reserved tracks reached by a jog to the next track, [llength $kept] without room keep their vias ([join $kept {, }])"
 
 # Capacity is cut most on the lower layers, where pin access and the rails
 # crowd the tracks, and only here, because the placer read the same setting
