@@ -86,13 +86,16 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 > $dir/hold_before.txt
 
 # Rounds on the routed database, up to eco_rounds, while anything misses
-# the margins on slew, load and hold that the earlier stages aimed at. Cells
+# the margins on setup, slew, load and hold that the earlier stages aimed
+# at. The balance on the routed tree moves launch and capture by up to
+# 0.3 ns after the last placed repair, which left the detector 0.23 ns
+# above zero against the 0.35 aimed at (layout run D). Cells
 # that stand are locked, so that only new and resized cells move, and the
 # router takes up the nets that the repair touched.
 source tools/layout_hooks.tcl
 
 set rounds 0
-while {$rounds < $eco_rounds && ($setup < 0 || $hold < $hold_margin || $slews > 0 || $antennas > 0)} {
+while {$rounds < $eco_rounds && ($setup < $setup_margin || $hold < $hold_margin || $slews > 0 || $antennas > 0)} {
   incr rounds
   set locked {}
   foreach inst [$block getInsts] {
@@ -107,7 +110,7 @@ while {$rounds < $eco_rounds && ($setup < 0 || $hold < $hold_margin || $slews > 
   if {$slews > 0} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   }
-  if {$setup < 0} {
+  if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   }
   if {$hold < $hold_margin} {
