@@ -243,6 +243,21 @@ clock-check: $(BUILD)/final/pfit.odb checks/clock_check.tcl $(FLOW_FILES) $(SDC_
 			|| { tail -5 $(BUILD)/checks/clock/$${mode}_$$corner.log; rc=1; }; \
 	done; done; exit $$rc
 
+# Each SRAM clock pin's way from the clock port, cell by cell with its wires
+# by layer, against the registers of the tap or drop that it leaves, on the
+# parasitics that the clock check read.
+.PHONY: clock-ways
+clock-ways: $(BUILD)/final/pfit.odb checks/clock_ways.tcl $(FLOW_FILES) $(SDC_FILES) $(MACRO_LIBS)
+	for corner in slow fast; do \
+		spef=$(SPEF_slow); [ $$corner = fast ] && spef=$(SPEF_fast); \
+		[ $$spef -nt $(BUILD)/final/pfit.def ] || spef=$(BUILD)/checks/clock/func_$${corner}_$$corner.spef; \
+		[ $$spef -nt $(BUILD)/final/pfit.def ] || { echo "clock-ways: no extraction newer than the layout, run make clock-check first"; exit 1; }; \
+		$(CHECK_ENV) CHECK_CORNER=$$corner CHECK_DB=$(BUILD)/final/pfit.odb CHECK_SPEF=$$spef \
+			WAYS_OUT=$(BUILD)/checks/clock/ways_$$corner.txt $(PNR) checks/clock_ways.tcl \
+			> $(BUILD)/checks/clock/ways_$$corner.log 2>&1 || { tail -5 $(BUILD)/checks/clock/ways_$$corner.log; exit 1; }; \
+		grep -h "^clock ways:" $(BUILD)/checks/clock/ways_$$corner.log; \
+	done
+
 # Every register must lie within SPARE_REACH_UM of a spare cell of each kind.
 # SPARE_DB names another database, such as a copy with a group taken out.
 SPARE_REACH_UM ?= 125
