@@ -92,10 +92,78 @@ puts "route: [llength $pending] clock trunk nets routed alone, $removed other ne
 source tools/layout_hooks.tcl
 keep_routing_layers [get_nets [lmap net $trunk {$net getName}]] $clock_layers
 
+# nets that a router's violation report names, and the places, in dbu
+proc violation_nets {report} {
+  set nets {}
+  set boxes {}
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    incr count [string match "violation type:*" $line]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set nets $name 1
+    }
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {dbu $value}]
+    }
+  }
+  close $file
+  return [list $count [dict keys $nets] $boxes]
+}
+
 # The router's own antenna cure routes a failing trunk net again on met1 to
-# met3, up to 90 um of a drop, so it is left out here. The clock balance
-# mends the trunk's antenna failures with larger gates and diodes instead.
-detailed_route {*}[trunk_route_options] -bottom_routing_layer $clock_bottom_layer -output_drc $dir/clock_violations.rpt -droute_end_iter 64 -verbose 0
+# met3, up to 90 um of a drop, so it is left out here but for the antenna
+# mend's later passes (CLOCK_ROUTE_ANTENNAS). The clock balance mends the
+# trunk's antenna failures with larger gates and diodes first.
+# The signal route later takes the trunk as an obstruction, so a short left
+# between trunk nets is seen only by sign-off's LVS, as two were in layout
+# run E. Every trunk net with wire within 10 um of a violation, then 20, is
+# routed again, and in the last try the nets that the report names may use
+# met3 as well: the u_event gates' nets near the south edge moved their
+# shorts from place to place when routed again on met4 and met5 alone. A
+# trunk that still violates stops the stage.
+set report [expr {$given ? "[file rootname $wires]_violations.rpt" : "$dir/clock_violations.rpt"}]
+set reroute_reach 10.0
+set route_options [expr {[info exists ::env(CLOCK_ROUTE_ANTENNAS)] && $::env(CLOCK_ROUTE_ANTENNAS) ? {} : [trunk_route_options]}]
+set bottom $clock_bottom_layer
+for {set try 0} {1} {incr try} {
+  detailed_route {*}$route_options -bottom_routing_layer $bottom -output_drc $report -droute_end_iter 64 -verbose 0
+  lassign [violation_nets $report] count names boxes
+  if {$count == 0} {
+    break
+  }
+  if {$try == 3 || [llength $names] == 0} {
+    error "the clock trunk's route leaves $count violations, on [join [lrange $names 0 9] {, }]"
+  }
+  set reach [dbu [expr {$reroute_reach * min($try + 1, 2)}]]
+  set again {}
+  foreach name $names {
+    dict set again $name 1
+  }
+  foreach net $trunk {
+    foreach shape [wire_shapes $net] {
+      lassign $shape layer x0 y0 x1 y1
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x1 > $bx0 - $reach && $x0 < $bx1 + $reach && $y1 > $by0 - $reach && $y0 < $by1 + $reach} {
+          dict set again [$net getName] 1
+        }
+      }
+    }
+  }
+  if {$try == 2} {
+    set bottom met3
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    keep_routing_layers [get_nets [lmap name $names {string map {[ \\[ ] \\]} $name}]] met3-[lindex [split $clock_layers -] 1]
+  }
+  puts "route: $count trunk violations, on [join $names {, }]; [dict size $again] nets within [um $reach] um routed again from $bottom"
+  foreach name [dict keys $again] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 
 # The router may move the wires of the trunk nets that it was given with
 # their wires to make way for the others, so every trunk net is written.

@@ -93,5 +93,40 @@ if {$violations} {
     $violations [llength $moved] [lrange $moved 0 4] {*}[trunk_low_length $trunk_after]]
 }
 
+# The signal route takes the trunk as an obstruction and never checks it.
+# In layout runs E and F the trunk's own pass had left shorts between its
+# nets on met4 and met5, which only sign-off's LVS found, so wires of two
+# trunk nets that touch on one layer stop the stage.
+set shorts {}
+set buckets {}
+set grid [dbu 10.0]
+dict for {name shapes} [trunk_wires] {
+  foreach shape $shapes {
+    lassign $shape layer x0 y0 x1 y1
+    for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
+      for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
+        dict lappend buckets "$layer $gx $gy" [list $name $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+}
+dict for {key entries} $buckets {
+  set count [llength $entries]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $entries $i] name x0 y0 x1 y1
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $entries $j] other ox0 oy0 ox1 oy1
+      if {$other ne $name && $x1 >= $ox0 && $ox1 >= $x0 && $y1 >= $oy0 && $oy1 >= $y0} {
+        dict set shorts "[lsort [list $name $other]] [lindex $key 0]" \
+          [format "%.2f %.2f" [um [expr {max($x0, $ox0)}]] [um [expr {max($y0, $oy0)}]]]
+      }
+    }
+  }
+}
+if {[dict size $shorts]} {
+  error "[dict size $shorts] shorts between clock trunk nets: [lrange $shorts 0 5]"
+}
+puts "route: no two clock trunk nets touch"
+
 check_flow
 save_stage route def
