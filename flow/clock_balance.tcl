@@ -365,7 +365,11 @@ proc mend_trunk_antennas {dir tag} {
     check_placement -verbose
     global_connect
     global_route -end_incremental
-    route_clock_trunk $dir ${tag}_antenna_$pass
+    # From the third pass the router's own antenna cure may take the
+    # changed nets as well: a buf_16 at the south band's end of a channel
+    # read 400.91 against 400 on its met4 piece, with diodes beside it that
+    # the trunk's route never joined to that piece (layout run I).
+    route_clock_trunk $dir ${tag}_antenna_$pass [expr {$pass >= 2}]
     incr total [llength $changed]
   }
 }
@@ -398,7 +402,8 @@ proc mend_trunk_landings {dir tag} {
       return
     }
     write_clock_wires [clock_trunk_nets] $dir/${tag}_landing_${round}_before.txt
-    set places [lmap inst $cells {list $inst [$inst getLocation]}]
+    # a cell may change rows, and with them its orientation
+    set places [lmap inst $cells {list $inst [$inst getLocation] [$inst getOrient]}]
     foreach inst $cells {
       $inst setPlacementStatus PLACED
     }
@@ -470,8 +475,9 @@ proc mend_trunk_landings {dir tag} {
     if {!$better && $mended == 0 && [llength $back] && [llength $back] < [llength $places]} {
       global_route -start_incremental
       foreach place $back {
-        lassign $place inst location
+        lassign $place inst location orient
         $inst setPlacementStatus PLACED
+        $inst setOrient $orient
         $inst setLocation {*}$location
         $inst setPlacementStatus LOCKED
         foreach iterm [$inst getITerms] {
@@ -495,8 +501,9 @@ proc mend_trunk_landings {dir tag} {
       puts [format "clock: landing round %d left %d nets with %.1f um, so it is taken back" $round $after_nets $after_length]
       global_route -start_incremental
       foreach place $places {
-        lassign $place inst location
+        lassign $place inst location orient
         $inst setPlacementStatus PLACED
+        $inst setOrient $orient
         $inst setLocation {*}$location
         $inst setPlacementStatus LOCKED
       }

@@ -574,7 +574,7 @@ proc trunk_low_length {wires} {
 
 # Trunk nets left without wires are routed alone in a copy of the design,
 # as in the routing stage, and their wires written back.
-proc route_clock_trunk {dir tag} {
+proc route_clock_trunk {dir tag {antennas 0}} {
   set unrouted 0
   foreach net [clock_trunk_nets] {
     if {[$net getWire] eq "NULL"} {
@@ -585,7 +585,7 @@ proc route_clock_trunk {dir tag} {
     return 0
   }
   write_db $dir/clock_$tag.odb
-  exec env CLOCK_ROUTE_DB=$dir/clock_$tag.odb CLOCK_ROUTE_WIRES=$dir/clock_$tag.txt \
+  exec env CLOCK_ROUTE_DB=$dir/clock_$tag.odb CLOCK_ROUTE_WIRES=$dir/clock_$tag.txt CLOCK_ROUTE_ANTENNAS=$antennas \
     {*}$::env(LAYOUT_COMMAND) [file join [file dirname [info script]] clock_route.tcl] > $dir/clock_$tag.log 2>@1
   file delete $dir/clock_$tag.odb
   foreach net [clock_trunk_nets] {

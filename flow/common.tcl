@@ -597,6 +597,11 @@ proc mend_antenna_pins {pins} {
       set size [lindex $::clock_buffers 0]
     } elseif {[[$inst getMaster] getName] in $::clock_buffers && [[$inst getMaster] getName] ne $largest} {
       set size $largest
+    } elseif {[[$inst getMaster] getName] eq $largest} {
+      # A buf_16's input gate is 1.74 times a clkbuf_16's. Diodes beside a
+      # clkbuf_16 at a channel's end left its met4 piece at 697 against 400
+      # through six passes of the mend (layout run G).
+      set size [lindex $::clock_driver_sizes end]
     }
     if {$size ne ""} {
       # a locked cell keeps its master
