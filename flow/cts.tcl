@@ -678,25 +678,32 @@ proc balance {clock roots} {
 balance $core_clock $branch_roots
 balance $ring_clock $ring_roots
 
-# way from each SRAM gate up to its drop
+# Way from each SRAM gate up to its drop. A gate on a tap's branch has no
+# delay buffer between it and the tap; a far gate's branch has its own
+# ahead of its buffer.
 dict for {gate pin} $sram_gates {
   set net [[$gate findITerm CLK] getNet]
   set way {}
-  set delays 0
-  set own 0
+  set below 0
+  set above 0
+  set root ""
   for {set depth 0} {$depth < 32 && [$net getFirstOutput] ne "NULL"} {incr depth} {
     set inst [[$net getFirstOutput] getInst]
-    lappend way [$inst getName]
-    incr delays [string match clock_delay* [$inst getName]]
-    incr own [string match clock_sram* [$inst getName]]
-    if {[regexp {^clock_(drop|spine)} [$inst getName]]} {
+    set name [$inst getName]
+    lappend way $name
+    if {[regexp {^clock_(drop|spine)} $name]} {
       break
+    }
+    if {[string match clock_delay* $name]} {
+      incr [expr {$root eq "" ? "below" : "above"}]
+    } elseif {[regexp {^clock_(tap|sram)} $name]} {
+      set root $name
     }
     set net [[input_of $inst] getNet]
   }
-  puts [format "cts: %s/%s at %.3f ns, %s, %d delay buffers, through %s" [[$pin getInst] getName] \
-    [[$pin getMTerm] getName] [get_property [sta::db_to_sta_pin $pin] arrival_max_rise] \
-    [expr {$own ? "a branch of its own" : "on a tap's branch"}] $delays [join $way " < "]]
+  puts [format "cts: %s/%s at %.3f ns, %s %s, %d delay buffers between gate and root, %d above it, through %s" \
+    [[$pin getInst] getName] [[$pin getMTerm] getName] [get_property [sta::db_to_sta_pin $pin] arrival_max_rise] \
+    [expr {[string match clock_sram* $root] ? "own branch" : "tap's branch"}] $root $below $above [join $way " < "]]
 }
 
 lappend trunk_cells $ring_tap {*}$ring_buffers
