@@ -251,7 +251,7 @@ set clock_trim_share 0.8
 # A branch more than this many delay buffers' delays under the target gets
 # one more. At one, 30 branches took one each, and each new trunk net was
 # one more way into a pin to land on met4.
-set clock_pad_steps 1.25
+set clock_pad_steps 1.5
 set route_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.05}
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30
