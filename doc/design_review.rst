@@ -326,3 +326,75 @@ logic besides. Rows PW-1 and PW-2 give its faults.
        of an SRAM gate in the tree log); ``make clock-check`` listing the
        16 macro pins at ss and ff; sign-off hold at ff and SRAM read setup
        at 10 ns (``runs/release-1.6.rst``)
+
+Clock closure (release 1.7)
+---------------------------
+
+The plan to bring the six far SRAM gates' pins into the balance, restore
+the 100 MHz margin and bring the rule report back was reviewed against the
+balance's tolerances, the antenna rule on channel crossings, and the bars
+under which a layout is released. Rows CK-1 to CK-4 give its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - CK-1
+     - high
+     - With every macro pin inside the registers' band the clock check at
+       ss still reads about 0.596 ns of skew and 3.446 ns of insertion,
+       since sign-off's register skew of 0.568 ns is read there with the
+       5% late derate, and the balance's tolerances (two delay buffers of
+       0.20 to 0.27 ns, leaf trees to 0.25 ns) allow about 0.65 ns.
+     - A register budget derived from the balance's settings: registers
+       within 0.50 ns and none later than 3.40 ns in the clock check at
+       ss, measured after the tree stage and after the routed balance.
+       ``clock_pad_steps`` goes from 2 to 1.5.
+     - Clock check at ss and ff with the registers and the macro pins
+       apart, ``runs/cts-5.rst``
+   * - CK-2
+     - high
+     - Recovering the 100 MHz margin by moving clock arrivals after the
+       balance moves a launch or capture by 0.14 ns, which the band cannot
+       hold; setup fell from 0.374 to 0.091 ns when only the balance
+       changed (runs i12, i13), and release 1.5's worst path was in the
+       MAC.
+     - The loss is split between clock and data on signoff-15, i12, i13
+       and i16; the margin is taken from the data path by repair aimed at
+       0.35 ns at 10 ns (sizing first), and the clock only within the
+       register budget.
+     - Sign-off setup at 10 ns and hold at ff, port skew in sign-off's
+       clocks group (``runs/cts-5.rst``, ``runs/release-1.7.rst``)
+   * - CK-3
+     - medium
+     - A far branch's delay buffers, or delay added on the routed tree,
+       placed at the far end of a met4 channel crossing: a macro row's
+       crossing is about 446 um, beyond what any clock buffer's gate short
+       of ``buf_16`` meets under the antenna ratio, so the trunk's antenna
+       mend stops the build, as in closure-1a, i14, i15 and tC.
+     - A far branch's delay buffers stand at its top in the centre band,
+       and its crossing ends on the SRAM gate, which the antenna mend
+       guards with diodes; each feed's met4 runs measured against these
+       lengths. The register taps of the outer bands keep theirs at the
+       band end, where the mend now grows a failing ``clkbuf_16`` to a
+       ``buf_16`` (run G stopped on one); moving them to the top left the
+       last ``clkbuf_2`` driving the crossing (run H, taken back).
+     - Trunk antenna mend on every build (the tree log), sign-off's
+       antenna check (``runs/release-1.7.rst``)
+   * - CK-4
+     - medium
+     - A layout that closes the clock but lands 56 or 57 reserved-track
+       shapes could not be released under a bar of 55, while one that
+       missed the clock would be released at 57; the count was 57, 55, 57,
+       58 and 57 over the last five layouts, following the vias into SRAM
+       pins that the router leaves out.
+     - The release bar is release 1.6's figures, and release 1.5's is the
+       aim, worked by net and pin: a pin whose via would land on a reserved
+       track takes a met4 jog to the next track where the macro leaves
+       room.
+     - Rule report and ``make rule-compare`` (``runs/cts-5.rst``)

@@ -582,17 +582,36 @@ since behind the read gate they spread along the macro's read edge.
 last edge before a stop samples the select high, after a reset too.
 
 In the tree an SRAM gate is no register gate. It stands beside the pin that
-it drives, outside the halo, and takes the place of a leaf buffer: its clock
-comes from the input net of the leaf buffer whose driver is nearest, and
-never from a net that drives registers, so the macro pin keeps the
-registers' depth. No delay buffer stands ahead of an SRAM gate, and the
-balance counts the macro pin behind a gate as a sink of its tap's branch.
-A gate farther than ``sram_clock_reach`` from that driver gets a buffer of
-its own beside the driver, on the same net. Its pin ends after the tap's
-registers whatever the balance does, so the balance leaves it out, or the
-tap's registers would end early and with them the records' port
-registers. The feeds of the gates are clock trunk nets, routed on met4 and
+it drives, outside the halo. A gate within ``sram_clock_reach`` (200 um) of
+a leaf buffer's driver takes the place of a leaf buffer: its clock comes
+from the input net of the leaf buffer whose driver is nearest, and never
+from a net that drives registers, so the macro pin keeps the registers'
+depth. No delay buffer stands ahead of such a gate, and the balance counts
+its macro pin as a sink of its tap's branch.
+
+A gate farther away has a branch of its own, which starts at a tap's level:
+a ``buf_16`` (``clock_sram_buffer``) beside the drop of the gate's band in
+its column, or the centre band's drop where the column has none, drives
+the feed down the channel to the gate. The branch carries no registers and
+is balanced like a tap, by delay buffers ahead of its buffer in the centre
+band, so none stands at the far end of a channel crossing. A crossing of a
+macro row is about 446 um of met4, which the kit's antenna ratio allows
+only on a ``buf_16`` input (371 um of met4 without a diode) or on a smaller
+cell with a diode, and the gate at the far end is guarded by the trunk's
+antenna mend. In release 1.7 six gates have such a branch (rec0 and rec1
+``clk0``, res0 ``clk0`` and ``clk1``, res1 ``clk1``, tmpl1 ``clk1``),
+with three or four ``clkbuf_2`` each at the tree stage
+(``runs/cts-5.rst``). Hung below a tap's leaf level, as in release 1.6,
+these pins ended 0.30 to 0.50 ns after the tap's registers at ss. Every
+macro clock pin is a sink of the balance, at the tree stage and on the
+routed tree. The feeds of all gates are clock trunk nets, routed on met4 and
 met5 by the trunk's own pass.
+
+The routed balance leaves a branch within ``clock_pad_steps`` (1.5) delay
+buffers under its target, about 0.30 to 0.40 ns at ss, so that the
+registers stay within the register budget of ``runs/cts-5.rst``: 0.50 ns of
+spread and 3.40 ns of insertion in the clock check at ss, under its limits
+of 0.6 and 3.5 ns.
 
 Register clock gating
 ~~~~~~~~~~~~~~~~~~~~~
