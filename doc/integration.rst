@@ -8,19 +8,21 @@ high, with eight SRAM macros inside. It runs on two clocks, ``clk`` at
 and the clock trunks are routed on met4 and met5. The chip routes over the
 block only on the reserved met4 tracks that cross it clear of the macros.
 
-The figures below are those of the layout of release 1.6, built and checked
-from a clean checkout in the release run signoff-16
-(``runs/release-1.6.rst``). Release 1.6 gates the clocks of the SRAM ports
-and of the idle register groups to recover power, and is a new layout with
-the same outline, pins, reserved tracks, macro places and power grid as
-releases 1.4 and 1.5, so it drops into the same slot of the chip. The
-boundary is unchanged: ``make dropin-check`` finds the outline, every pin
-and the open reserved tracks equal to release 1.5's abstract. It runs at
-either of two speed grades (see Speed grades). Each table names the run or
-the make target that gives its figures. The sign-off command passes on this
-layout at both grades, but the project's clock check and two rules of its
-rule report are open, so the block is not signed off against the
-requirements' exit criteria (see Not checked).
+The figures below are those of the layout of release 1.7, built and checked
+from a clean checkout in the release run signoff-17
+(``runs/release-1.7.rst``). Release 1.7 is a closure release of release
+1.6's netlist: the clock tree was built again so that every SRAM clock pin
+is balanced with the registers, setup repair aims at 0.35 ns at 10 ns, and
+the rule report was mended. It has the same outline, pins, reserved
+tracks, macro places and power grid as releases 1.4 to 1.6, so it drops
+into the same slot of the chip. The boundary is unchanged: ``make
+dropin-check`` finds the outline, every pin and the open reserved tracks
+equal to release 1.5's abstract. It runs at either of two speed grades (see
+Speed grades). Each table names the run or the make target that gives its
+figures. The sign-off command passes on this layout at both grades and the
+project's clock check passes, but two rules of its rule report are open, so
+the block is not signed off against the requirements' exit criteria (see
+Not checked).
 
 Speed grades
 ------------
@@ -48,7 +50,7 @@ the clock it gives ``clk``, and nothing in its floorplan: the abstract,
 timing models, spare list and pins are the same for both. The block's
 constraints take the period from ``CORE_PERIOD_NS``, and its functional
 bound on the ring crossings and on ``rst_n`` is one core period at each
-grade. Power at the workload is 95.7 mW at 80 MHz and 119.4 mW at
+grade. Power at the workload is 96.1 mW at 80 MHz and 120.0 mW at
 100 MHz (see Power).
 
 Views
@@ -74,7 +76,7 @@ not committed.
      - ``pfit.gds``
      - The final layout with the cells' and macros' own layouts merged in.
        Pin shapes are on the drawing datatype as well as the pin datatype.
-       DRC and LVS clean in release run signoff-16.
+       DRC and LVS clean in release run signoff-17.
    * - abstract
      - ``pfit.lef``
      - Pins, outline and obstructions, checked against the routed database
@@ -228,9 +230,12 @@ The widest such shape on this layout is 2.76 um (``make lef-check``).
 A track that meets an SRAM is closed over the whole height of the block. The
 SRAMs' own met4 obstruction blocks it anyway. A used SRAM pin on such a
 track is reached by a via set into the pin, whose met4 landing reaches
-0.005 um past the macro edge, so the routed block has 57 shapes of 54 nets
-on these closed tracks, each at most 0.01 um long (``make rule-report``,
-release 1.6; 55 of 53 in release 1.5, 57 of 56 in releases 1.3 and 1.4).
+0.005 um past the macro edge. Where the macro's met4 leaves room, the pin
+instead takes a met4 jog along the edge inside the macro to the next free
+track and its via there (16 of the 58 such pins), so the routed block has
+42 shapes of 42 nets on these closed tracks, each at most 0.01 um long
+(``make rule-report``, release 1.7; 57 of 54 in release 1.6, 55 of 53 in
+release 1.5).
 
 .. list-table:: Reserved met4 tracks open across the block (``make lef-check``)
    :header-rows: 1
@@ -300,24 +305,23 @@ Clocks
 clock has a trunk of its own. The ``clk`` trunk has 54 buffers and 30 taps
 over five columns, with a repeater on every spine wire over 600 um. The
 ``ring_clk`` trunk has a buffer in each of the five columns, driven from
-buffers beside the ``ring_clk`` pin, 13 buffers in all. Both trunks are
-routed first, alone, on met4 and met5, and no later route moves them.
-Before the signal nets are routed, the tree is balanced by taking out delay
-buffers (211 on this layout), measured on the whole design routed in a
-copy and extracted the same way as sign-off. The 39 register clock gates
-are copied for each tap region their registers lie in, 109 gates in all.
-Each of the 16 SRAM port gates stands beside its macro clock pin and takes
-a leaf buffer's place. Six of them lie far from every leaf level and have
-a buffer of their own, and their pins are the latest sinks of the tree at
-the slow corner. The timing models and the clock check use
-the final extraction.
+buffers below a root beside the ``ring_clk`` pin, 14 buffers in all. Both
+trunks are routed first, alone, on met4 and met5, and no later route moves
+them. Before the signal nets are routed, the tree is balanced by taking out
+and adding delay buffers, measured on the whole design routed in a copy and
+extracted the same way as sign-off. The 39 register clock gates are copied
+for each tap region their registers lie in, 109 gates in all. Each of the
+16 SRAM port gates stands beside its macro clock pin. Ten take a leaf
+buffer's place, and six that lie far from every leaf level have a branch of
+their own from the drop of their band, balanced with the registers. The
+timing models and the clock check use the final extraction.
 
 The port budgets of ``clk`` count from the mean arrival of ``clk`` at the
 block's registers, so the chip balances its tree against that insertion
 delay. The chip does not balance ``ring_clk``, and the ring ports count from
 the ``ring_clk`` pin.
 
-.. list-table:: Clock insertion and skew (``make handoff``, model sessions, release run signoff-16)
+.. list-table:: Clock insertion and skew (``make handoff``, model sessions, release run signoff-17)
    :header-rows: 1
 
    * - clock
@@ -329,38 +333,39 @@ the ``ring_clk`` pin.
    * - ``clk``
      - slow
      - 7,887 registers, 16 SRAM clock pins
-     - 2.440 to 3.698
-     - 2.845
-     - 1.001
+     - 2.576 to 3.238
+     - 2.889
+     - 0.391
    * - ``clk``
      - fast
      - 7,887 registers, 16 SRAM clock pins
-     - 0.922 to 1.342
-     - 1.048
-     - 0.323
+     - 0.930 to 1.196
+     - 1.063
+     - 0.168
    * - ``ring_clk``
      - slow
      - 1,061 registers
-     - 2.098 to 2.850
-     - 2.372
-     - 0.532
+     - 2.384 to 3.193
+     - 2.651
+     - 0.558
    * - ``ring_clk``
      - fast
      - 1,061 registers
-     - 0.752 to 1.018
-     - 0.855
-     - 0.187
+     - 0.872 to 1.152
+     - 0.971
+     - 0.188
 
 These figures count from an ideal edge at the clock pin, as the timing
 models do, and are the same at both grades. The block's own clock check
-drives ``clk`` through the constraints' ``clkbuf_4`` and reads 3.851 ns of
-insertion and 1.001 ns of skew at the slow corner, 1.394 and 0.323 ns at
+drives ``clk`` through the constraints' ``clkbuf_4`` and reads 3.397 ns of
+insertion and 0.391 ns of skew at the slow corner, 1.250 and 0.168 ns at
 the fast corner (``make clock-check``), against limits of 3.5 and 0.6 ns.
-Both miss at the slow corner on the pins behind the six far SRAM gates
-(``rec0`` ``clk0`` the latest). Sign-off's clock checks, the skew of the
-port registers and the clock slew, pass. The chip's tree must allow for
-the mean arrival above. The SRAMs' clock pin loads come from their
-typical-only view, so the ``clk`` figures are estimates.
+The 16 SRAM clock pins lie at 3.083 to 3.343 ns at the slow corner, inside
+the registers' 3.006 to 3.397 ns, and ``make clock-ways`` gives each pin's
+way from the port. Sign-off's clock checks, the skew of the port registers
+and the clock slew, pass. The chip's tree must allow for the mean arrival
+above. The SRAMs' clock pin loads come from their typical-only view, so the
+``clk`` figures are estimates.
 
 Port budgets
 ------------
@@ -510,13 +515,13 @@ the same in ns. At 100 MHz an input with the records' 5.0 ns outside delay
 reaches the pin 5.0 ns before the next edge, and an output with the events'
 5.6 ns budget must leave the pin by 4.4 ns after the edge, against 7.5 and
 6.9 ns at 80 MHz. The sign-off runs of both grades time every port at these
-budgets with 0.110 ns (100 MHz) and 2.610 ns (80 MHz) of worst setup slack in
+budgets with 0.336 ns (100 MHz) and 2.836 ns (80 MHz) of worst setup slack in
 ``func``. ``make model-check`` allows each setup,
 hold, early and late figure to differ from the routed block's by 1% of the
 figure or 5 ps, whichever is larger, and each pin load by 2%. It found every
 figure of the 343 ports within its tolerance, at most 5.0 ps (slow) and
 2.0 ps (fast) from the block's, and every pin load equal to the block's net
-load at that corner (release run signoff-16)::
+load at that corner (release run signoff-17)::
 
    model: slow model agrees with the routed block: 343 ports, timing within 5.0 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
    model: fast model agrees with the routed block: 343 ports, timing within 2.0 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
@@ -688,7 +693,7 @@ Repair put buffers and pairs of inverters into some links, and no link
 inverts. The chain trace, run by ``make handoff`` on the final database,
 follows every link from port to port and holds the order to the stitch list
 of the placement stage. A copy of the list with two flops swapped failed it
-on an earlier layout. In release run signoff-16 the scan shift test then
+on an earlier layout. In release run signoff-17 the scan shift test then
 ran 512 bits through every chain of ``build/pfit/handoff/pfit.v`` with no
 bit wrong. The chains hold the 8,932 registers, among them the 16 flags of
 the SRAM port gates. The 129 spare flops are scan flops outside the chains
@@ -754,9 +759,9 @@ prints the worst distance and the 95th percentile for each kind. It is part
 of the layout checks of ``make signoff``, and ``SPARE_REACH_UM`` sets the
 limit.
 
-On release 1.6's layout every kind lies within 125 um of every register,
-the worst 118.00 um (aoi21), with 95th percentiles of 92.6 to 98.2 um
-(``make spare-check``, release run signoff-16). Release 1.5 left one aoi21
+On release 1.7's layout every kind lies within 125 um of every register,
+the worst 116.35 um (tie), with 95th percentiles of 92.6 to 96.6 um
+(``make spare-check``, release run signoff-17). Release 1.5 left one aoi21
 128.36 um away; each centre row of groups now has one group more, a
 quarter step from the core edge that the shifted row left open, so there
 are 129 groups (``runs/closure-1.rst``).
@@ -823,19 +828,19 @@ Power
      - value
      - source
    * - power at the testbench workload, typical corner, 80 MHz
-     - 95.7 mW, of which 56.7 mW in the SRAMs at 6 mW each (estimate);
-       release 1.5: 129.5 mW
-     - release run signoff-16, ``signoff/pfit.toml``, check power
+     - 96.1 mW, of which 56.7 mW in the SRAMs at 6 mW each (estimate);
+       release 1.6: 95.7 mW
+     - release run signoff-17, ``signoff/pfit.toml``, check power
    * - power at the testbench workload, typical corner, 100 MHz
-     - 119.4 mW, of which 70.8 mW in the SRAMs at 7.5 mW each (estimate);
-       release 1.5: 161.7 mW
-     - release run signoff-16, ``signoff/pfit_100mhz.toml``, check power
+     - 120.0 mW, of which 70.8 mW in the SRAMs at 7.5 mW each (estimate);
+       release 1.6: 119.4 mW
+     - release run signoff-17, ``signoff/pfit_100mhz.toml``, check power
    * - static drop, fed at the met5 pins, worst rail, 80 MHz
-     - 0.28% (5.1 mV), against 3% (estimate)
-     - release run signoff-16, check ir
+     - 0.29% (5.1 mV), against 3% (estimate)
+     - release run signoff-17, check ir
    * - static drop, fed at the met5 pins, worst rail, 100 MHz
-     - 0.35% (6.3 mV), against 3% (estimate)
-     - release run signoff-16, check ir
+     - 0.36% (6.4 mV), against 3% (estimate)
+     - release run signoff-17, check ir
 
 The SRAMs have a typical view only. Each is counted at its Liberty power
 plus the limit's figure, so all these figures are estimates. Each SRAM
@@ -872,14 +877,17 @@ Not checked
 - No change has used the spare cells of this layout, so picking spares for a
   fix was not exercised here (``doc/plan.rst``, Metal-only ECO, for release
   1.4's ECO 2).
-- The rule report is handed over with two open items. 15 of 502 clock nets
-  above the leaf buffers have 42.5 um of wire below met4, all of it short
-  ways into trunk pins. 57 shapes of 54 nets, each at most 0.01 um long,
+- The rule report is handed over with two open items. 6 of 545 clock nets
+  above the leaf buffers have 16.6 um of wire below met4, all of it short
+  ways into trunk pins. 42 shapes of 42 nets, each at most 0.01 um long,
   lie on closed reserved tracks at SRAM pins (see Reserved tracks).
-- The clock check's insertion (3.851 ns against 3.5 ns) and skew
-  (1.001 ns against 0.6 ns) miss at the slow corner (see Clocks). ``make
-  signoff`` therefore ends in an error, although the sign-off command gives
-  SIGNOFF PASS at both grades in the release run.
+- ``make signoff`` ends in an error from the two rule-report rules,
+  although the sign-off command gives SIGNOFF PASS at both grades in the
+  release run.
+- The port timing table and the chain table keep the figures of release
+  1.6's release run and were not tabulated again for release 1.7; the
+  model check and the scan shift test ran on this layout
+  (``runs/release-1.7.rst``).
 - The power figures are those of the bench's workload only.
 - The block is not signed off against the requirements' exit criteria while
   these items stay open.

@@ -546,6 +546,51 @@ of its rows are at 10 ns.
      -
      - 0
      - 585,961
+   * - `A <cts-5.rst>`_, far SRAM gates on branches of their own
+     - 243f8a4, netlist 8300622a
+     - final
+     - 0.101 (ECO stage); 0.101 (sign-off, ss, 100 MHz)
+     - 0
+     - 0.115 (ECO stage)
+     -
+     - 0
+     -
+   * - `C <cts-5.rst>`_, pad steps 1.5, setup repair aimed at 0.35 ns
+     - 818a309, netlist 8300622a
+     - final
+     - 0.306 (ECO stage); 0.307 (sign-off, ss, 100 MHz)
+     - 0
+     - 0.113 (ECO stage)
+     -
+     - 0
+     -
+   * - `E <cts-5.rst>`_, trunk rows, ring root, routed setup repair, jogs
+     - d574d00, netlist 8300622a
+     - final; sign-off LVS found two trunk shorts
+     - 0.337 (ECO stage); 0.337 (sign-off, ss, 100 MHz)
+     - 0
+     - 0.113 (ECO stage)
+     - 87 edges over the adjusted capacity, all with free tracks
+     - 0 (trunk aside)
+     -
+   * - `I5 <cts-5.rst>`_, trunk route tries again, antenna mend to buf_16
+     - 9eb80e8, netlist 8300622a
+     - final
+     - 0.336 (ECO stage); 0.336 (sign-off, ss, 100 MHz)
+     - 0
+     - 0.111 (ECO stage); 0.111 (sign-off, ff)
+     - 87 edges over the adjusted capacity, all with free tracks
+     - 0
+     -
+   * - `signoff-17 <release-1.7.rst>`_
+     - eb1c0e6 from a clean checkout, netlist 8300622a
+     - make signoff: both grades sign-off pass (and the release bars); own checks miss on the rule report (two rules)
+     - 0.336 (100 MHz), 2.836 (80 MHz)
+     - 0
+     - 0.111
+     -
+     - 0
+     - 587,636
 
 Netlists are named by the first eight digits of their SHA-256. The place-1
 figures are from global placement, before any repair of slew and load.

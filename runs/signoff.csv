@@ -5,46 +5,46 @@ pfit,bench_lanes,4
 pfit,bench_single_pass_cycles,3343
 pfit,bench_single_pass_single_pulse_cycles,873
 pfit,bench_single_pulse_cycles,881
-pfit,cell_area_um2,585961
+pfit,cell_area_um2,587636
 pfit,core_area_um2,3.68e+06
 pfit,die_area_um2,3.76736e+06
 pfit,excepted_endpoints,7226
 pfit,exceptions,16
 pfit,four_pulse_pass_times,18.6602
-pfit,hold_slack_ns,0.06023
+pfit,hold_slack_ns,0.110886
 pfit,max_delays_ns,102.5
 pfit,period_ns,12.5
-pfit,power_mw,95.6588
-pfit,setup_slack_ns,2.61024
+pfit,power_mw,96.148
+pfit,setup_slack_ns,2.83614
 pfit,single_pass_pass_times,13.0586
 pfit,single_pass_single_pulse_pass_times,3.41016
 pfit,single_pulse_pass_times,3.44141
 pfit,synth_cells,34520
 pfit,timed_endpoints,40032
-pfit,wire_length_um,3.09391e+06
+pfit,wire_length_um,3.08663e+06
 pfit_100mhz,bench_cycles,52810
 pfit_100mhz,bench_four_pulse_cycles,4777
 pfit_100mhz,bench_lanes,4
 pfit_100mhz,bench_single_pass_cycles,3343
 pfit_100mhz,bench_single_pass_single_pulse_cycles,873
 pfit_100mhz,bench_single_pulse_cycles,881
-pfit_100mhz,cell_area_um2,585961
+pfit_100mhz,cell_area_um2,587636
 pfit_100mhz,core_area_um2,3.68e+06
 pfit_100mhz,die_area_um2,3.76736e+06
 pfit_100mhz,excepted_endpoints,7226
 pfit_100mhz,exceptions,16
 pfit_100mhz,four_pulse_pass_times,18.6602
-pfit_100mhz,hold_slack_ns,0.06023
+pfit_100mhz,hold_slack_ns,0.110886
 pfit_100mhz,max_delays_ns,100
 pfit_100mhz,period_ns,10
-pfit_100mhz,power_mw,119.403
-pfit_100mhz,setup_slack_ns,0.110247
+pfit_100mhz,power_mw,120.012
+pfit_100mhz,setup_slack_ns,0.336142
 pfit_100mhz,single_pass_pass_times,13.0586
 pfit_100mhz,single_pass_single_pulse_pass_times,3.41016
 pfit_100mhz,single_pulse_pass_times,3.44141
 pfit_100mhz,synth_cells,34520
 pfit_100mhz,timed_endpoints,40032
-pfit_100mhz,wire_length_um,3.09391e+06
+pfit_100mhz,wire_length_um,3.08663e+06
 pfit_eco2,bench_cycles,52656
 pfit_eco2,bench_four_pulse_cycles,4777
 pfit_eco2,bench_lanes,4
