@@ -26,7 +26,7 @@ report.
   beside the drop of their band and column driving the feed to the gate,
   balanced by delay buffers in the centre band; the ten near gates take a
   leaf buffer's place, as before. The routed balance leaves a branch at
-  most 1.25 delay buffers under its target (2 in release 1.6).
+  most 1.5 delay buffers under its target (2 in release 1.6).
 - Clock check at ss 3.397 ns of insertion and 0.391 ns of skew over every
   register and the 16 SRAM clock pins (release 1.6: 3.851 and 1.001 ns,
   limits 3.5 and 0.6), at ff 1.250 and 0.168 ns; the registers lie at 3.006
