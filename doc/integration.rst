@@ -427,7 +427,7 @@ other side of the edge. An output changes between the early and the late
 figure after the edge, into 10 fF. Each figure is the worst of the
 interface's ports.
 
-.. list-table:: Port timing at the pins (``make model-check``, release run signoff-16)
+.. list-table:: Port timing at the pins (``make model-check``, release run signoff-17)
    :header-rows: 1
 
    * - interface
@@ -438,76 +438,76 @@ interface's ports.
      - output late (ns)
    * - records
      - slow
-     - 0.095
-     - 2.033
-     - 4.639
-     - 5.251
+     - -0.090
+     - 2.170
+     - 4.864
+     - 5.520
    * - events
      - slow
-     - 0.363
-     - 1.732
-     - 3.828
-     - 6.216
+     - 0.344
+     - 1.752
+     - 3.783
+     - 5.658
    * - pass-through in
      - slow
-     - -0.574
-     - 2.427
+     - -0.857
+     - 2.126
      -
      -
    * - pass-through out
      - slow
      -
      -
-     - 3.731
-     - 4.596
+     - 3.639
+     - 4.366
    * - ring
      - slow
-     - 4.159
-     - -1.675
-     - 3.323
-     - 4.335
+     - 4.728
+     - -1.554
+     - 3.842
+     - 4.656
    * - scan
      - slow
-     - -0.401
-     - 2.107
-     - 3.531
-     - 4.535
+     - -0.708
+     - 2.180
+     - 3.612
+     - 4.775
    * - records
      - fast
-     - -0.146
-     - 0.808
-     - 1.660
-     - 1.849
+     - -0.199
+     - 0.850
+     - 1.727
+     - 1.945
    * - events
      - fast
-     - 0.079
-     - 0.679
-     - 1.355
-     - 2.176
+     - 0.081
+     - 0.678
+     - 1.339
+     - 2.005
    * - pass-through in
      - fast
-     - -0.320
-     - 0.920
+     - -0.430
+     - 0.831
      -
      -
    * - pass-through out
      - fast
      -
      -
-     - 1.346
-     - 1.640
+     - 1.313
+     - 1.554
    * - ring
      - fast
-     - 1.496
-     - -0.573
-     - 1.176
-     - 1.517
+     - 1.585
+     - -0.514
+     - 1.375
+     - 1.649
    * - scan
      - fast
-     - -0.207
-     - 0.803
-     - 1.278
-     - 1.581
+     - -0.328
+     - 0.824
+     - 1.305
+     - 1.684
 
 
 The models and these figures hold at both grades, since the budgets are
@@ -618,7 +618,7 @@ both clocks run at 25 MHz. ``scan_en`` enables every clock gate, and
 ``rst_n`` and ``ring_rst_n`` high itself. In functional mode both are 0. The
 SRAMs' content is not defined after scan.
 
-.. list-table:: Chains of the handed-over netlist (``make handoff``, chain trace, release run signoff-16)
+.. list-table:: Chains of the handed-over netlist (``make handoff``, chain trace, release run signoff-17)
    :header-rows: 1
    :widths: 8 14 14 10 8 23 23
 
@@ -772,7 +772,7 @@ trace and the scan shift test do not see them, though the test counts them
 (129). They stay out of the chains until an ECO uses them, and an ECO that
 stitches one into a chain changes the stitch list with it, as ECO 2 of
 release 1.4 did. They have no clock, so the timing models and the clock
-check do not count them. Every spare of release 1.6 is free.
+check do not count them. Every spare of release 1.7 is free (1,290 cells marked free in its spare list).
 
 ``make handoff`` writes the list of spare cells, ``pfit_spares.txt``, and a
 copy is committed as ``handoff/pfit_spares.txt``. It has one line per cell
@@ -884,10 +884,6 @@ Not checked
 - ``make signoff`` ends in an error from the two rule-report rules,
   although the sign-off command gives SIGNOFF PASS at both grades in the
   release run.
-- The port timing table and the chain table keep the figures of release
-  1.6's release run and were not tabulated again for release 1.7; the
-  model check and the scan shift test ran on this layout
-  (``runs/release-1.7.rst``).
 - The power figures are those of the bench's workload only.
 - The block is not signed off against the requirements' exit criteria while
   these items stay open.
