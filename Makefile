@@ -1,4 +1,19 @@
-BUILD = build/pfit
+# The outline to lay out: wide (the requirements' block) or square (the
+# derivative for a square slot). Each builds into its own folder.
+OUTLINE ?= wide
+OUTLINES := wide square
+LAYOUT_NAME_wide := pfit
+LAYOUT_NAME_square := pfit_square
+# arrangement A of the square's floorplan study
+LAYOUT_NAME_square_a := pfit_square_a
+LAYOUT_NAME := $(LAYOUT_NAME_$(OUTLINE))
+ifeq ($(LAYOUT_NAME),)
+$(error OUTLINE must be one of $(OUTLINES))
+endif
+BUILD = build/$(LAYOUT_NAME)
+# one netlist for both outlines, synthesized for the 100 MHz grade
+SYNTH_BUILD := build/pfit
+SYNTH_PERIOD_NS := 10.0
 # an ECO build names its patched copy here
 DESIGN ?= design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
@@ -15,19 +30,23 @@ SIGNOFF_CONFIG ?= signoff/pfit.toml
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
-NETLIST := $(BUILD)/synth/pfit.v
+NETLIST := $(SYNTH_BUILD)/synth/pfit.v
 FUNC_SDC := constraints/pfit_func.sdc
 SHIFT_SDC := constraints/pfit_shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/pfit_shared.sdc /opt/signoff/sdc.tcl
-FLOW_FILES := flow/settings.tcl flow/common.tcl flow/clock_trunk.tcl
+FLOW_FILES := flow/settings.tcl flow/outlines/$(OUTLINE).tcl flow/common.tcl flow/clock_trunk.tcl
 
-# The layout is built for the 100 MHz grade: the core clock's period in ns,
-# which both modes' constraints read. Sign-off sets it in each configuration.
-CORE_PERIOD_NS ?= 10.0
+# The wide layout is built for the 100 MHz grade and the square one for 80
+# MHz: the core clock's period in ns, which both modes' constraints read.
+# Sign-off sets it in each configuration.
+CORE_PERIOD_wide := 10.0
+CORE_PERIOD_square := 12.5
+CORE_PERIOD_square_a := 12.5
+CORE_PERIOD_NS ?= $(CORE_PERIOD_$(OUTLINE))
 export CORE_PERIOD_NS
 
 # The flow times shift paths too, so that they get hold repair.
-FLOW_ENV := CORE_PERIOD_NS=$(CORE_PERIOD_NS) BUILD=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) SCAN_EN_FREE=1 OPENROAD=$(OPENROAD) LAYOUT_COMMAND="$(PNR)"
+FLOW_ENV := OUTLINE=$(OUTLINE) CORE_PERIOD_NS=$(CORE_PERIOD_NS) BUILD=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) SCAN_EN_FREE=1 OPENROAD=$(OPENROAD) LAYOUT_COMMAND="$(PNR)"
 
 # run-time copies of the macros' views without their 0.04 ns pin limit,
 # which the SDC replaces
@@ -129,6 +148,15 @@ path-classes: $(BUILD)/$(CLASS_STAGE)/pfit.odb flow/path_classes.tcl flow/path_c
 		> $(BUILD)/$(CLASS_STAGE)/path_classes.log 2>&1 || { tail -20 $(BUILD)/$(CLASS_STAGE)/path_classes.log; exit 1; }
 	python3 flow/path_classes.py $(BUILD)/$(CLASS_STAGE)/classes "$(PATH_CLASSES)" | tee $(BUILD)/$(CLASS_STAGE)/classes.txt
 
+# nets that each band carries between the macros and the logic, by column,
+# from the floorplan's macro pins
+.PHONY: band-count
+band-count: $(BUILD)/floorplan/pfit.odb checks/band_count.tcl $(FLOW_FILES)
+	$(CHECK_ENV) COUNT_DEF=$(BUILD)/floorplan/pfit.def COUNT_REPORT=$(BUILD)/floorplan/band_count.txt \
+		$(PNR) checks/band_count.tcl > $(BUILD)/floorplan/band_count.log 2>&1 || { tail -20 $(BUILD)/floorplan/band_count.log; exit 1; }
+	grep -h '^count:' $(BUILD)/floorplan/band_count.log
+	cat $(BUILD)/floorplan/band_count.txt
+
 # floorplan and scan targets held to the placed design
 .PHONY: check
 check: $(BUILD)/place/check.pass
@@ -140,6 +168,18 @@ $(BUILD)/place/check.pass: $(BUILD)/place/pfit.odb checks/floorplan.tcl $(FLOW_F
 	grep -h '^check' $(BUILD)/place/check.log
 	touch $@
 
+# the outline, macros, keep-outs, reserved tracks and pins of the floorplan
+# alone, before scan and placement
+.PHONY: floorplan-check
+floorplan-check: $(BUILD)/floorplan/check.pass
+
+$(BUILD)/floorplan/check.pass: $(BUILD)/rules/pfit.odb checks/floorplan.tcl $(FLOW_FILES)
+	rm -f $@
+	$(FLOW_ENV) CHECK_DEF=$(BUILD)/rules/pfit.def CHECK_FLOORPLAN_ONLY=1 $(PNR) checks/floorplan.tcl \
+		> $(BUILD)/floorplan/check.log 2>&1 || { tail -30 $(BUILD)/floorplan/check.log; exit 1; }
+	grep -h '^check' $(BUILD)/floorplan/check.log
+	touch $@
+
 .PHONY: ci-flow
 ci-flow: $(NETLIST) place sdc-check check spares
 
@@ -148,6 +188,7 @@ ci-flow: $(NETLIST) place sdc-check check spares
 # a fresh timer session, and the proofs behind the mutant survivors
 .PHONY: ci
 ci: ci-function ci-flow
+	$(MAKE) band-count floorplan-check OUTLINE=square
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/pfit.v
 	$(MAKE) early
 	$(MAKE) handoff-sdc-check
@@ -202,7 +243,7 @@ $(BUILD)/final/pfit.gds: $(BUILD)/final/pfit.odb flow/gds.py $(MACRO_LEFS)
 # layout checks on the final database: the rule report, clock skew and
 # insertion in both modes at both corners, on sign-off's parasitics when they
 # are newer than the layout, and the reach of the spare cells
-CHECK_ENV := CORE_PERIOD_NS=$(CORE_PERIOD_NS) BUILD=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OPENROAD=$(OPENROAD)
+CHECK_ENV := OUTLINE=$(OUTLINE) CORE_PERIOD_NS=$(CORE_PERIOD_NS) BUILD=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OPENROAD=$(OPENROAD)
 SIGNOFF_OUT ?= build/signoff/pfit
 SPEF_slow := $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
 SPEF_fast := $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
@@ -517,18 +558,37 @@ net-picture:
 	test -s $(NET_PICTURE)
 	cat $(basename $(NET_PICTURE)).txt
 
-# Sign-off: every stage to GDS and the views, the sign-off command at both
-# speed grades on the one layout, then the layout checks against release
-# 1.5's rule report and abstract, and the verification checks. Each part
+# Sign-off: both layouts, each through every stage to GDS and its views,
+# the sign-off command on each of its configurations, then its layout
+# checks against the rule report of the release before, the wide layout's
+# abstract against release 1.5's, and the verification checks. Each part
 # runs even when one before it failed, and the target fails if any did.
-SIGNOFF_GRADES := signoff/pfit_100mhz.toml signoff/pfit.toml
+SIGNOFF_CONFIGS_wide := signoff/pfit_100mhz.toml signoff/pfit.toml
+SIGNOFF_CONFIGS_square := signoff/pfit_square.toml
 RELEASE_BEFORE := handoff/release-1.5
+RULE_BASE_wide := $(RELEASE_BEFORE)/rule_report.txt
+RULE_BASE_square := handoff/release-1.7/rule_report.txt
 
-.PHONY: signoff
-signoff: gds handoff
-	rc=0; for config in $(SIGNOFF_GRADES); do $(SIGNOFF) run $$config $(SIGNOFF_FLAGS) || rc=1; done; \
-	$(MAKE) --no-print-directory layout-checks RULE_BASE=$(RELEASE_BEFORE)/rule_report.txt || rc=1; \
-	$(MAKE) --no-print-directory dropin-check || rc=1; \
+# The netlist is built once, then both layouts side by side, each with its
+# own threads; the sign-off runs go one at a time for their memory.
+.PHONY: signoff signoff-layout layouts $(addprefix layout-,$(OUTLINES))
+signoff: $(NETLIST)
+	rc=0; $(MAKE) --no-print-directory -j $(words $(OUTLINES)) layouts || rc=1; \
+	for outline in $(OUTLINES); do \
+		$(MAKE) --no-print-directory signoff-layout OUTLINE=$$outline || rc=1; \
+	done; exit $$rc
+
+layouts: $(addprefix layout-,$(OUTLINES))
+
+$(addprefix layout-,$(OUTLINES)): layout-%:
+	$(MAKE) --no-print-directory OUTLINE=$* -o $(NETLIST) -o $(SYNTH_DIR)/inputs.sha256 gds handoff \
+		> build/layout-$*.log 2>&1 || { tail -30 build/layout-$*.log; exit 1; }
+	@grep -h '^\(final\|views\|model\|lef\|trial\|scan\):' build/layout-$*.log || true
+
+signoff-layout: gds handoff
+	rc=0; for config in $(SIGNOFF_CONFIGS_$(OUTLINE)); do $(SIGNOFF) run $$config $(SIGNOFF_FLAGS) || rc=1; done; \
+	$(MAKE) --no-print-directory layout-checks RULE_BASE=$(RULE_BASE_$(OUTLINE)) || rc=1; \
+	$(if $(filter wide,$(OUTLINE)),$(MAKE) --no-print-directory dropin-check || rc=1;) \
 	$(MAKE) --no-print-directory own-checks || rc=1; \
 	exit $$rc
 

@@ -54,7 +54,7 @@ $(SCAN_DIR)/pass: $(SCAN_DIR)/inputs.sha256
 XCHECK_BENCH := tb/xcheck/reset_x_tb.sv
 XCHECK_STAGES := rtl synth $(SCAN_STAGE)
 XCHECK_SOURCES_rtl := $(RTL_FILES)
-XCHECK_SOURCES_synth := $(BUILD)/synth/pfit.v
+XCHECK_SOURCES_synth := $(NETLIST)
 XCHECK_SOURCES_$(SCAN_STAGE) := $(SCAN_NETLIST)
 
 .PHONY: reset-x

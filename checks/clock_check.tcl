@@ -177,22 +177,30 @@ foreach {interface patterns} $port_interfaces {
     }
   }
   set pins [lsort -unique -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $pins]
-  set clocked {}
+  # Each clock of an interface counts apart, since a port's budget counts
+  # from the mean arrival of its own clock (scan chain 7 and the ring ports
+  # are on the ring clock).
+  set by_clock {}
   foreach pin $pins {
-    if {[get_property $pin arrival_max_rise] ne ""} {
-      lappend clocked $pin
+    if {[get_property $pin arrival_max_rise] eq ""} {
+      continue
     }
+    set clocks [lsort [lmap clock [get_property $pin clocks] {get_full_name $clock}]]
+    dict lappend by_clock [join $clocks ,] $pin
   }
-  if {[llength $clocked] == 0} {
+  if {[dict size $by_clock] == 0} {
     say "clock: $mode $corner, $interface reaches no clocked register"
     continue
   }
-  lassign [arrivals $clocked] early late
-  set spread [spread $early $late]
-  say [format "clock: %s %s, %s, %d registers, skew %.3f ns" $mode $corner $interface [llength $clocked] $spread]
-  if {$spread > $clock_skew_limit} {
-    say [format "miss: %s skew %.3f ns over %.3f ns" $interface $spread $clock_skew_limit]
-    incr misses
+  dict for {clock clocked} $by_clock {
+    set name [expr {[dict size $by_clock] > 1 ? "$interface on $clock" : $interface}]
+    lassign [arrivals $clocked] early late
+    set spread [spread $early $late]
+    say [format "clock: %s %s, %s, %d registers, skew %.3f ns" $mode $corner $name [llength $clocked] $spread]
+    if {$spread > $clock_skew_limit} {
+      say [format "miss: %s skew %.3f ns over %.3f ns" $name $spread $clock_skew_limit]
+      incr misses
+    }
   }
 }
 

@@ -75,21 +75,26 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   }
 }
+# The floorplan alone has neither scan flops nor taps, so its utilization
+# is only reported, and the chains are left to the placed design's check.
+set placed [expr {![info exists ::env(CHECK_FLOORPLAN_ONLY)]}]
 set utilization [expr {100 * $cell_area / ($rows_area - $blocked)}]
-if {$utilization < $utilization_min || $utilization > $utilization_max} {
+if {$placed && ($utilization < $utilization_min || $utilization > $utilization_max)} {
   miss [format "utilization %.1f%% lies outside %.0f%% to %.0f%%" $utilization $utilization_min $utilization_max]
 }
-puts [format "check: utilization %.1f%%, core %.2f x %.2f um, aspect ratio %.2f" \
-  $utilization [um [$core dx]] [um [$core dy]] $ratio]
+puts [format "check: utilization %.1f%%%s, core %.2f x %.2f um, aspect ratio %.2f" \
+  $utilization [expr {$placed ? "" : " before scan and taps, not judged"}] [um [$core dx]] [um [$core dy]] $ratio]
 
 # macros: rows and orientations as planned
 set macros [find_macros]
-set south_top 0
-set north_bottom [$core yMax]
-foreach row [list $south_row $north_row] orient [list $south_orient $north_orient] {
+set below [$core yMin]
+foreach row [macro_row_positions] {
   set previous ""
+  set bottom [$core yMax]
+  set top [$core yMin]
   foreach position $row {
     set inst [dict get $macros $position]
+    set orient [macro_orientation $position]
     if {[$inst getOrient] ne $orient} {
       miss "$position ([$inst getName]) stands in [$inst getOrient], not $orient"
     }
@@ -97,16 +102,14 @@ foreach row [list $south_row $north_row] orient [list $south_orient $north_orien
     if {$previous ne "" && [$box xMin] <= [[[dict get $macros $previous] getBBox] xMax]} {
       miss "$position is not east of $previous"
     }
-    if {$orient eq $south_orient} {
-      set south_top [expr {max($south_top, [$box yMax])}]
-    } else {
-      set north_bottom [expr {min($north_bottom, [$box yMin])}]
-    }
+    set bottom [expr {min($bottom, [$box yMin])}]
+    set top [expr {max($top, [$box yMax])}]
     set previous $position
   }
-}
-if {$south_top >= $north_bottom} {
-  miss "the macro rows overlap"
+  if {$bottom <= $below} {
+    miss "the macro row of [lindex $row 0] overlaps the row below it"
+  }
+  set below $top
 }
 
 # keep-outs: halos, channel blockages and reserved tracks
@@ -122,25 +125,25 @@ foreach inst [dict values $macros] {
     }
   }
 }
-foreach row [list $south_row $north_row] {
-  set edges [list [$core xMin]]
-  foreach position $row {
-    set box [[dict get $macros $position] getBBox]
-    lappend edges [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]
-  }
-  lappend edges [$core xMax]
-  set box [[dict get $macros [lindex $row 0]] getBBox]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach {x0 x1} $edges {
-    set covered 0
-    foreach area $soft {
-      if {[$area xMin] <= $x0 && [$area xMax] >= $x1 && [$area yMin] <= $y && [$area yMax] >= $y} {
-        set covered 1
+foreach boxes [macro_row_boxes $macros] {
+  set y [expr {([lindex $boxes 0 2] + [lindex $boxes 0 3]) / 2}]
+  set gap 0
+  foreach span [row_gaps $boxes] {
+    lassign $span x0 x1
+    set x0 [expr {$gap == 0 ? $x0 : $x0 + $halo}]
+    set x1 [expr {$gap == [llength $boxes] ? $x1 : $x1 - $halo}]
+    if {$gap in $blocked_gaps && $x1 > $x0} {
+      set covered 0
+      foreach area $soft {
+        if {[$area xMin] <= $x0 && [$area xMax] >= $x1 && [$area yMin] <= $y && [$area yMax] >= $y} {
+          set covered 1
+        }
+      }
+      if {!$covered} {
+        miss [format "no soft blockage over the gap from %.2f to %.2f um" [um $x0] [um $x1]]
       }
     }
-    if {!$covered} {
-      miss [format "no soft blockage over the channel from %.2f to %.2f um" [um $x0] [um $x1]]
-    }
+    incr gap
   }
 }
 
@@ -273,94 +276,96 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# scan chains: from each scan input through scan data pins to its scan output
-proc through_buffers {net} {
-  set driver [$net getFirstOutput]
-  while {$driver ne "NULL"} {
-    set cell [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]]
-    if {$cell eq "" || ![get_property $cell is_buffer]} {
-      return $driver
-    }
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
+if {$placed} {
+  # scan chains: from each scan input through scan data pins to its scan output
+  proc through_buffers {net} {
     set driver [$net getFirstOutput]
-  }
-  return $net
-}
-set roles {}
-set flops {}
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {![dict exists $roles $name]} {
-    set cell [get_lib_cells -quiet */$name]
-    dict set roles $name [expr {$cell eq "" ? {} : [scan_pin_roles $cell]}]
-  }
-  set role [dict get $roles $name]
-  if {[dict size $role] == 2} {
-    set data [[[$inst findITerm [dict get $role test_scan_in]] getNet] getName]
-    dict set flops $data [list $inst [dict get $role test_scan_in] [dict get $role test_scan_enable]]
-  }
-}
-set by_source {}
-dict for {net entry} $flops {
-  set source [through_buffers [$block findNet $net]]
-  set key [expr {[string match *dbITerm* $source] ? [[$source getInst] getName] : "port:[[lindex [$source getBTerms] 0] getName]"}]
-  dict lappend by_source $key [lindex $entry 0]
-}
-set enable [[$block findBTerm $scan_enable] getNet]
-set visited 0
-set lengths {}
-set sync_pattern "(^|\[./\])([join $sync_first_stage |])(\[\$\\\[\]|$)"
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set key "port:scan_in\[$chain\]"
-  set clock [expr {$chain == $ring_chain ? $ring_clock : $core_clock}]
-  set length 0
-  set last ""
-  while {[dict exists $by_source $key]} {
-    set next [dict get $by_source $key]
-    if {[llength $next] != 1} {
-      miss "chain $chain forks after $key"
-      break
-    }
-    set flop [lindex $next 0]
-    set role [dict get $roles [[$flop getMaster] getName]]
-    foreach iterm [$flop getITerms] {
-      if {[$iterm isClocked] && [lindex [clock_source $iterm] 0] ne $clock} {
-        miss "chain $chain holds [$flop getName] on [lindex [clock_source $iterm] 0]"
+    while {$driver ne "NULL"} {
+      set cell [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]]
+      if {$cell eq "" || ![get_property $cell is_buffer]} {
+        return $driver
       }
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      set driver [$net getFirstOutput]
     }
-    set shift [[$flop findITerm [dict get $role test_scan_enable]] getNet]
-    set root [through_buffers $shift]
-    if {[string match *dbITerm* $root] || [$root getName] ne [$enable getName]} {
-      miss "[$flop getName] shifts on [$shift getName], not on $scan_enable"
+    return $net
+  }
+  set roles {}
+  set flops {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $roles $name]} {
+      set cell [get_lib_cells -quiet */$name]
+      dict set roles $name [expr {$cell eq "" ? {} : [scan_pin_roles $cell]}]
     }
-    incr length
-    set last $flop
-    set key [$flop getName]
+    set role [dict get $roles $name]
+    if {[dict size $role] == 2} {
+      set data [[[$inst findITerm [dict get $role test_scan_in]] getNet] getName]
+      dict set flops $data [list $inst [dict get $role test_scan_in] [dict get $role test_scan_enable]]
+    }
   }
-  set output [through_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet]]
-  if {$last eq "" || ![string match *dbITerm* $output] || [$output getInst] ne $last} {
-    miss "chain $chain does not end on scan_out\[$chain\]"
-  } elseif {[regexp $sync_pattern [$last getName]]} {
-    miss "chain $chain ends on the synchronizer stage [$last getName]"
+  set by_source {}
+  dict for {net entry} $flops {
+    set source [through_buffers [$block findNet $net]]
+    set key [expr {[string match *dbITerm* $source] ? [[$source getInst] getName] : "port:[[lindex [$source getBTerms] 0] getName]"}]
+    dict lappend by_source $key [lindex $entry 0]
   }
-  lappend lengths $length
-  incr visited $length
+  set enable [[$block findBTerm $scan_enable] getNet]
+  set visited 0
+  set lengths {}
+  set sync_pattern "(^|\[./\])([join $sync_first_stage |])(\[\$\\\[\]|$)"
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set key "port:scan_in\[$chain\]"
+    set clock [expr {$chain == $ring_chain ? $ring_clock : $core_clock}]
+    set length 0
+    set last ""
+    while {[dict exists $by_source $key]} {
+      set next [dict get $by_source $key]
+      if {[llength $next] != 1} {
+        miss "chain $chain forks after $key"
+        break
+      }
+      set flop [lindex $next 0]
+      set role [dict get $roles [[$flop getMaster] getName]]
+      foreach iterm [$flop getITerms] {
+        if {[$iterm isClocked] && [lindex [clock_source $iterm] 0] ne $clock} {
+          miss "chain $chain holds [$flop getName] on [lindex [clock_source $iterm] 0]"
+        }
+      }
+      set shift [[$flop findITerm [dict get $role test_scan_enable]] getNet]
+      set root [through_buffers $shift]
+      if {[string match *dbITerm* $root] || [$root getName] ne [$enable getName]} {
+        miss "[$flop getName] shifts on [$shift getName], not on $scan_enable"
+      }
+      incr length
+      set last $flop
+      set key [$flop getName]
+    }
+    set output [through_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+    if {$last eq "" || ![string match *dbITerm* $output] || [$output getInst] ne $last} {
+      miss "chain $chain does not end on scan_out\[$chain\]"
+    } elseif {[regexp $sync_pattern [$last getName]]} {
+      miss "chain $chain ends on the synchronizer stage [$last getName]"
+    }
+    lappend lengths $length
+    incr visited $length
+  }
+  if {$visited != [dict size $flops]} {
+    miss "[expr {[dict size $flops] - $visited}] of [dict size $flops] scan flops are on no chain"
+  }
+  set core_lengths [lreplace $lengths $ring_chain $ring_chain]
+  if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+    miss "core chains are not balanced: $core_lengths"
+  }
+  puts "check: [llength $lengths] chains of [join $lengths {, }] flops"
 }
-if {$visited != [dict size $flops]} {
-  miss "[expr {[dict size $flops] - $visited}] of [dict size $flops] scan flops are on no chain"
-}
-set core_lengths [lreplace $lengths $ring_chain $ring_chain]
-if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
-  miss "core chains are not balanced: $core_lengths"
-}
-puts "check: [llength $lengths] chains of [join $lengths {, }] flops"
 
 if {$misses} {
   puts "check: $misses misses"
   exit 1
 }
-puts "check: floorplan and scan targets met"
+puts [expr {$placed ? "check: floorplan and scan targets met" : "check: floorplan targets met, chains left to the placed design"}]

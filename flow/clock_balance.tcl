@@ -63,7 +63,7 @@ proc trim_clock_delays {} {
       set inst [$driver getInst]
       if {[string match clock_delay* [$inst getName]]} {
         lappend chain $inst
-      } elseif {[llength $chain] || [regexp {^clock_(drop|spine|root)} [$inst getName]]} {
+      } elseif {[llength $chain] || [regexp {^clock_(drop|side|spine|root)} [$inst getName]]} {
         break
       } else {
         set root [$inst getName]

@@ -56,6 +56,66 @@ proc find_macros {} {
   return $found
 }
 
+# the outline's macro rows as lists of positions, from south to north
+proc macro_row_positions {} {
+  lmap row $::macro_rows {lmap entry [lrange $row 1 end] {lindex [split $entry :] 0}}
+}
+
+proc macro_orientation {position} {
+  foreach row $::macro_rows {
+    foreach entry [lrange $row 1 end] {
+      lassign [split $entry :] name orient
+      if {$name eq $position} {
+        return [expr {$orient eq "" ? [lindex $row 0] : $orient}]
+      }
+    }
+  }
+  error "position $position is in no macro row"
+}
+
+# a macro's read port lies on its north edge upright and on its south edge
+# when mirrored in x
+proc reads_north {orient} {
+  expr {$orient in {R0 MY}}
+}
+
+# each row's macro boxes as {xMin xMax yMin yMax}, from west to east
+proc macro_row_boxes {macros} {
+  lmap row [macro_row_positions] {
+    lsort -integer -index 0 [lmap position $row {
+      set box [[dict get $macros $position] getBBox]
+      list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
+    }]
+  }
+}
+
+# bands below, between and above the rows as {yMin yMax}, halos inside
+proc band_spans {macros} {
+  set core [[ord::get_db_block] getCoreArea]
+  set bottom [$core yMin]
+  set spans {}
+  foreach boxes [macro_row_boxes $macros] {
+    lappend spans [list $bottom [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]]
+    set bottom [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  }
+  lappend spans [list $bottom [$core yMax]]
+  return $spans
+}
+
+# gaps of a row as {xMin xMax}: the west end strip, the channels between
+# the macros and the east end strip
+proc row_gaps {boxes} {
+  set core [[ord::get_db_block] getCoreArea]
+  set gaps {}
+  set left [$core xMin]
+  foreach box $boxes {
+    lappend gaps [list $left [lindex $box 0]]
+    set left [lindex $box 1]
+  }
+  lappend gaps [list $left [$core xMax]]
+  return $gaps
+}
+
 # x of every reserved track in the die, from the technology's track grid
 proc reserved_tracks {} {
   set layer [[ord::get_db_tech] findLayer $::reserved_layer]

@@ -10,34 +10,27 @@ set dir [stage_dir cts]
 # columns: the end strips and the channels between the macros of the south row
 set macros [find_macros]
 set core [$block getCoreArea]
-set south_boxes [lsort -integer -index 0 [lmap position $south_row {
-  set box [[dict get $macros $position] getBBox]
-  list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
-}]]
-set north_boxes [lmap position $north_row {
-  set box [[dict get $macros $position] getBBox]
-  list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
-}]
-set columns [list [expr {([$core xMin] + [lindex $south_boxes 0 0]) / 2}]]
-for {set i 1} {$i < [llength $south_boxes]} {incr i} {
-  lappend columns [expr {([lindex $south_boxes [expr {$i - 1}] 1] + [lindex $south_boxes $i 0]) / 2}]
-}
-lappend columns [expr {([lindex $south_boxes end 1] + [$core xMax]) / 2}]
+set row_boxes [macro_row_boxes $macros]
+set columns [lmap gap [row_gaps [lindex $row_boxes 0]] {expr {([lindex $gap 0] + [lindex $gap 1]) / 2}}]
 
-# bands: south of the south row, between the rows, north of the north row
-set south_bottom [tcl::mathfunc::min {*}[lmap box $south_boxes {lindex $box 2}]]
-set south_top [tcl::mathfunc::max {*}[lmap box $south_boxes {lindex $box 3}]]
-set north_bottom [tcl::mathfunc::min {*}[lmap box $north_boxes {lindex $box 2}]]
-set north_top [tcl::mathfunc::max {*}[lmap box $north_boxes {lindex $box 3}]]
-set band_y [dict create \
-  south [expr {([$core yMin] + $south_bottom) / 2}] \
-  centre [expr {($south_top + $north_bottom) / 2}] \
-  north [expr {($north_top + [$core yMax]) / 2}]]
-set band_split [list [expr {($south_bottom + $south_top) / 2}] [expr {($north_bottom + $north_top) / 2}]]
+# bands: below, between and above the rows, split at the rows' middles
+set band_y {}
+foreach name $band_names span [band_spans $macros] {
+  dict set band_y $name [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+}
+set band_split [lmap boxes $row_boxes {
+  expr {([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]] + [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]) / 2}
+}]
 
 proc band_of {y} {
-  lassign $::band_split low high
-  expr {$y < $low ? "south" : ($y > $high ? "north" : "centre")}
+  set index 0
+  foreach split $::band_split {
+    if {$index == 0 ? $y < $split : $y <= $split} {
+      break
+    }
+    incr index
+  }
+  lindex $::band_names $index
 }
 
 proc nearest_column {x} {
@@ -251,12 +244,22 @@ dict for {key pins} $groups {
   }
 }
 
-# Drops: buffers on the spine at each column, one for each band, feed the
-# taps and gates of that band, through the channel on met4 for the outer bands.
+# Drops: buffers on the spine, one for each band in each column, feed the
+# taps and gates of that band in that column. Along a band the drops stand
+# where the spine meets each column, and their wires run down the channels on
+# met4; up a channel they stand where the spine meets each band, and their
+# wires run along the band on met5.
+lassign $clock_spine spine_kind spine_index
+if {$spine_kind eq "band"} {
+  set spine_band [lindex $band_names $spine_index]
+  set spine_y [dict get $band_y $spine_band]
+} else {
+  set spine_column [expr {$spine_index + 1}]
+  set spine_x [lindex $columns $spine_column]
+}
 set drop_buffers {}
-set drop_columns {}
+set drop_groups {}
 set drop_of {}
-set spine_y [dict get $band_y centre]
 set roots_by_drop {}
 foreach column [lsort -integer [dict keys $tap_buffers]] {
   set members [dict get $tap_buffers $column]
@@ -277,35 +280,76 @@ dict for {key members} $roots_by_drop {
       lappend loads [sta::db_to_sta_pin [input_of $member]]
     }
   }
+  if {$spine_kind eq "band"} {
+    set place [list [lindex $columns $column] $spine_y]
+    set group $column
+  } else {
+    set place [list $spine_x [dict get $band_y $band]]
+    set group $band
+  }
   set buffer [insert_buffer -buffer_cell $clock_trunk_buffer -load_pins $loads -load_pins_on_diff_nets \
-    -location [list [um [lindex $columns $column]] [um $spine_y]] -buffer_name clock_drop_${band}_$column \
+    -location [lmap value $place {um $value}] -buffer_name clock_drop_${band}_$column \
     -net_name clock_drop_${band}_$column]
   lappend drop_buffers [db_inst $buffer]
-  dict lappend drop_columns $column [db_inst $buffer]
+  dict lappend drop_groups $group [db_inst $buffer]
   dict set drop_of $key [db_inst $buffer]
+
+  # Up a channel, the drop of an end column stands on the spine while its
+  # loads lie along the band toward the die's edge, and its wire missed the
+  # slew limit at 800 um. A buffer at the loads' middle takes them over, one
+  # stage more on a branch that the balance pads anyway.
+  if {$spine_kind eq "channel" && $column != $spine_column} {
+    set middle_x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex [centre $member] 0}]] / double([llength $members]))}]
+    if {abs($middle_x - $spine_x) > [dbu $clock_side_reach]} {
+      set side [insert_buffer -buffer_cell $clock_trunk_buffer -load_pins $loads -load_pins_on_diff_nets \
+        -location [list [um $middle_x] [um [dict get $band_y $band]]] -buffer_name clock_side_${band}_$column \
+        -net_name clock_side_${band}_$column]
+      lappend drop_buffers [db_inst $side]
+    }
+  }
 }
 
-# Spine along the centre band on met5: from the clock channel one buffer for
-# each column drives its own wire to that column's drop, since one net along
-# the whole band is too slow at the ends.
-set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-set clock_column [nearest_column $middle]
-set trunk_x [lindex $columns $clock_column]
+# Spine: from where it meets the channel or band nearest the middle of the
+# die, one buffer for each column (or band) drives its own wire to that
+# column's (or band's) drops, since one net along the whole spine is too
+# slow at the ends.
+if {$spine_kind eq "band"} {
+  set clock_column [nearest_column [expr {([$core xMin] + [$core xMax]) / 2}]]
+  set trunk_place [list [lindex $columns $clock_column] $spine_y]
+} else {
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set clock_band [lindex $band_names 0]
+  dict for {name y} $band_y {
+    if {abs($y - $middle) < abs([dict get $band_y $clock_band] - $middle)} {
+      set clock_band $name
+    }
+  }
+  set trunk_place [list $spine_x [dict get $band_y $clock_band]]
+}
+lassign $trunk_place trunk_x trunk_y
 set spine_buffers {}
 set spine_roots {}
-dict for {column drops} $drop_columns {
+dict for {group drops} $drop_groups {
   set loads [lmap drop $drops {sta::db_to_sta_pin [input_of $drop]}]
-  set x [lindex $columns $column]
+  if {$spine_kind eq "band"} {
+    set far [list [lindex $columns $group] $spine_y]
+    set root_place [list $trunk_x [expr {$spine_y + [dbu 10.0]}]]
+  } else {
+    set far [list $spine_x [dict get $band_y $group]]
+    set root_place [list [expr {$spine_x + [dbu 10.0]}] $trunk_y]
+  }
   # a repeater halfway along the longer spine wires keeps their slew in bounds
-  if {abs($x - $trunk_x) > [dbu $clock_repeater_distance]} {
+  set length [expr {abs([lindex $far 0] - $trunk_x) + abs([lindex $far 1] - $trunk_y)}]
+  if {$length > [dbu $clock_repeater_distance]} {
+    set halfway [list [expr {([lindex $far 0] + $trunk_x) / 2}] [expr {([lindex $far 1] + $trunk_y) / 2}]]
     set repeater [insert_buffer -buffer_cell $clock_trunk_buffer -load_pins $loads -load_pins_on_diff_nets \
-      -location [list [um [expr {($x + $trunk_x) / 2}]] [um $spine_y]] -buffer_name clock_spine_repeater \
+      -location [lmap value $halfway {um $value}] -buffer_name clock_spine_repeater \
       -net_name clock_spine_repeater]
     lappend spine_buffers [db_inst $repeater]
     set loads [list [sta::db_to_sta_pin [input_of [db_inst $repeater]]]]
   }
   set buffer [insert_buffer -buffer_cell $clock_trunk_buffer -load_pins $loads -load_pins_on_diff_nets \
-    -location [list [um $trunk_x] [um [expr {$spine_y + [dbu 10.0]}]]] -buffer_name clock_spine -net_name clock_spine]
+    -location [lmap value $root_place {um $value}] -buffer_name clock_spine -net_name clock_spine]
   lappend spine_buffers [db_inst $buffer]
   lappend spine_roots [db_inst $buffer]
 }
@@ -318,7 +362,7 @@ set root [insert_buffer -buffer_cell $clock_root_buffer \
   -buffer_name clock_root -net_name clock_trunk]
 
 set trunk_cells [concat [list [db_inst $root]] $spine_buffers $drop_buffers [concat {*}[dict values $tap_buffers]]]
-puts "cts: $core_clock trunk of [llength $trunk_cells] buffers, $tap_count taps over [llength $columns] columns"
+puts "cts: $core_clock trunk of [llength $trunk_cells] buffers, $tap_count taps over [llength $columns] columns and [dict size $band_y] bands"
 
 # leaf trees under the taps and the gates, and the ring clock's own tree
 set branch_roots {}
@@ -364,7 +408,7 @@ foreach root $ring_roots {
 set ring_pin [[lindex [[$block findBTerm $ring_clock] getBPins] 0] getBBox]
 set ring_x [expr {([$ring_pin xMin] + [$ring_pin xMax]) / 2}]
 set ring_root_y [expr {[$core yMax] - [dbu 5.0]}]
-set ring_trunk_y [dict get $band_y north]
+set ring_trunk_y [dict get $band_y [lindex $band_names end]]
 set ring_buffers {}
 # The column wires' drivers stand one above the other below the pin. Put in
 # one place, legalizing spread them 74 um along the crowded north edge, and
@@ -581,7 +625,14 @@ foreach iterm $far_macro_pins {
   set column [nearest_column $x]
   set band [band_of $y]
   if {![dict exists $drop_of "$column $band"]} {
-    set band centre
+    if {$spine_kind eq "band"} {
+      set band $spine_band
+    } else {
+      set column $spine_column
+    }
+  }
+  if {![dict exists $drop_of "$column $band"]} {
+    error "no drop serves [$inst getName] in column $column, band $band"
   }
   set drop [dict get $drop_of "$column $band"]
   set feed [output_net $drop]

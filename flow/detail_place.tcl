@@ -275,34 +275,38 @@ set_global_routing_layer_adjustment $signal_layers $trial_route_adjustment
 file delete $dir/congestion.rpt
 global_route -congestion_report_file $dir/congestion.rpt -allow_congestion -verbose
 
-set rows {}
-foreach inst [dict values [find_macros]] {
-  lappend rows [list [$inst getBBox] [expr {[$inst getOrient] eq $south_orient ? "south" : "north"}]]
+# regions: the bands, the gaps beside each macro row, and the macros
+set macros [find_macros]
+set macro_boxes [lmap inst [dict values $macros] {$inst getBBox}]
+set row_spans [lmap boxes [macro_row_boxes $macros] {
+  list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]] [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+}]
+set region_names {}
+foreach name $band_names {
+  lappend region_names "$name band"
 }
+for {set row 0} {$row < [llength $row_spans]} {incr row} {
+  lappend region_names "row $row gaps"
+}
+lappend region_names "over macros"
 proc region {x y} {
-  set row_span {}
-  foreach entry $::rows {
-    lassign $entry box row
-    dict lappend row_span $row [$box yMin] [$box yMax]
+  foreach box $::macro_boxes {
     if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
       return "over macros"
     }
   }
-  set south [dict get $row_span south]
-  set north [dict get $row_span north]
-  if {$y < [tcl::mathfunc::min {*}$south]} {
-    return "south band"
+  set index 0
+  foreach span $::row_spans {
+    lassign $span low high
+    if {$y < $low} {
+      return "[lindex $::band_names $index] band"
+    }
+    if {$y <= $high} {
+      return "row $index gaps"
+    }
+    incr index
   }
-  if {$y <= [tcl::mathfunc::max {*}$south]} {
-    return "south channels"
-  }
-  if {$y < [tcl::mathfunc::min {*}$north]} {
-    return "centre band"
-  }
-  if {$y <= [tcl::mathfunc::max {*}$north]} {
-    return "north channels"
-  }
-  return "north band"
+  return "[lindex $::band_names end] band"
 }
 set regions {}
 if {[file exists $dir/congestion.rpt]} {
@@ -321,7 +325,7 @@ if {[file exists $dir/congestion.rpt]} {
 }
 set file [open $dir/congestion_regions.txt w]
 puts $file [format "%-16s %8s %8s" region edges tracks]
-foreach where {"south band" "south channels" "centre band" "north channels" "north band" "over macros"} {
+foreach where $region_names {
   set edges [expr {[dict exists $regions "$where edges"] ? [dict get $regions "$where edges"] : 0}]
   set tracks [expr {[dict exists $regions "$where tracks"] ? [dict get $regions "$where tracks"] : 0}]
   puts $file [format "%-16s %8d %8d" $where $edges $tracks]

@@ -31,6 +31,26 @@ proc slew_misses {} {
   return [regexp -all -line {\(VIOLATED\)} $report]
 }
 
+# cells that drive a pin over its slew limit
+proc slew_miss_drivers {} {
+  unset_case_analysis [get_ports test_mode]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set_case_analysis 0 [get_ports test_mode]
+  set drivers {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report] {
+    if {[catch {pin_iterm $name} iterm] || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [$driver getInst] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
 proc antenna_misses {} {
   sta::redirect_string_begin
   check_antennas
@@ -97,9 +117,19 @@ source tools/layout_hooks.tcl
 set rounds 0
 while {$rounds < $eco_rounds && ($setup < $setup_margin || $hold < $hold_margin || $slews > 0 || $antennas > 0)} {
   incr rounds
+  # A slew miss that a round of buffering left stands at its driver's own
+  # output (a nor4_1 at 0.66 ns in the square layout), so from the second
+  # round such drivers stay free for the repair to resize.
+  set free {}
+  if {$rounds > 1 && $slews > 0} {
+    foreach inst [slew_miss_drivers] {
+      dict set free $inst 1
+    }
+    puts "eco: round $rounds, [dict size $free] drivers of slew misses left free to be resized"
+  }
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

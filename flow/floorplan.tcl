@@ -49,11 +49,12 @@ foreach layer [$tech getLayers] {
 
 # macro columns: end margins, then channels that share what the macros leave
 set macros [find_macros]
-set columns [llength $south_row]
+set rows [macro_row_positions]
+set columns [llength [lindex $rows 0]]
 set column_widths {}
 for {set column 0} {$column < $columns} {incr column} {
   set widest 0
-  foreach row [list $south_row $north_row] {
+  foreach row $rows {
     set master [[dict get $macros [lindex $row $column]] getMaster]
     set widest [expr {max($widest, [um [$master getWidth]])}]
   }
@@ -70,10 +71,12 @@ set reserved [reserved_tracks]
 set reserved_layer_obj [$tech findLayer $reserved_layer]
 set track_half_width [expr {[$reserved_layer_obj getWidth] / 2}]
 set period_sites [expr {round([um [expr {[$reserved_layer_obj getPitchX] * $reserved_period}]] / $site_width)}]
-proc pins_on_reserved {inst x} {
+proc pins_on_reserved {inst x orient} {
   upvar reserved reserved track_half_width half
   set count 0
   set offset [dbu $x]
+  set width [[$inst getMaster] getWidth]
+  set flipped [expr {$orient in {MY R180}}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -87,8 +90,13 @@ proc pins_on_reserved {inst x} {
         if {[[$box getTechLayer] getName] ne $::reserved_layer} {
           continue
         }
-        set x0 [expr {$offset + [$box xMin]}]
-        set x1 [expr {$offset + [$box xMax]}]
+        if {$flipped} {
+          set x0 [expr {$offset + $width - [$box xMax]}]
+          set x1 [expr {$offset + $width - [$box xMin]}]
+        } else {
+          set x0 [expr {$offset + [$box xMin]}]
+          set x1 [expr {$offset + [$box xMax]}]
+        }
         foreach track $reserved {
           if {$track + $half > $x0 && $track - $half < $x1} {
             incr count
@@ -108,43 +116,58 @@ foreach width $column_widths {
 }
 
 # Rows: the read side of each row lines up, and every top edge sits 0.8 um
-# above a multiple of 6.9 um, where these macros routed well before.
+# above a multiple of 6.9 um, where these macros routed well before. Rows
+# below the band that takes what is left stack up from the core's south
+# edge, the others down from its north edge.
 proc snap_top {top} {
   set steps [expr {round(($top - $::macro_top_offset) / $::macro_top_step)}]
   return [expr {$steps * $::macro_top_step + $::macro_top_offset}]
 }
-set tall [um [[[dict get $macros [lindex $south_row 0]] getMaster] getHeight]]
-set south_top [snap_top [expr {$core_y0 + $south_band + $tall}]]
-set north_top [snap_top [expr {$core_y1 - $north_band}]]
-set north_read_side [expr {$north_top - $tall}]
+set row_tall {}
+foreach row $rows {
+  lappend row_tall [tcl::mathfunc::max {*}[lmap position $row {um [[[dict get $macros $position] getMaster] getHeight]}]]
+}
+if {[llength $band_heights] != [llength $rows] + 1 || [llength $band_names] != [llength $band_heights]} {
+  error "the outline needs a band name and height below, between and above its [llength $rows] macro rows"
+}
+set elastic [lsearch -exact $band_heights *]
+set row_top [lrepeat [llength $rows] 0]
+set y $core_y0
+for {set row 0} {$row < $elastic} {incr row} {
+  set y [snap_top [expr {$y + [lindex $band_heights $row] + [lindex $row_tall $row]}]]
+  lset row_top $row $y
+}
+set y $core_y1
+for {set row [expr {[llength $rows] - 1}]} {$row >= $elastic} {incr row -1} {
+  set top [snap_top [expr {$y - [lindex $band_heights [expr {$row + 1}]]}]]
+  lset row_top $row $top
+  set y [expr {$top - [lindex $row_tall $row]}]
+}
 
 set placed {}
-foreach row [list $south_row $north_row] orient [list $south_orient $north_orient] {
+foreach row $rows top $row_top tall $row_tall {
   foreach position $row nominal $column_x width $column_widths {
     set inst [dict get $macros $position]
+    set orient [macro_orientation $position]
     set master [$inst getMaster]
     set macro_w [um [$master getWidth]]
     set macro_h [um [$master getHeight]]
     set nominal [expr {$nominal + ($width - $macro_w) / 2}]
     set nominal [expr {$core_x0 + round(($nominal - $core_x0) / $site_width) * $site_width}]
-    if {$orient eq $south_orient} {
-      set top $south_top
-    } else {
-      set top [snap_top [expr {$north_read_side + $macro_h}]]
-    }
+    set macro_top [expr {[reads_north $orient] ? $top : [snap_top [expr {$top - $tall + $macro_h}]]}]
     set best_x $nominal
-    set best_count [pins_on_reserved $inst $nominal]
+    set best_count [pins_on_reserved $inst $nominal $orient]
     set best_shift 0
     for {set shift [expr {1 - $period_sites / 2}]} {$shift <= $period_sites / 2} {incr shift} {
       set trial [expr {$nominal + $shift * $site_width}]
-      set count [pins_on_reserved $inst $trial]
+      set count [pins_on_reserved $inst $trial $orient]
       if {$count < $best_count || ($count == $best_count && abs($shift) < abs($best_shift))} {
         set best_x $trial
         set best_count $count
         set best_shift $shift
       }
     }
-    set y [expr {$top - $macro_h}]
+    set y [expr {$macro_top - $macro_h}]
     $inst setOrient $orient
     $inst setLocation [dbu $best_x] [dbu $y]
     $inst setPlacementStatus FIRM
@@ -153,32 +176,32 @@ foreach row [list $south_row $north_row] orient [list $south_orient $north_orien
     lappend placed $inst
   }
 }
+set band_spans [band_spans $macros]
+foreach name $band_names span $band_spans {
+  puts [format "floorplan: band %-7s %8.2f to %8.2f um, %6.2f um high" $name [um [lindex $span 0]] \
+    [um [lindex $span 1]] [um [expr {[lindex $span 1] - [lindex $span 0]}]]]
+}
 
-# halos, and soft blockages over the channels and end strips beside the macros
+# halos, and soft blockages over the end strips and channels beside the macros
 set halo [dbu $macro_halo]
 foreach inst $placed {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-foreach row [list $south_row $north_row] {
-  set edges [list [dbu $core_x0]]
-  set bottom {}
-  set top {}
-  foreach position $row {
-    set box [[dict get $macros $position] getBBox]
-    lappend edges [expr {[$box xMin] - [dbu $macro_halo]}] [expr {[$box xMax] + [dbu $macro_halo]}]
-    lappend bottom [$box yMin]
-    lappend top [$box yMax]
-  }
-  lappend edges [dbu $core_x1]
-  set y0 [tcl::mathfunc::min {*}$bottom]
-  set y1 [tcl::mathfunc::max {*}$top]
-  foreach {x0 x1} $edges {
-    if {$x1 > $x0} {
+foreach boxes [macro_row_boxes $macros] {
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  set gap 0
+  foreach span [row_gaps $boxes] {
+    lassign $span x0 x1
+    set x0 [expr {$gap == 0 ? $x0 : $x0 + $halo}]
+    set x1 [expr {$gap == [llength $boxes] ? $x1 : $x1 - $halo}]
+    if {$gap in $blocked_gaps && $x1 > $x0} {
       set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
       $blockage setSoft
     }
+    incr gap
   }
 }
 
@@ -230,39 +253,44 @@ set channel_centres {}
 foreach x [lrange $column_x 1 end] {
   lappend channel_centres [expr {$x - $channel / 2}]
 }
-set middle [expr {($core_x0 + $core_x1) / 2}]
-set clock_channel [lindex $channel_centres 0]
-foreach centre $channel_centres {
-  if {abs($centre - $middle) < abs($clock_channel - $middle)} {
-    set clock_channel $centre
-  }
+proc anchor_x {anchor} {
+  lassign $anchor channel offset
+  expr {[lindex $::channel_centres $channel] + $offset}
 }
 
-# records in by the record store's channel, events out by the next channel east of the clock
-set records_centre [lindex $channel_centres 0]
-set events_centre [lindex $channel_centres [expr {[lsearch $channel_centres $clock_channel] + 1}]]
-pin_row [concat [port_bits s_axis_tdata*] [port_bits s_axis_tuser*] \
-  [port_bits s_axis_tvalid] [port_bits s_axis_tlast] [port_bits s_axis_tready]] \
-  south $records_centre $bus_pin_pitch
-pin_row [concat [port_bits evt_data*] [port_bits evt_valid] [port_bits evt_ready]] \
-  south $events_centre $bus_pin_pitch
-pin_row {rst_n clk} south $clock_channel [expr {4 * $bus_pin_pitch}]
+# ports of each row of pins, in bit order from west to east
+set pin_groups [dict create \
+  records [concat [port_bits s_axis_tdata*] [port_bits s_axis_tuser*] \
+    [port_bits s_axis_tvalid] [port_bits s_axis_tlast] [port_bits s_axis_tready]] \
+  events [concat [port_bits evt_data*] [port_bits evt_valid] [port_bits evt_ready]] \
+  clock {rst_n clk} \
+  ring [concat [port_bits ring_din*] ring_shift ring_update ring_rst_n ring_clk \
+    [port_bits ring_dout*] scan_in\[$ring_chain\] scan_out\[$ring_chain\]] \
+  test {test_mode scan_en}]
+foreach {group edge anchor spacing} $pin_rows {
+  pin_row [dict get $pin_groups $group] $edge [anchor_x $anchor] [expr {$spacing * $bus_pin_pitch}]
+}
 
-# ring over the west channel, with its scan chain; core chains over their strips
-set ring_centre [lindex $channel_centres 0]
-pin_row [concat [port_bits ring_din*] ring_shift ring_update ring_rst_n ring_clk \
-  [port_bits ring_dout*] scan_in\[$ring_chain\] scan_out\[$ring_chain\]] \
-  north $ring_centre $bus_pin_pitch
-pin_row {test_mode scan_en} north $clock_channel [expr {4 * $bus_pin_pitch}]
+# core chains over their strips of the core or of a channel
+if {$scan_pin_span eq "core"} {
+  set span_x0 $core_x0
+  set span_width $core_width
+} else {
+  lassign $scan_pin_span span_channel span_from span_to
+  set span_x0 [anchor_x [list $span_channel $span_from]]
+  set span_width [expr {$span_to - $span_from}]
+}
 set core_chains [expr {$scan_chains - 1}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set centre [expr {$core_x0 + ($chain + 0.5) * $core_width / $core_chains}]
+  set centre [expr {$span_x0 + ($chain + 0.5) * $span_width / $core_chains}]
   pin_row [list scan_in\[$chain\] scan_out\[$chain\]] north $centre [expr {4 * $bus_pin_pitch}]
 }
 
-# pass-through corridor along the north edge, bit 0 on top, both edges at equal heights
+# pass-through corridor along its band, bit 0 on top, both edges at equal heights
+set band_index [lsearch -exact $band_names $trace_band]
+set trace_top [um [lindex $band_spans $band_index 1]]
 set trace_bits [concat [port_bits trace_in_data*] [port_bits trace_in_valid]]
-set y [expr {$core_y1 - $trace_pin_top}]
+set y [expr {$trace_top - $trace_pin_top}]
 foreach name $trace_bits {
   edge_pin $name west $y
   edge_pin [string map {trace_in trace_out} $name] east $y
@@ -326,37 +354,37 @@ foreach bterm [$block getBTerms] {
     lappend second_stage {*}[port_registers $bterm]
   }
 }
-set corridor_bottom [expr {$core_y1 - $trace_pin_top - [llength $trace_bits] * $trace_pin_pitch}]
-region_group corridor_west $core_x0 $corridor_bottom [expr {$core_x0 + $corridor_width}] $core_y1 \
+set corridor_bottom [expr {$trace_top - $trace_pin_top - [llength $trace_bits] * $trace_pin_pitch}]
+region_group corridor_west $core_x0 $corridor_bottom [expr {$core_x0 + $corridor_width}] $trace_top \
   [lsort -unique $first_stage]
-region_group corridor_east [expr {$core_x1 - $corridor_width}] $corridor_bottom $core_x1 $core_y1 \
+region_group corridor_east [expr {$core_x1 - $corridor_width}] $corridor_bottom $core_x1 $trace_top \
   [lsort -unique $second_stage]
 
-set ring_cells {}
-foreach inst [$block getInsts] {
-  if {[regexp "^\\\\?([join $north_band_units |])\[./\]" [$inst getName]]} {
-    lappend ring_cells $inst
-  }
-}
-set north_edge 0
-foreach position $north_row {
-  set north_edge [expr {max($north_edge, [um [[[dict get $macros $position] getBBox] yMax]])}]
-}
-region_group ring [expr {$core_x0 + $corridor_width}] [expr {$north_edge + $macro_halo}] \
-  [expr {$core_x1 - $corridor_width}] $core_y1 $ring_cells
-
-# The event queue is held to the south band by its ports. Placed for 10 ns
-# without a region, two thirds of it moved to the centre band, and its own
+# The ring unit with its threshold copy keeps to the north band, so that
+# the copy's wide bus never crosses a macro row. The event queue is held to
+# the south band by its ports: placed for 10 ns without a region, two
+# thirds of it moved to the centre band of the wide outline, and its own
 # nets crossed the south row through the middle channel, which global
 # routing then overflowed from end to end.
-set south_cells {}
-foreach inst [$block getInsts] {
-  if {[regexp "^\\\\?([join $south_band_units |])\[./\]" [$inst getName]]} {
-    lappend south_cells $inst
+foreach {name band units} $band_units {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^\\\\?([join $units |])\[./\]" [$inst getName]]} {
+      lappend cells $inst
+    }
   }
+  set index [lsearch -exact $band_names $band]
+  lassign [lindex $band_spans $index] y0 y1
+  set y0 [expr {$index == 0 ? [um $y0] : [um $y0] + $macro_halo}]
+  set y1 [expr {$index == [llength $band_names] - 1 ? [um $y1] : [um $y1] - $macro_halo}]
+  set x0 $core_x0
+  set x1 $core_x1
+  if {$band eq $trace_band} {
+    set x0 [expr {$core_x0 + $corridor_width}]
+    set x1 [expr {$core_x1 - $corridor_width}]
+  }
+  region_group $name $x0 $y0 $x1 $y1 $cells
 }
-set south_edge [tcl::mathfunc::min {*}[lmap position $south_row {um [[[dict get $macros $position] getBBox] yMin]}]]
-region_group south $core_x0 $core_y0 $core_x1 [expr {$south_edge - $macro_halo}] $south_cells
 
 # every signal port placed
 foreach bterm [$block getBTerms] {

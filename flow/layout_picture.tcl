@@ -50,7 +50,9 @@ if {$spares} {
 # Highlight groups are drawn in order, each over the one before, and only
 # the first three colours (green, yellow, cyan) stand out against the map.
 # The macros take the last group, blue, which only tints them.
-set groups [expr {$spares ? {} : [list $core_clock 2 clock_trunk* 2 clock_spine* 2 clock_drop_* 1 clock_tap_* 0]}]
+# A placed design before the tree (PICTURE_PLACED) shows its cells alone.
+set placed_only [expr {[info exists ::env(PICTURE_PLACED)] && $::env(PICTURE_PLACED)}]
+set groups [expr {$spares || $placed_only ? {} : [list $core_clock 2 clock_trunk* 2 clock_spine* 2 clock_drop_* 1 clock_tap_* 0]}]
 set found {}
 foreach net [$block getNets] {
   foreach {pattern group} $groups {
@@ -81,6 +83,7 @@ set text_y [expr {-$caption + 4 * $pixel}]
 gui::add_label 0 $text_y "pfit, $::env(PICTURE_RUN)" "bottom left" white 9
 set x [expr {$width * 0.45}]
 set key [expr {$spares ? {"spare groups" yellow cells "#c04040" SRAM "#8080ff"}
+  : $placed_only ? {cells "#c04040" SRAM "#8080ff"}
   : {"trunk, spine" cyan drops yellow taps green cells "#c04040" SRAM "#8080ff"}}]
 foreach {label colour} $key {
   gui::add_label $x $text_y $label "bottom left" $colour 9

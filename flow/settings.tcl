@@ -42,13 +42,6 @@ set macro_lefs [list \
   $build/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef]
 
 # floorplan
-set core_sites 5978
-set core_rows 492
-set core_margin_x 10.12
-set core_margin_y 10.88
-set south_band 52.0
-set north_band 95.0
-set end_margin 31.28
 set macro_halo 15.0
 set macro_top_step 6.9
 set macro_top_offset 0.8
@@ -63,25 +56,14 @@ set macro_stores {
   res0  u_res_store  sky130_sram_1kbyte_1rw1r_32x256_8 0
   res1  u_res_store  sky130_sram_1kbyte_1rw1r_32x256_8 1
 }
-# read ports face the centre band: the south row upright, the north row mirrored
-set south_row {rec0 rec1 tmpl0 res0}
-set north_row {tmpl1 tmpl2 tmpl3 res1}
-set south_orient R0
-set north_orient MX
 set pin_layer_vertical met2
 set pin_layer_horizontal met3
 set bus_pin_pitch 2.76
 set trace_pin_pitch 0.68
-set trace_pin_top 2.0
-set corridor_width 120.0
-set north_band_units {u_ring u_ring_reset}
-set south_band_units {u_event}
 
 # targets that the floorplan check holds the placed design to
 set utilization_min 40
 set utilization_max 50
-set aspect_ratio_min 1.9
-set aspect_ratio_max 2.4
 
 # clock targets that the clock check holds the final layout to
 set clock_insertion_limit 3.5
@@ -157,16 +139,6 @@ set spare_cells {
   buf   sky130_fd_sc_hd__buf_4
   tie   sky130_fd_sc_hd__conb_1
 }
-# greatest spacing of the groups along each band, in um
-set spare_south_pitch 170.0
-set spare_centre_pitch 190.0
-set spare_north_pitch 200.0
-set spare_north_rows 2
-set spare_centre_rows 4
-# the centre band's outer rows of groups stand this far inside its edges
-set spare_centre_margin 30.0
-# groups in each column beside a macro row, spread over its height
-set spare_column_groups 2
 # a group takes the rows nearest its point, and any within reach if those are full
 set spare_group_rows 3
 set spare_reach 20.0
@@ -267,3 +239,7 @@ set antenna_diodes 2
 # passes of the open antenna check, each with new diodes and a route
 set antenna_passes 6
 set antenna_buffer sky130_fd_sc_hd__buf_2
+
+# the outline: die, macro rows, bands, pins, clock trunk and spare grid
+set outline $::env(OUTLINE)
+source [file join [file dirname [info script]] outlines $outline.tcl]

@@ -9,21 +9,10 @@ set dir [stage_dir spares]
 set core [$block getCoreArea]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 
-# bands and columns around the macro rows
+# bands and gaps around the macro rows
 set macros [find_macros]
 set halo [dbu $macro_halo]
-proc row_boxes {positions} {
-  lsort -integer -index 0 [lmap position $positions {
-    set box [[dict get $::macros $position] getBBox]
-    list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
-  }]
-}
-set south_boxes [row_boxes $south_row]
-set north_boxes [row_boxes $north_row]
-set south_bottom [tcl::mathfunc::min {*}[lmap box $south_boxes {lindex $box 2}]]
-set south_top [tcl::mathfunc::max {*}[lmap box $south_boxes {lindex $box 3}]]
-set north_bottom [tcl::mathfunc::min {*}[lmap box $north_boxes {lindex $box 2}]]
-set north_top [tcl::mathfunc::max {*}[lmap box $north_boxes {lindex $box 3}]]
+set row_boxes [macro_row_boxes $macros]
 set x0 [$core xMin]
 set width [$core dx]
 
@@ -38,42 +27,63 @@ proc band_points {band y pitch shift} {
   return $points
 }
 
-# target points, in the order of the group numbers
-set points [band_points south [expr {([$core yMin] + $south_bottom) / 2}] $spare_south_pitch 0]
-set low [expr {$south_top + [dbu $spare_centre_margin]}]
-set high [expr {$north_bottom - [dbu $spare_centre_margin]}]
-# A shifted row ends three quarters of a step from one edge of the core, and
-# with the rows 100 um apart a register at that edge between two rows lay
-# 128 um from its nearest aoi21, so each row gets one more group a quarter
-# step from that edge.
-set centre_step [expr {double($width) / ceil(double($width) / [dbu $spare_centre_pitch])}]
-for {set row 0} {$row < $spare_centre_rows} {incr row} {
-  set y [expr {round($low + double($high - $low) * $row / ($spare_centre_rows - 1))}]
-  set shift [expr {$row % 2 ? -0.25 : 0.25}]
-  lappend points {*}[band_points centre $y $spare_centre_pitch $shift]
-  set x [expr {$shift > 0 ? $x0 + 0.25 * $centre_step : $x0 + $width - 0.25 * $centre_step}]
-  lappend points [list centre [expr {round($x)}] $y]
-}
-for {set row 0} {$row < $spare_north_rows} {incr row} {
-  set y [expr {round($north_top + double([$core yMax] - $north_top) * ($row + 0.5) / $spare_north_rows)}]
-  lappend points {*}[band_points north $y $spare_north_pitch [expr {$spare_north_rows > 1 ? ($row % 2 ? -0.25 : 0.25) : 0}]]
-}
-foreach boxes [list $south_boxes $north_boxes] {
-  set edges [list [$core xMin]]
-  foreach box $boxes {
-    lappend edges [expr {[lindex $box 0] - $halo}] [expr {[lindex $box 1] + $halo}]
+# Target points, in the order of the group numbers. Rows of groups stand at
+# the middles of equal shares of a band, or, with a margin, from one edge to
+# the other that far inside them. Rows after the first are staggered by a
+# quarter step. A shifted row ends three quarters of a step from one edge of
+# the core, and with the rows 100 um apart a register at that edge between
+# two rows lay 128 um from its nearest aoi21, so such a band's rows may each
+# get one more group a quarter step from that edge.
+set points {}
+foreach name $band_names span [band_spans $macros] {
+  if {![dict exists $spare_bands $name]} {
+    continue
   }
-  lappend edges [$core xMax]
+  set plan [dict merge {margin "" end_groups 0} [dict get $spare_bands $name]]
+  set band_rows [dict get $plan rows]
+  set pitch [dict get $plan pitch]
+  lassign $span low high
+  set step [expr {double($width) / ceil(double($width) / [dbu $pitch])}]
+  for {set row 0} {$row < $band_rows} {incr row} {
+    if {[dict get $plan margin] ne ""} {
+      set inner_low [expr {$low + [dbu [dict get $plan margin]]}]
+      set inner_high [expr {$high - [dbu [dict get $plan margin]]}]
+      set y [expr {round($inner_low + double($inner_high - $inner_low) * $row / ($band_rows - 1))}]
+    } elseif {$band_rows == 1} {
+      set y [expr {($low + $high) / 2}]
+    } else {
+      set y [expr {round($low + double($high - $low) * ($row + 0.5) / $band_rows)}]
+    }
+    set shift [expr {$band_rows > 1 ? ($row % 2 ? -0.25 : 0.25) : 0}]
+    lappend points {*}[band_points $name $y $pitch $shift]
+    if {[dict get $plan end_groups]} {
+      set x [expr {$shift > 0 ? $x0 + 0.25 * $step : $x0 + $width - 0.25 * $step}]
+      lappend points [list $name [expr {round($x)}] $y]
+    }
+  }
+}
+
+# groups in the gaps beside each row, over its height and across the gap
+foreach boxes $row_boxes {
   set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
   set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
-  foreach {left right} $edges {
-    if {$right <= $left} {
+  set gap 0
+  foreach span [row_gaps $boxes] {
+    lassign $span left right
+    set left [expr {$gap == 0 ? $left : $left + $halo}]
+    set right [expr {$gap == [llength $boxes] ? $right : $right - $halo}]
+    if {$right <= $left || $gap ni $spare_gaps} {
+      incr gap
       continue
     }
+    set across [expr {int(ceil(double($right - $left) / [dbu $spare_column_pitch]))}]
     for {set i 0} {$i < $spare_column_groups} {incr i} {
-      lappend points [list column [expr {($left + $right) / 2}] \
-        [expr {round($y0 + ($y1 - $y0) * ($i + 0.5) / $spare_column_groups)}]]
+      for {set j 0} {$j < $across} {incr j} {
+        lappend points [list column [expr {$left + ($right - $left) * (2 * $j + 1) / (2 * $across)}] \
+          [expr {round($y0 + ($y1 - $y0) * ($i + 0.5) / $spare_column_groups)}]]
+      }
     }
+    incr gap
   }
 }
 
@@ -351,8 +361,9 @@ set percentile [lindex $distances [expr {int(0.95 * ([llength $distances] - 1))}
 
 puts [format "spares: %d groups of %d cells, %d cells, %.0f um2" $group_count [llength $kinds] $cell_count \
   [expr {$area / pow([[ord::get_db] getDbuPerMicron], 2)}]]
-puts [format "spares: groups by band, %d south, %d centre, %d north, %d in the columns" \
-  {*}[lmap band {south centre north column} {dict get $bands $band}]]
+puts "spares: groups by band, [join [lmap band [concat $band_names column] {
+  format "%d %s" [expr {[dict exists $bands $band] ? [dict get $bands $band] : 0}] $band
+}] {, }]"
 puts [format "spares: cells at most %.1f um from their group's point, %d placed beyond the nearest %d rows" \
   [um $worst] $widened $spare_group_rows]
 puts "spares: $covered cells under no free met4 track, $in_soft in soft blockages"
