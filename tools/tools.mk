@@ -23,19 +23,19 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# synthesis
-SYNTH_DIR := $(BUILD)/synth
+# synthesis, once for every outline, at the period of SYNTH_PERIOD_NS
+SYNTH_DIR := $(SYNTH_BUILD)/synth
 SYNTH_SDC := constraints/pfit_func.sdc
 SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) constraints/pfit_shared.sdc /opt/signoff/sdc.tcl \
 	tools/synth.tcl tools/unit_cells.awk tools/tools.mk $(SYNTH_LIBS) $(SYNTH_LEF)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(SYNTH) --version; echo $(RTL_FILES) $(CORE_PERIOD_NS),$(SYNTH_INPUTS))
+	$(call content_stamp,$(SYNTH) --version; echo $(RTL_FILES) $(SYNTH_PERIOD_NS),$(SYNTH_INPUTS))
 
 $(SYNTH_DIR)/pfit.v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $@ $@.part $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
 	mkdir -p $(SYNTH_DIR)/reports
-	$(SYNTH) tools/synth.tcl $@.part $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports $(SYNTH_SDC) $(RTL_FILES) \
+	CORE_PERIOD_NS=$(SYNTH_PERIOD_NS) $(SYNTH) tools/synth.tcl $@.part $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports $(SYNTH_SDC) $(RTL_FILES) \
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep FLOW-040 $(SYNTH_DIR)/synth.log
 	$(SYNTH) counts $(addprefix --lib ,$(SYNTH_LIBS)) --top pfit -o $(SYNTH_DIR)/reports/counts.txt $@.part
