@@ -18,12 +18,12 @@ vars = { CORE_PERIOD_NS = "$core_period" }
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
-lef = "build/pfit/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "build/$layout/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
-lef = "build/pfit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "build/$layout/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # scan added by the layout flow
 [[inserted]]
@@ -145,25 +145,3 @@ max = 4
 figure = "single_pass_pass_times"
 value = "bench_single_pass_cycles * bench_lanes / 1024"
 max = 14
-
-# one layout for both speed grades
-[files]
-synth = "build/pfit/synth/pfit.v"
-def = "build/pfit/final/pfit.def"
-gds = "build/pfit/final/pfit.gds"
-
-[[rebuilt]]
-committed = "handoff/pfit.lef"
-built = "build/pfit/handoff/pfit.lef"
-
-[[rebuilt]]
-committed = "handoff/pfit_slow.lib"
-built = "build/pfit/handoff/pfit_slow.lib"
-
-[[rebuilt]]
-committed = "handoff/pfit_fast.lib"
-built = "build/pfit/handoff/pfit_fast.lib"
-
-[[rebuilt]]
-committed = "handoff/pfit_spares.txt"
-built = "build/pfit/handoff/pfit_spares.txt"
