@@ -138,11 +138,33 @@ proc pin_of {inst pin} {
 proc split_region {pins limit} {
   set parts [expr {int(ceil(double([llength $pins]) / $limit))}]
   set sorted [lsort -integer -index 1 [lmap pin $pins {list $pin [lindex [centre [$pin getInst]] 0]}]]
-  set strips {}
+  set pieces {}
   for {set part 0} {$part < $parts} {incr part} {
     set first [expr {$part * [llength $sorted] / $parts}]
     set last [expr {($part + 1) * [llength $sorted] / $parts - 1}]
-    set strip [lrange $sorted $first $last]
+    lappend pieces [lrange $sorted $first $last]
+  }
+  # A strip wider than the outline's clock_strip_span (0 for none) is cut
+  # at its widest gap until none is: up a channel a region spans the whole
+  # band, and a gate whose registers lay 770 um apart along it drove its
+  # leaf buffers over the slew limit.
+  set strips {}
+  while {[llength $pieces]} {
+    set pieces [lassign $pieces strip]
+    set span [expr {[lindex $strip end 1] - [lindex $strip 0 1]}]
+    if {$::clock_strip_span > 0 && [llength $strip] > 1 && $span > [dbu $::clock_strip_span]} {
+      set cut 1
+      set widest -1
+      for {set i 1} {$i < [llength $strip]} {incr i} {
+        set gap [expr {[lindex $strip $i 1] - [lindex $strip [expr {$i - 1}] 1]}]
+        if {$gap > $widest} {
+          set widest $gap
+          set cut $i
+        }
+      }
+      set pieces [linsert $pieces 0 [lrange $strip 0 [expr {$cut - 1}]] [lrange $strip $cut end]]
+      continue
+    }
     set x [lindex $strip [expr {[llength $strip] / 2}] 1]
     lappend strips [list $x [lmap entry $strip {lindex $entry 0}]]
   }

@@ -226,6 +226,90 @@ if {$diodes || $resized} {
   figures "after the antenna fixes"
 }
 
+# The router accepts some ways into a macro pin along the macro's edge that
+# the layout-wide rule check, which sign-off runs, finds too close to the
+# macro's obstruction (at macros mirrored in y in the square layout). Each
+# such net is routed again with the place of its marker closed on its
+# layer. Markers against the flow's own obstructions are left out, since
+# the final layout does not carry them.
+proc signal_drc_markers {report} {
+  drt::check_drc -output_file $report
+  set markers {}
+  set file [open $report]
+  set sources ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      if {[string match *obstruction:* $sources]} {
+        continue
+      }
+      foreach name [regexp -all -inline {net:\S+} $sources] {
+        set net [[ord::get_db_block] findNet [string range $name 4 end]]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend markers [list $net $layer $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+  }
+  close $file
+  return $markers
+}
+
+set mended 0
+for {set pass 0} {$pass < $drc_passes} {incr pass} {
+  set markers [signal_drc_markers $dir/drc_$pass.rpt]
+  puts "eco: layout rule check, [llength $markers] markers on signal nets"
+  if {[llength $markers] == 0} {
+    break
+  }
+  global_route -start_incremental
+  set closed {}
+  foreach marker $markers {
+    lassign $marker net layer x0 y0 x1 y1
+    set layer [[ord::get_db_tech] findLayer $layer]
+    # closed by the spacing to a wide shape around the marker, short of the
+    # net's own pins, so that the way in must come straight onto the pin
+    set grow [$layer findV55Spacing [dbu 10.0] 0]
+    set box [list [expr {[dbu $x0] - $grow}] [expr {[dbu $y0] - $grow}] [expr {[dbu $x1] + $grow}] [expr {[dbu $y1] + $grow}]]
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      lassign $box bx0 by0 bx1 by1
+      if {[$pin xMin] >= $bx1 || [$pin xMax] <= $bx0 || [$pin yMin] >= $by1 || [$pin yMax] <= $by0} {
+        continue
+      }
+      if {[$pin xMin] >= [dbu $x1]} {
+        lset box 2 [$pin xMin]
+      } elseif {[$pin xMax] <= [dbu $x0]} {
+        lset box 0 [$pin xMax]
+      } elseif {[$pin yMin] >= [dbu $y1]} {
+        lset box 3 [$pin yMin]
+      } else {
+        lset box 1 [$pin yMax]
+      }
+    }
+    lappend closed [odb::dbObstruction_create $block $layer {*}$box]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: [$net getName] routed again clear of [$layer getName] at ($x0, $y0)"
+    incr mended
+  }
+  global_route -end_incremental
+  set drawn [redraw_pin_vias]
+  detailed_route_around_trunk $dir drc_$pass -output_drc $dir/violations_drc_$pass.rpt -droute_end_iter 64 -verbose 0
+  release_pin_vias $drawn
+  set pin_via_pins [pin_via_nets]
+  foreach obstruction $closed {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+if {$mended} {
+  extract $dir drc
+  figures "after the rule check"
+}
+
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 > $dir/paths.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 > $dir/hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.txt

@@ -175,6 +175,8 @@ set port_buffer sky130_fd_sc_hd__buf_4
 # tree came 0.5 ns deeper than release 1.5's.
 set clock_tap_sinks 100
 set clock_gate_sinks 120
+# widest strip of registers under one tap or gate copy, 0 for no bound
+set clock_strip_span 0
 # A spine wire longer than this gets a repeater halfway. At 900 um the
 # 730 um wire to the second column, with five drops and copies of two of
 # them for slew, ended at 0.503 ns of slew at ss.
@@ -238,6 +240,9 @@ set clock_slew_margin 10
 set antenna_diodes 2
 # passes of the open antenna check, each with new diodes and a route
 set antenna_passes 6
+# passes of the layout-wide rule check, each routing again the signal nets
+# that it marks
+set drc_passes 3
 set antenna_buffer sky130_fd_sc_hd__buf_2
 
 # the outline: die, macro rows, bands, pins, clock trunk and spare grid

@@ -54,6 +54,8 @@ set clock_repeater_distance 1000
 # an end column's drop whose loads lie farther along the band than this
 # gets a buffer at their middle
 set clock_side_reach 300
+# a tap's or gate copy's registers within 600 um along a band
+set clock_strip_span 600
 
 # spare groups: a row along each band, and a grid over the centre channel
 set spare_bands {
