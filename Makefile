@@ -244,7 +244,7 @@ $(BUILD)/final/pfit.gds: $(BUILD)/final/pfit.odb flow/gds.py $(MACRO_LEFS)
 # insertion in both modes at both corners, on sign-off's parasitics when they
 # are newer than the layout, and the reach of the spare cells
 CHECK_ENV := OUTLINE=$(OUTLINE) CORE_PERIOD_NS=$(CORE_PERIOD_NS) BUILD=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OPENROAD=$(OPENROAD)
-SIGNOFF_OUT ?= build/signoff/pfit
+SIGNOFF_OUT ?= build/signoff/$(LAYOUT_NAME)
 SPEF_slow := $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
 SPEF_fast := $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
 
@@ -515,12 +515,17 @@ handoff-refresh: handoff
 # made it in its caption
 TREE_STATE ?= $(if $(shell git status --porcelain --untracked-files=no),work tree on,commit) $(shell git rev-parse --short HEAD)
 LAYOUT_RUN ?= final stage, $(TREE_STATE)
+LAYOUT_PICTURE_wide := doc/layout.png
+LAYOUT_PICTURE_square := doc/layout_square.png
+LAYOUT_PICTURE_WIDTH_wide := 640
+LAYOUT_PICTURE_WIDTH_square := 420
 .PHONY: layout-picture
-layout-picture: doc/layout.png
+layout-picture: $(LAYOUT_PICTURE_$(OUTLINE))
 
-doc/layout.png: $(BUILD)/final/pfit.odb flow/layout_picture.tcl flow/settings.tcl
+$(LAYOUT_PICTURE_$(OUTLINE)): $(BUILD)/final/pfit.odb flow/layout_picture.tcl flow/settings.tcl
 	rm -f $(BUILD)/layout.png
-	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/pfit.def PICTURE=$(BUILD)/layout.png PICTURE_WIDTH=640 \
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/pfit.def PICTURE=$(BUILD)/layout.png \
+		PICTURE_WIDTH=$(LAYOUT_PICTURE_WIDTH_$(OUTLINE)) \
 		PICTURE_RUN="$(LAYOUT_RUN)" $(OPENROAD) -gui -exit -no_init -no_splash flow/layout_picture.tcl \
 		> $(BUILD)/layout_picture.log 2>&1 || { tail -20 $(BUILD)/layout_picture.log; exit 1; }
 	test -s $(BUILD)/layout.png

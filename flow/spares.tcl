@@ -77,10 +77,11 @@ foreach boxes $row_boxes {
       continue
     }
     set across [expr {int(ceil(double($right - $left) / [dbu $spare_column_pitch]))}]
-    for {set i 0} {$i < $spare_column_groups} {incr i} {
+    set groups [expr {$gap == 0 || $gap == [llength $boxes] ? $spare_strip_groups : $spare_column_groups}]
+    for {set i 0} {$i < $groups} {incr i} {
       for {set j 0} {$j < $across} {incr j} {
         lappend points [list column [expr {$left + ($right - $left) * (2 * $j + 1) / (2 * $across)}] \
-          [expr {round($y0 + ($y1 - $y0) * ($i + 0.5) / $spare_column_groups)}]]
+          [expr {round($y0 + ($y1 - $y0) * ($i + 0.5) / $groups)}]]
       }
     }
     incr gap

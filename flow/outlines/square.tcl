@@ -57,7 +57,11 @@ set clock_side_reach 300
 # a tap's or gate copy's registers within 600 um along a band
 set clock_strip_span 600
 
-# spare groups: a row along each band, and a grid over the centre channel
+# Spare groups: a row along each band and a grid over the centre channel.
+# The end strips hold the write address registers by the macros' outer
+# pins, 300 um from the nearest group, but with groups there (four a strip
+# in run H, two in run I) beside the SRAM gates the routed clock balance
+# stopped, so the strips have none (signoff/pending).
 set spare_bands {
   south  {rows 1 pitch 170.0}
   lower  {rows 1 pitch 170.0}
@@ -66,5 +70,6 @@ set spare_bands {
   north  {rows 2 pitch 200.0}
 }
 set spare_column_groups 4
+set spare_strip_groups 2
 set spare_column_pitch 120.0
 set spare_gaps {1}

@@ -56,3 +56,4 @@ set spare_column_groups 4
 set spare_column_pitch 120.0
 set spare_gaps {1}
 set clock_side_reach 300
+set spare_strip_groups 4

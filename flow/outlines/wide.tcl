@@ -60,8 +60,9 @@ set spare_bands {
   centre {rows 4 pitch 190.0 margin 30.0 end_groups 1}
   north  {rows 2 pitch 200.0}
 }
-# groups in each gap beside a macro row, spread over its height, and the
-# greatest spacing of groups across a gap
+# groups in each gap beside a macro row and in each end strip, spread over
+# its height, and the greatest spacing of groups across a gap
 set spare_column_groups 2
+set spare_strip_groups 2
 set spare_column_pitch 170.0
 set spare_gaps {0 1 2 3 4}
