@@ -398,3 +398,51 @@ under which a layout is released. Rows CK-1 to CK-4 give its faults.
        track takes a met4 jog to the next track where the macro leaves
        room.
      - Rule report and ``make rule-compare`` (``runs/cts-5.rst``)
+
+The plan for the square slot's derivative (release 1.8) was read against
+the requirements with the outline's height budget, the nets that each band
+carries and the reserved tracks that the outline leaves open. Rows SQ-1 to
+SQ-3 give its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SQ-1
+     - high
+     - The height budget put 270 to 320 um of bands on top of 1,647 um of
+       macros and 120 um of halos: a core 2,037 to 2,087 um high, and at a
+       width over height of 0.95 a die of at least 4.03 mm2 against the
+       3.77 mm2 limit.
+     - The halos stand inside the bands, and the bands share the 314 um
+       that the area limit leaves beside the rows (die 1,895.20 x
+       1,982.88 um, 3.758 mm2).
+     - Floorplan stage and ``make floorplan-check`` (in CI), the placed
+       floorplan check, sign-off's die area and aspect goals
+       (``runs/release-1.8.rst``)
+   * - SQ-2
+     - high
+     - A column side's bands carry about 451 nets, 307 um of band on met3
+       alone, more than 1:1 leaves, before local nets and the east
+       column's read address pins that face the die edge; at the area
+       limit the cells fill about 42.5% of the placeable area, not 45%.
+     - The tall end of the aspect window, each band sized from its own
+       count (``make band-count``: 51 to 75 nets a column and band, and the
+       pass-through's 97 in the south band), met3 and met1 both as the
+       bands' horizontal layers, and the east column mirrored so that its
+       read address faces the channel; utilization stated as measured.
+     - ``make band-count`` and the trial route by band in the floorplan
+       study (``runs/floorplan-square.rst``); detailed route clean
+   * - SQ-3
+     - medium
+     - The plan promised about 250 open reserved met4 tracks; the outline
+       leaves about 143 to 156.
+     - The abstract script counts the open tracks from the final outline,
+       and the square's abstract and the integration notes give the count.
+     - ``make abstract-trial`` and ``make lef-check`` on the square's
+       abstract (``OUTLINE=square``)

@@ -53,6 +53,90 @@ bound on the ring crossings and on ``rst_n`` is one core period at each
 grade. Power at the workload is 96.1 mW at 80 MHz and 120.0 mW at
 100 MHz (see Power).
 
+Square outline
+--------------
+
+From release 1.8 the same netlist is also delivered in a square outline for
+a chip that takes the block in a square slot. Its function, ports, port
+budgets, clocks, scan chains, constraints and power grid are the wide
+block's, and it is signed off at the requirements' 80 MHz
+(``signoff/pfit_square.toml``); the 100 MHz grade is the wide block's alone.
+Its views have the same names under ``handoff/square`` (committed) and
+``build/pfit_square/handoff`` (built by ``make handoff OUTLINE=square``).
+The figures below are those of the square layout in the release run
+signoff-18 (``runs/release-1.8.rst``).
+
+.. list-table:: The two outlines
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - wide (``handoff/pfit.lef``)
+     - square (``handoff/square/pfit.lef``)
+   * - die
+     - 2,770.12 x 1,360.00 um
+     - 1,895.20 x 1,982.88 um
+   * - macros
+     - two rows of four, read ports facing the centre band
+     - two columns of four, the east column mirrored in y
+   * - open reserved met4 tracks
+     - 65 of 753
+     - 143 of 515
+   * - ``clk`` insertion and skew, ss
+     - 3.397 and 0.391 ns
+     - 3.471 and 0.488 ns
+   * - ``clk`` insertion and skew, ff
+     - 1.250 and 0.168 ns
+     - 1.261 and 0.154 ns
+   * - grades
+     - 80 and 100 MHz
+     - 80 MHz
+
+The clock figures are the block's own clock check, as for the wide
+block below. The square block's pins keep their edges, order and shapes:
+
+.. list-table:: Pins of the square outline (``handoff/square/pfit.lef``)
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - edge
+     - ports
+     - position
+   * - south
+     - ``s_axis_tdata[31:0]``, ``s_axis_tuser[7:0]``
+     - x = 734.85 to 820.41, 823.17 to 842.49
+   * -
+     - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
+     - x = 845.25, 848.01, 850.77
+   * -
+     - ``rst_n``, ``clk``
+     - x = 862.27, 873.31
+   * -
+     - ``evt_data[63:0]``, ``evt_valid``, ``evt_ready``
+     - x = 968.07 to 1,141.95, 1,144.71, 1,147.47
+   * - north
+     - ``ring_din[7:0]``, ``ring_shift``, ``ring_update``, ``ring_rst_n``,
+       ``ring_clk``, ``ring_dout[7:0]``, ``scan_in[7]``, ``scan_out[7]``
+     - x = 758.77 to 816.73 in that order, 2.76 um apart
+   * -
+     - ``test_mode``, ``scan_en``
+     - x = 852.15, 863.19
+   * -
+     - ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 6
+     - x = 902.29 + 40.02 k, and 11.04 um east of it
+   * - west
+     - ``trace_in_data[95:0]``, ``trace_in_valid``
+     - bit i at y = 79.22 - 0.68 i, valid at y = 13.94
+   * - east
+     - ``trace_out_data[95:0]``, ``trace_out_valid``
+     - the same heights as on the west edge
+
+The pass-through crosses the south band, so its pins stand near the south
+end of the west and east edges. ``VPWR`` and ``VGND`` are on the met5
+strap ends at the west and east edges, as on the wide block. The square
+block is not a drop-in replacement for the wide one: its outline, pin
+places and open tracks are its own.
+
 Views
 -----
 

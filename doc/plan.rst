@@ -553,6 +553,145 @@ No pipeline stage was added, so every fit time in cycles is release 1.4's.
 The port budgets stay in ns, so the records, events and pass-through keep
 the same outside delays and have 2.5 ns less inside the block.
 
+The square slot
+---------------
+
+From release 1.8 the same netlist is also laid out in a square slot, for a
+chip that sets the block beside its trace capture. The function, ports,
+port budgets and cycle timing are the wide block's, and the layout is
+signed off at 80 MHz with every limit of the requirements, a die no larger
+than the wide one (3,770,000 um2) and a width over height of 0.95 to 1.05.
+The 100 MHz grade stays with the wide layout. Both layouts come from one
+flow: each outline has a settings file in ``flow/outlines/`` (``wide.tcl``,
+``square.tcl``) with its die, macro rows and orientations, band heights,
+pin rows, pass-through band, clock spine and spare grid, and the scripts
+find macros, bands and gaps from it. ``make OUTLINE=square`` builds the
+square layout in ``build/pfit_square``.
+
+::
+
+    north edge: ring, scan, ring_clk, ring_rst_n
+    +-------------------------------------------------------+
+    | north band: ring                                      |
+    |  [res0]  MX     |                 |  [res1]  R180     |
+    | upper band: residual reads, template writes           |
+    |  [tmpl2] MX     |  centre channel |  [tmpl3] R180     |
+    | middle band: template read buses                      |
+    |  [tmpl0] R0     |  MAC, detector, |  [tmpl1] MY       |
+    | lower band: record reads, template writes             |
+    |  [rec0]  R0     |  solver, seq    |  [rec1]  MY       |
+    | south band: pass-through, event queue, record writes  |
+    +-------------------------------------------------------+
+    south edge: records in, events out, clk, rst_n
+
+Two 512x32 macros side by side take 1,366 um, and three would not fit in a
+side of about 1,900 um, so the square stands the macros in two columns of
+four against 31.28 um end strips, with the logic in a centre channel
+between them. The template bank takes the two middle rows with its read
+ports facing the middle band, the record store the south row and the
+residual store the north row. The east column is mirrored in y, so both
+columns turn their read address toward the channel and their write
+controls and ``clk0`` toward the end strips. The pass-through crosses the
+south band, clear of the ring in the north band. The floorplan study
+(``runs/floorplan-square.rst``) compared this with the column left
+unmirrored and the pass-through beside the ring, which overflowed 619 gcell
+edges in the trial route against 34.
+
+Width and height
+~~~~~~~~~~~~~~~~
+
+The die is 1,895.20 x 1,982.88 um (3,757,955 um2, width over height 0.956),
+the tall end of the window, with the wide layout's margins around a core
+of 1,874.96 x 1,961.12 um. The four rows take 1,647 um, which leaves 314 um
+for the five bands with the 15 um halos inside them. The centre channel is
+446.20 um wide.
+
+Every net between a macro and the logic runs in a band, since met1 to met4
+are blocked over the macros, on met3 and met1 (``make band-count``, from
+the floorplan's macro pins). Each band's height is set from its count, its
+halos and, in the outer bands, the cells that they hold:
+
+.. list-table:: Bands of the square layout
+   :header-rows: 1
+
+   * - band
+     - nets a column
+     - height taken on met3 and met1
+     - height
+   * - south
+     - 52, and the pass-through's 97
+     - 44 um
+     - 70.18 um
+   * - lower
+     - 75
+     - 22 um
+     - 52.66 um
+   * - middle
+     - 72
+     - 21 um
+     - 59.56 um (what the others leave)
+   * - upper
+     - 74
+     - 22 um
+     - 57.90 um
+   * - north
+     - 51
+     - 15 um
+     - 73.70 um
+
+The soft blockages over the end strips beside the rows count as channel
+blockages, as the wide layout's channels do; the centre channel is open to
+cells. Utilization, measured as in the wide layout, is 45.3% placed, within
+the floorplan check's 40% and 50%.
+
+Spare groups stand in a row along each band, every 170 um (two rows of
+200 um in the north band), and in a grid over the centre channel beside
+each row (four a row's height, 120 um apart across), 140 groups in all. The
+end strips have none, so the write address registers that stand there by
+the macros' outer pins lie up to 311 um from a spare flop, against the
+125 um that the spare check asks; groups in the strips stopped the routed
+clock balance in both runs that tried them (``runs/square-1.rst``).
+
+Pins, grid and reserved tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Records and events leave at the centre channel's south end, with ``clk``
+and ``rst_n`` between them, and the ring, the test controls and the scan
+ports at its north end. The pass-through's 97 bits stand on the west and
+east edges at equal heights in the south band, bit 0 on top. The power
+grid is the wide layout's: met1 rails, met4 straps between reserved tracks
+and met5 straps across the full width joining the macros' rings, with
+``VPWR`` and ``VGND`` on the met5 strap ends at the west and east edges.
+Every fourth met4 track is reserved, from the technology's grid. The macro
+columns close theirs, and the script counts the open ones from the final
+outline: the centre channel and the end strips leave 143 of 515 open, given
+in the square abstract and the integration notes.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock enters at the centre channel's south end and climbs the
+channel on met4 to the middle band, where five spine buffers, one for each
+band, drive their own wires up or down the channel to that band's drops.
+Each band has a drop for the channel and one for each end column, and an
+end column's drop, whose loads lie up to 850 um along the band, hands them
+to a buffer at their middle. Below the drops the tree is the wide layout's:
+taps and copies of the clock gates for each region, the far SRAM gates on
+branches of their own, delay buffers that bring every branch to the
+latest, and every macro clock pin a sink of the balance.
+
+The longest way from the pin runs about 960 um up the channel and 950 um on
+to the north band, against 2,815 um on the wide layout, whose insertion was
+3.397 ns against the 3.5 ns limit. Its stages, estimated before the tree
+from release 1.7's routed stage delays at the slow corner (``make
+clock-ways``, run I5): the port's wire 0.10 ns, the root driving 960 um
+0.45 ns, a spine buffer driving 950 um to three drops 0.55 ns, the drop
+0.52 ns, a gate 0.58 ns and a leaf tree of two levels 0.65 ns, 2.85 ns to
+the latest register, with 0.4 to 0.5 ns more for the balance's tolerance
+and the routed wires. A repeater halfway on the two long spine wires, as
+the wide layout has on its spine, would add 0.3 ns, so only spine wires
+over 1,000 um take one.
+
 Power
 -----
 

@@ -591,6 +591,60 @@ of its rows are at 10 ns.
      -
      - 0
      - 587,636
+   * - W1, the wide layout with the flow for two outlines
+     - work tree on 38aa98c, netlist 8300622a
+     - final; DEF equal to I5's (bdc47d5e)
+     - 0.336 (ECO stage)
+     - 0
+     - 0.111 (ECO stage)
+     - 87 edges over the adjusted capacity, all with free tracks
+     - 0
+     -
+   * - `square A <floorplan-square.rst>`_, plan's arrangement, at 12.5 ns
+     - work tree on 38aa98c, netlist 8300622a
+     - detail (trial route), then cts
+     - 0.659 (placed)
+     - 0
+     -
+     - 619 edges (726 tracks), 425 in the north band
+     -
+     - 532,102
+   * - `square B <floorplan-square.rst>`_, east column mirrored, pass-through south
+     - work tree on 38aa98c, netlist 8300622a
+     - final
+     - 0.239 (placed); 1.958 (ECO stage)
+     - 0
+     - 0.096 (ECO stage)
+     - 34 edges (41 tracks) in the trial route
+     - 0 (trunk aside)
+     - 534,347 (placed)
+   * - `square C, D <square-1.rst>`_, spine without repeaters, end-column buffers
+     - work tree on f171350
+     - final; D signed off once (routing, electrical, views missed)
+     - 2.221, 2.197 (ECO stage); 2.198 (sign-off, ss, D)
+     - 0
+     - 0.093, 0.096
+     -
+     - 0; sign-off's check 1 (D)
+     -
+   * - `square E, G, F <square-1.rst>`_, strips within 400, 500, 600 um, rule-check mend
+     - work tree on f171350
+     - final
+     - 2.486, 2.560, 2.620 (ECO stage)
+     - 0
+     - 0.119, 0.079, 0.115
+     -
+     - 0 after the mend
+     -
+   * - `square H, I <square-1.rst>`_, spare groups in the end strips
+     - work tree on 3923f00
+     - H stopped in cbal (trunk antenna at an SRAM gate); I final
+     - @I_SETUP@
+     - 0
+     - @I_HOLD@
+     -
+     - @I_DRC@
+     -
 
 Netlists are named by the first eight digits of their SHA-256. The place-1
 figures are from global placement, before any repair of slew and load.
