@@ -638,12 +638,12 @@ of its rows are at 10 ns.
      -
    * - `square H, I <square-1.rst>`_, spare groups in the end strips
      - work tree on 3923f00
-     - H stopped in cbal (trunk antenna at an SRAM gate); I final
-     - @I_SETUP@
-     - 0
-     - @I_HOLD@
+     - cbal; H stopped on a trunk antenna pin at an SRAM gate, I on a balance not settled after five rounds
      -
-     - @I_DRC@
+     -
+     -
+     -
+     -
      -
 
 Netlists are named by the first eight digits of their SHA-256. The place-1
