@@ -585,8 +585,10 @@ signoff: $(NETLIST)
 
 layouts: $(addprefix layout-,$(OUTLINES))
 
+# Each layout's own make runs its targets in order (-j 1), since the views
+# need files that the stages write beside their databases.
 $(addprefix layout-,$(OUTLINES)): layout-%:
-	$(MAKE) --no-print-directory OUTLINE=$* -o $(NETLIST) -o $(SYNTH_DIR)/inputs.sha256 gds handoff \
+	$(MAKE) --no-print-directory -j 1 OUTLINE=$* -o $(NETLIST) -o $(SYNTH_DIR)/inputs.sha256 gds handoff \
 		> build/layout-$*.log 2>&1 || { tail -30 build/layout-$*.log; exit 1; }
 	@grep -h '^\(final\|views\|model\|lef\|trial\|scan\):' build/layout-$*.log || true
 
