@@ -38,7 +38,8 @@ FLOW_FILES := flow/settings.tcl flow/outlines/$(OUTLINE).tcl flow/common.tcl flo
 
 # The wide layout is built for the 100 MHz grade and the square one for 80
 # MHz: the core clock's period in ns, which both modes' constraints read.
-# Sign-off sets it in each configuration.
+# Sign-off sets it in each configuration. The period is exported, so a make
+# for the other outline gets its own on the command line.
 CORE_PERIOD_wide := 10.0
 CORE_PERIOD_square := 12.5
 CORE_PERIOD_square_a := 12.5
@@ -188,7 +189,7 @@ ci-flow: $(NETLIST) place sdc-check check spares
 # a fresh timer session, and the proofs behind the mutant survivors
 .PHONY: ci
 ci: ci-function ci-flow
-	$(MAKE) band-count floorplan-check OUTLINE=square
+	$(MAKE) band-count floorplan-check OUTLINE=square CORE_PERIOD_NS=$(CORE_PERIOD_square)
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/pfit.v
 	$(MAKE) early
 	$(MAKE) handoff-sdc-check
@@ -579,16 +580,16 @@ RULE_BASE_square := handoff/release-1.7/rule_report.txt
 .PHONY: signoff signoff-layout layouts $(addprefix layout-,$(OUTLINES))
 signoff: $(NETLIST)
 	rc=0; $(MAKE) --no-print-directory -j $(words $(OUTLINES)) layouts || rc=1; \
-	for outline in $(OUTLINES); do \
-		$(MAKE) --no-print-directory signoff-layout OUTLINE=$$outline || rc=1; \
-	done; exit $$rc
+	$(foreach outline,$(OUTLINES),$(MAKE) --no-print-directory signoff-layout OUTLINE=$(outline) \
+		CORE_PERIOD_NS=$(CORE_PERIOD_$(outline)) || rc=1;) exit $$rc
 
 layouts: $(addprefix layout-,$(OUTLINES))
 
 # Each layout's own make runs its targets in order (-j 1), since the views
 # need files that the stages write beside their databases.
 $(addprefix layout-,$(OUTLINES)): layout-%:
-	$(MAKE) --no-print-directory -j 1 OUTLINE=$* -o $(NETLIST) -o $(SYNTH_DIR)/inputs.sha256 gds handoff \
+	$(MAKE) --no-print-directory -j 1 OUTLINE=$* CORE_PERIOD_NS=$(CORE_PERIOD_$*) -o $(NETLIST) -o $(SYNTH_DIR)/inputs.sha256 \
+		gds handoff \
 		> build/layout-$*.log 2>&1 || { tail -30 build/layout-$*.log; exit 1; }
 	@grep -h '^\(final\|views\|model\|lef\|trial\|scan\):' build/layout-$*.log || true
 
