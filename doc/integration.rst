@@ -8,14 +8,18 @@ high, with eight SRAM macros inside. It runs on two clocks, ``clk`` at
 and the clock trunks are routed on met4 and met5. The chip routes over the
 block only on the reserved met4 tracks that cross it clear of the macros.
 
-The figures below are those of the layout of release 1.7, built and checked
-from a clean checkout in the release run signoff-17
-(``runs/release-1.7.rst``). Release 1.7 is a closure release of release
-1.6's netlist: the clock tree was built again so that every SRAM clock pin
-is balanced with the registers, setup repair aims at 0.35 ns at 10 ns, and
-the rule report was mended. It has the same outline, pins, reserved
-tracks, macro places and power grid as releases 1.4 to 1.6, so it drops
-into the same slot of the chip. The boundary is unchanged: ``make
+Release 1.8 delivers the block in two outlines from one netlist: the wide
+outline of the requirements, described through most of this document, and
+a square outline for a second chip (see Square outline). The wide layout is
+release 1.7's: the release run of release 1.8 (signoff-18,
+``runs/release-1.8.rst``) rebuilt it with the flow for both outlines and
+its final DEF equals release 1.7's, so the wide figures below are those of
+release 1.7's release run signoff-17 (``runs/release-1.7.rst``). Release
+1.7 is a closure release of release 1.6's netlist: the clock tree was built
+again so that every SRAM clock pin is balanced with the registers, setup
+repair aims at 0.35 ns at 10 ns, and the rule report was mended. The wide
+layout has the same outline, pins, reserved tracks, macro places and power
+grid as releases 1.4 to 1.6, so it drops into the same slot of the chip. The boundary is unchanged: ``make
 dropin-check`` finds the outline, every pin and the open reserved tracks
 equal to release 1.5's abstract. It runs at either of two speed grades (see
 Speed grades). Each table names the run or the make target that gives its
@@ -965,9 +969,18 @@ Not checked
   above the leaf buffers have 16.6 um of wire below met4, all of it short
   ways into trunk pins. 42 shapes of 42 nets, each at most 0.01 um long,
   lie on closed reserved tracks at SRAM pins (see Reserved tracks).
-- ``make signoff`` ends in an error from the two rule-report rules,
-  although the sign-off command gives SIGNOFF PASS at both grades in the
-  release run.
+- The square layout's rule report has the same two open items, 3 of 627
+  trunk nets with 5.3 um below met4 and 42 reserved-track shapes, and its
+  spare check misses in the end strips: the write address registers by the
+  macros' outer pins lie up to 311 um from a spare flop (limit 125 um),
+  since no spare group stands there (``runs/square-1.rst``). A metal fix to
+  that logic would have to reach spares in the bands or the channel.
+- The square layout's failing trials of the hand-off checks were not run;
+  its abstract, models, chains and trial route passed the same checks as
+  the wide layout's.
+- ``make signoff`` ends in an error from the rule-report rules of both
+  layouts and the square's spare check, whatever the sign-off command
+  gives (see the release record).
 - The power figures are those of the bench's workload only.
 - The block is not signed off against the requirements' exit criteria while
   these items stay open.

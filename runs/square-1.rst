@@ -127,6 +127,21 @@ least of the runs; E keeps 0.113 ns but misses the trunk's bar (8 nets, 20.6
 um against 6 and 16.6), and G keeps 0.004 ns of skew. The flow repeats a run
 exactly at 8 threads, so the release run rebuilds F.
 
+Run F's tree against the register budget
+----------------------------------------
+
+Release 1.7's budget for the wide layout (``runs/cts-5.rst``) held the
+registers within 0.50 ns of each other with the latest at 3.40 ns, so that
+the SRAM pins could lie inside their span. On run F the registers and the 16
+macro clock pins together span 0.488 ns at ss, within the limit of 0.6 ns,
+but the latest register lies at 3.471 ns (``u_solver.mul_y[20]``), 0.07 ns
+over that budget and 0.029 ns under the limit. The SRAM clock pins lie at
+3.125 to 3.455 ns at ss (1.142 to 1.234 ns at ff), the worst 0.383 ns from
+the registers beside its macro port (rec0 ``clk0``). The latest registers
+hang on the branch of ``u_solver.u_operand_gate``, which sets the balance's
+target (3.466 ns in the routed balance); the trunk above it, 960 um up the
+channel and on to the far bands, was not shortened in this release.
+
 Spare reach
 -----------
 
