@@ -28,7 +28,9 @@ own on the base's final database, ``edit`` and ``final``, in
 overflow column does not apply to them. The
 record of each run that decided something is linked from the first column.
 From release 1.5 the layout is built for a 10 ns core clock, and the slacks
-of its rows are at 10 ns.
+of its rows are at 10 ns. The square layout of release 1.8 is built for 12.5 ns, in
+``build/pfit_square`` and, for its study and closure runs, folders of their
+own, and the slacks of its rows are at 12.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -645,6 +647,15 @@ of its rows are at 10 ns.
      -
      -
      -
+   * - `signoff-18 <release-1.8.rst>`_
+     - 535dff5 from a clean checkout, netlist 8300622a
+     - make signoff: sign-off pass on all three configurations, both layouts; own checks miss on the rule reports (two rules each) and the square's spare reach
+     - 0.336 (wide, 100 MHz), 2.836 (wide, 80 MHz), 2.620 (square, 80 MHz)
+     - 0
+     - 0.111 (wide), 0.115 (square)
+     -
+     - 0
+     - 587,636 (wide), 571,265 (square)
 
 Netlists are named by the first eight digits of their SHA-256. The place-1
 figures are from global placement, before any repair of slew and load.

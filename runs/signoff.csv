@@ -68,3 +68,27 @@ pfit_eco2,single_pulse_pass_times,3.44141
 pfit_eco2,synth_cells,33636
 pfit_eco2,timed_endpoints,39736
 pfit_eco2,wire_length_um,3.08202e+06
+pfit_square,bench_cycles,52656
+pfit_square,bench_four_pulse_cycles,4777
+pfit_square,bench_lanes,4
+pfit_square,bench_single_pass_cycles,3343
+pfit_square,bench_single_pass_single_pulse_cycles,873
+pfit_square,bench_single_pulse_cycles,881
+pfit_square,cell_area_um2,571265
+pfit_square,core_area_um2,3.67702e+06
+pfit_square,die_area_um2,3.75795e+06
+pfit_square,die_aspect,0.955781
+pfit_square,excepted_endpoints,7224
+pfit_square,exceptions,16
+pfit_square,four_pulse_pass_times,18.6602
+pfit_square,hold_slack_ns,0.115146
+pfit_square,max_delays_ns,102.5
+pfit_square,period_ns,12.5
+pfit_square,power_mw,93.6717
+pfit_square,setup_slack_ns,2.62042
+pfit_square,single_pass_pass_times,13.0586
+pfit_square,single_pass_single_pulse_pass_times,3.41016
+pfit_square,single_pulse_pass_times,3.44141
+pfit_square,synth_cells,34520
+pfit_square,timed_endpoints,40022
+pfit_square,wire_length_um,2.53891e+06

@@ -8,110 +8,117 @@ least squares in 32-bit fixed point, subtracts them and searches the
 residual again for pulses hidden by pile-up. Each fitted pulse leaves as a
 64-bit event word. The block also carries the chip's 96-bit raw-trace bus
 through two register stages and holds one segment of the configuration
-ring. It is one flat level in sky130hd with eight SRAM macros, signed off on one
-layout at the requirements' 80 MHz and at a 100 MHz speed grade.
+ring. It is one flat level in sky130hd with eight SRAM macros, signed off in the
+requirements' outline at 80 MHz and at a 100 MHz speed grade, and in a
+square outline for a second chip at 80 MHz, from one netlist and one flow.
 
-![layout](doc/layout.png)
+| wide outline, 2,770.12 x 1,360.00 um | square outline, 1,895.20 x 1,982.88 um |
+|---|---|
+| ![wide layout](doc/layout.png) | ![square layout](doc/layout_square.png) |
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 is commit eb1c0e6, a closure release of release 1.6's RTL and
-netlist (34,520 cells) in the same slot, signed off at both speed grades.
-It brings the core clock back within the clock check's limits with the
-SRAM port gates counted, restores the 100 MHz margin, and mends the rule
-report.
+Release 1.8 is commit 535dff5. It keeps release 1.7's RTL, netlist (34,520
+cells, 8300622a) and wide layout, and adds a derivative of the same netlist
+laid out again in a square slot, signed off at 80 MHz.
 
-- Every macro clock pin is a sink of the balance. The six SRAM gates that
-  lie far from every leaf buffer have branches of their own, a `buf_16`
-  beside the drop of their band and column driving the feed to the gate,
-  balanced by delay buffers in the centre band; the ten near gates take a
-  leaf buffer's place, as before. The routed balance leaves a branch at
-  most 1.5 delay buffers under its target (2 in release 1.6).
-- Clock check at ss 3.397 ns of insertion and 0.391 ns of skew over every
-  register and the 16 SRAM clock pins (release 1.6: 3.851 and 1.001 ns,
-  limits 3.5 and 0.6), at ff 1.250 and 0.168 ns; the registers lie at 3.006
-  to 3.397 ns and the SRAM clock pins at 3.083 to 3.343 ns at ss, within
-  the register budget of 0.50 ns and 3.40 ns (`runs/cts-5.rst`).
-- Setup repair aims at 0.35 ns at 10 ns in the placed stages and in the
-  routed ECO, since the routed balance moves launch and capture after the
-  last placed repair: the 100 MHz grade's setup slack at ss is 0.336 ns
-  (release 1.6: 0.110; release 1.5: 0.499).
-- A trunk cell whose row holds no landing place tries the rows above and
-  below; an SRAM pin whose via would land on a reserved track takes a met4
-  jog to the next free track where the macro leaves room (16 of 58). The
-  trunk's own route now ends without violations or stops, and the routing
-  stage stops on any short between trunk nets.
-- Outline, pins and the 65 open reserved met4 tracks equal release 1.5's
-  (`make dropin-check` against `handoff/release-1.5/pfit.lef`); release
-  1.6's views are under `handoff/release-1.6`.
+- One flow for both outlines: each has a settings file in
+  `flow/outlines/` (die, macro rows and orientations, bands, pins,
+  pass-through band, clock spine, spare grid), and `make OUTLINE=square`
+  builds the square layout in `build/pfit_square`. Rebuilt with the
+  generalised flow, the wide layout's final DEF equals release 1.7's
+  (sha256 bdc47d5e...), so its views and figures are release 1.7's.
+- The square: two columns of four SRAMs against the end strips, the logic
+  in a 446 um centre channel, five bands sized from the nets that each
+  carries (`make band-count`), the east column mirrored in y so that both
+  read addresses face the channel, the pass-through in the south band. The
+  floorplan study (`runs/floorplan-square.rst`) took two arrangements
+  through placement and global route: 34 gcell edges over capacity against
+  619 with the pass-through beside the ring.
+- The square's clock climbs the channel from the south pin to the middle
+  band and branches to each band's drops; its closure runs B to I and the
+  choice are in `runs/square-1.rst`.
+- The routed ECO now ends with the layout-wide rule check and routes again
+  any signal net that it marks; the clock check judges each clock of a
+  port interface apart.
+- The wide layout's global-route overflow of release 1.7 (87 gcell edges,
+  all with free tracks) comes from the stage's own setup repair rebuilding
+  buffers across the south row's first channel (`runs/groute-1.rst`).
 
-The cause of release 1.6's misses, the tree's design and the layout runs
-that tested each change are in `runs/cts-5.rst`. `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout with an empty build folder
-builds the layout, runs both sign-offs, the layout checks against release
-1.5's rule report, the drop-in check and the own checks (release run
-signoff-17, `runs/release-1.7.rst`).
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty
+build folder builds both layouts and runs the three configurations
+(`pfit_100mhz` and `pfit` on the wide layout, `pfit_square`) and the own
+checks of each layout (release run signoff-18, `runs/release-1.8.rst`).
 
-SIGNOFF PASS at both grades in the release run, with `--release` as well
-(31 passed each). Power is 96.1 mW at 80 MHz and 120.0 mW at 100 MHz
-(release 1.6: 95.7 and 119.4; goals 110.0 and 137.4), the clock-tree
-buffers taking 0.45 and 0.56 mW more.
+SIGNOFF PASS in the release run for all three configurations, `pfit_100mhz`
+and `pfit` on the wide layout and `pfit_square` on the square one (29
+passed each), and with `--release` in a second clone of the same commit,
+where the lock is compared too (31 passed each).
+The wide layout's figures are release 1.7's to the digit: power 96.1 mW at
+80 MHz and 120.0 mW at 100 MHz, setup slack at ss 2.836 and 0.336 ns, hold
+at ff 0.111 ns. The square layout draws 93.7 mW at 80 MHz (goal 110.0 mW),
+with 2.620 ns of setup slack at ss, 0.115 ns of hold at ff, 0.17% of IR
+drop, and a clock check of 3.471 ns of insertion and 0.488 ns of skew at ss
+(limits 3.5 and 0.6), 1.261 and 0.154 ns at ff.
 
-The block is not signed off against the requirements' exit criteria: two
-rules of the project's own rule report still miss, each in
-`signoff/pending` with its figures and cause, both better than release
-1.5's and 1.6's (`make rule-compare`):
+`make signoff` ended with exit 2, from the project's own checks that
+miss on both layouts' rule reports and on the square's spare reach:
+in the square's end strips the write address registers by the macros'
+outer pins lie up to 314 um from a spare cell (limit 125 um), since groups
+there stopped the routed clock balance in both runs that tried them
+(`runs/square-1.rst`, `signoff/pending`).
 
-- Clock trunk below met4: 6 of 545 trunk nets keep 16.6 um of wire below
-  met4, short ways into trunk pins (release 1.6: 15, 42.5 um; release 1.5:
-  23, 28.0 um).
-- Reserved tracks: 42 via landings of at most 0.01 um at SRAM pins on
-  reserved tracks (release 1.6: 57; release 1.5: 55); the 42 pins have no
-  room for a jog beside a wide macro obstruction.
+The block is not signed off against the requirements' exit criteria: on
+both layouts two rules of the project's own rule report still miss, each in
+`signoff/pending` with its figures and cause, neither worse than release
+1.7's (`make rule-compare`):
 
-The global route ends with 87 gcell edges over the adjusted capacity, all
-with free tracks (release 1.6: 8), and the detailed route is clean; its
-cause was not traced.
+- Clock trunk below met4: wide 6 of 545 trunk nets with 16.6 um; square
+  3 of 627 with 5.3 um.
+- Reserved tracks: wide 42 via landings of at most 0.01 um at SRAM pins on
+  reserved tracks; square 42, the same.
 
-Release 1.6 builds from commit 2bc7786, release 1.5 from 0f09c52 and
-release 1.4 (and 1.3) from 08b3a90 (`git checkout`, then `make signoff`;
-`runs/release-1.6.rst`, `runs/release-1.5.rst`, `runs/release-1.4.rst`).
-Release 1.2 builds from 3fd33c4.
+Release 1.7 builds from commit eb1c0e6, release 1.6 from 2bc7786, release
+1.5 from 0f09c52 and release 1.4 (and 1.3) from 08b3a90 (`git checkout`,
+then `make signoff`; `runs/release-1.7.rst`, `runs/release-1.6.rst`,
+`runs/release-1.5.rst`, `runs/release-1.4.rst`). Release 1.2 builds from
+3fd33c4.
 
 ## Targets
 
 Every timing figure that involves the SRAMs rests on their typical-only
-Liberty view, derated by 10%, and is an estimate. The figures are those of
-release 1.7's layout in the release run signoff-17: the sign-off of each
-configuration and the project's own checks in one `make signoff`.
+Liberty view, derated by 10%, and is an estimate. The wide layout's figures
+are release 1.7's, whose final DEF the release run rebuilt unchanged; its
+sign-off and own checks ran again in the release run signoff-18, as did
+the square layout's, all in one `make signoff`.
 
-| target | limit | 80 MHz (requirements) | 100 MHz grade | source |
-|---|---|---|---|---|
-| core clock period | 12.5 ns; 10 ns | 12.5 ns | 10.0 ns | sign-off sdc |
-| single-pulse fit time | 4 pass times | 3.44 (881 cycles) | the same | sign-off bench, `test=workload` |
-| single-pass record: one pulse, one to four pulses | 4 and 14 pass times | 3.41 (873 cycles), 13.06 (3,343 cycles) | the same | sign-off bench, goals |
-| four-pulse fit time, three iterations | 32 pass times | 18.66 (4,777 cycles) | the same | sign-off bench, `test=workload` |
-| events against the reference model | bit for bit | every run matches (16 items) | every run matches | sign-off bench, gate-level runs (24) |
-| size | about 38,000 cells | 34,520 synthesized cells at four lanes | the same netlist | synthesis, `runs/rtl-freeze.rst` |
-| setup slack, ss with 5% OCV | 0 ns or more | 2.836 ns (`func`), 10.081 ns (`shift`), estimate | 0.336 ns (`func`, 0.25 ns or more aimed at; release 1.6: 0.110), 7.581 ns (`shift`), estimate | sign-off slack |
-| hold slack, ff | 0 ns or more | 0.111 ns, estimate | 0.111 ns, estimate | sign-off slack |
-| uncertainty, derates, port budgets | as the specification | met | met | sign-off sdc, constrained, clocks |
-| port register skew | 0.5 ns | 0.167 ns (`clk`), 0.388 ns (`ring_clk`, limit 1.5 ns), ss | the same | sign-off clocks |
-| core clock skew | 0.6 ns | 0.391 ns (ss), 0.168 ns (ff), the 16 SRAM clock pins counted (release 1.6: 1.001, 0.323) | the same | `make clock-check` |
-| core clock insertion delay | 3.5 ns | 3.397 ns (ss), 1.250 ns (ff) (release 1.6: 3.851, 1.394) | the same | `make clock-check` |
-| static IR drop per rail | 3% | 0.29% (5.1 mV), estimate | 0.36% (6.4 mV), estimate | sign-off ir |
-| slew, capacitance, fanout | Liberty and SDC | met | met | sign-off electrical |
-| rule report: no clock trunk below met4 | none | 6 of 545 trunk nets, 16.6 um below met4 (release 1.6: 15, 42.5 um; release 1.5: 23, 28.0 um) | the same layout | rule report, **open**; `make rule-compare` |
-| rule report: listed cells padded | all | all 13,726 padded | the same layout | rule report |
-| rule report: reserved met4 tracks free | no block wiring | 42 via landings of at most 0.01 um at SRAM pins (release 1.6: 57; release 1.5: 55) | the same layout | rule report, **open** |
-| drop-in | release 1.5's outline, pins and open tracks | equal | the same layout | `make dropin-check` |
-| spare cells | every register within 125 um of each kind | 129 groups; every kind within 125 um (worst 116.35 um) | the same layout | `make spare-check` |
-| die area, outline | at most 3,770,000 um2 | 3,767,363 um2 (2,770.12 x 1,360.00 um) | the same | sign-off goals |
-| outline | about 2:1 at 45% | 2.05:1, 44.8% placed, 49.3% routed | the same | rule report |
-| DRC and LVS | clean | clean | clean | sign-off drc, lvs |
-| coverage | 90% lines and branches | 97.1% and 94.5% | the same | sign-off coverage |
-| mutants | 85% and 70% | 96.7% and 85%; of the four survivors, three are proved to change no output and the fourth (the SRAM read flag's reset) fails the SRAM gate proof | the same | sign-off mutants, `make formal` |
-| power, typical corner, workload | goal 110.0 mW; 137.4 mW | 96.1 mW (release 1.6: 95.7; release 1.5: 129.5), estimate | 120.0 mW (release 1.6: 119.4; release 1.5: 161.7), estimate | sign-off power and goals, `runs/power-2.rst`, `runs/cts-5.rst` |
+| target | limit | wide, 80 MHz (requirements) | wide, 100 MHz grade | square, 80 MHz | source |
+|---|---|---|---|---|---|
+| core clock period | 12.5 ns; 10 ns | 12.5 ns | 10.0 ns | 12.5 ns | sign-off sdc |
+| single-pulse fit time | 4 pass times | 3.44 (881 cycles) | the same | the same | sign-off bench, `test=workload` |
+| single-pass record: one pulse, one to four pulses | 4 and 14 pass times | 3.41 (873 cycles), 13.06 (3,343 cycles) | the same | the same | sign-off bench, goals |
+| four-pulse fit time, three iterations | 32 pass times | 18.66 (4,777 cycles) | the same | the same | sign-off bench, `test=workload` |
+| events against the reference model | bit for bit | every run matches (16 items) | every run matches | every run matches | sign-off bench, gate-level runs (24) |
+| size | about 38,000 cells | 34,520 synthesized cells at four lanes | the same netlist | the same netlist | synthesis, `runs/rtl-freeze.rst` |
+| setup slack, ss with 5% OCV | 0 ns or more | 2.836 ns (`func`), 10.081 ns (`shift`), estimate | 0.336 ns (`func`), 7.581 ns (`shift`), estimate | 2.620 ns (`func`), 10.406 ns (`shift`), estimate | sign-off slack |
+| hold slack, ff | 0 ns or more | 0.111 ns, estimate | 0.111 ns, estimate | 0.115 ns, estimate | sign-off slack |
+| uncertainty, derates, port budgets | as the specification | met | met | met | sign-off sdc, constrained, clocks |
+| port register skew | 0.5 ns | 0.167 ns (`clk`), 0.388 ns (`ring_clk`, limit 1.5 ns), ss | the same | 0.230 ns, ss | sign-off clocks |
+| core clock skew | 0.6 ns | 0.391 ns (ss), 0.168 ns (ff), the 16 SRAM clock pins counted | the same | 0.488 ns (ss), 0.154 ns (ff), the same | `make clock-check` |
+| core clock insertion delay | 3.5 ns | 3.397 ns (ss), 1.250 ns (ff) | the same | 3.471 ns (ss), 1.261 ns (ff) | `make clock-check` |
+| static IR drop per rail | 3% | 0.29%, estimate | 0.36%, estimate | 0.17%, estimate | sign-off ir |
+| slew, capacitance, fanout | Liberty and SDC | met | met | met | sign-off electrical |
+| rule report: no clock trunk below met4 | none | 6 of 545 trunk nets, 16.6 um below met4 | the same layout | 3 of 627 trunk nets, 5.3 um below met4 | rule report, **open**; `make rule-compare` |
+| rule report: listed cells padded | all | all 13,726 padded | the same layout | all 13,737 padded | rule report |
+| rule report: reserved met4 tracks free | no block wiring | 42 via landings of at most 0.01 um at SRAM pins | the same layout | 42 via landings of at most 0.01 um at SRAM pins | rule report, **open** |
+| drop-in | release 1.5's outline, pins and open tracks | equal | the same layout | not a drop-in (an outline of its own), 143 of 515 reserved tracks open | `make dropin-check`, `make lef-check` |
+| spare cells | every register within 125 um of each kind | 129 groups; every kind within 125 um (worst 116.35 um) | the same layout | 140 groups; worst 314.04 um (inv), in the end strips, **open** | `make spare-check` |
+| die area, outline | at most 3,770,000 um2 | 3,767,363 um2 (2,770.12 x 1,360.00 um) | the same | 3,757,954 um2 (1,895.20 x 1,982.88 um), width over height 0.956 (goal 0.95 to 1.05) | sign-off goals |
+| outline | about 2:1 at 45%; square about 1:1 | 2.05:1, 44.8% placed, 49.3% routed | the same | 0.96:1 core, 45.3% placed, 50.3% routed | rule report |
+| DRC and LVS | clean | clean | clean | clean | sign-off drc, lvs |
+| coverage | 90% lines and branches | 97.1% and 94.5% | the same | the same | sign-off coverage |
+| mutants | 85% and 70% | 96.7% and 85%; of the four survivors, three are proved to change no output and the fourth (the SRAM read flag's reset) fails the SRAM gate proof | the same | the same | sign-off mutants, `make formal` |
+| power, typical corner, workload | goal 110.0 mW; 137.4 mW | 96.1 mW, estimate | 120.0 mW, estimate | 93.7 mW (goal 110.0), estimate | sign-off power and goals |
 
 The RTL was frozen at commit a0741e3. Its changes since, the trigger count,
 the single-pass records, the detector's onset stage, the SRAM port gates
@@ -122,8 +129,8 @@ and the register clock gates, are recorded in `runs/rtl-freeze.rst`.
 | document | content |
 |---|---|
 | `doc/interface.rst` | the specification: ports, record stream, fixed-point rules, detection, solver, events, ring, resets |
-| `doc/plan.rst` | structure, memories, passes, clocking, floorplan, spare cells, budgets, size, the 100 MHz grade, power and the ECO procedures |
-| `doc/integration.rst` | speed grades, outline, pins, reserved tracks, clocks, budgets, resets, ring, scan and spare cells for the chip |
+| `doc/plan.rst` | structure, memories, passes, clocking, floorplan, spare cells, budgets, size, the 100 MHz grade, the square slot, power and the ECO procedures |
+| `doc/integration.rst` | speed grades, the square outline, outline, pins, reserved tracks, clocks, budgets, resets, ring, scan and spare cells for the chip |
 | `doc/design_review.rst` | the review findings, their fixes and covering runs |
 | `tb/README.rst` | the testbench runs |
 | `runs/README.rst` | the table of runs and the record of each run that decided something |
@@ -138,9 +145,11 @@ sign-off command `signoff`, which judges the design.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: the testbench, coverage and mutants under `signoff run --only`, the flow through placement and the spare cells, the floorplan and scan check, the equivalence of the placed netlist with the RTL, `signoff run --early` on the placed design, the handed-over constraints of both grades read into a fresh timer session, and the proofs behind the mutant survivors, the detector's onset stage and the SRAM port gates, and the SRAM gates' unit case |
-| `make signoff` | every stage from the RTL to GDS and the hand-off views, `signoff run` on `signoff/pfit_100mhz.toml` and `signoff/pfit.toml`, then the project's own checks: rule report and its comparison with release 1.5's, clock skew and insertion, reach of the spare cells, the drop-in check, scan shift through every chain, four-state reset check, the SRAM port gates' unit case |
-| `make handoff` | GDS, LEF with the reserved tracks, Liberty at the slow and fast corners, the scan-inserted netlist, SPEF, SDC of each mode at both grades, the rule report and the spare-cell list in `build/pfit/handoff`, with their checks (`lef-check`, `abstract-trial`, `model-check`, `handoff-sdc-check`); `make handoff-refresh` renews the committed abstract, models and spare list in `handoff/` |
+| `make ci` | the test command of CI: the testbench, coverage and mutants under `signoff run --only`, the wide layout's flow through placement and the spare cells, the floorplan and scan check, the equivalence of the placed netlist with the RTL, `signoff run --early` on the placed design, the handed-over constraints of both grades read into a fresh timer session, the proofs behind the mutant survivors, the detector's onset stage and the SRAM port gates, the SRAM gates' unit case, and the square layout's floorplan with its band count and floorplan check |
+| `make signoff` | the netlist, then both layouts side by side from the netlist to GDS and their views, then for each layout its sign-off configurations (`signoff/pfit_100mhz.toml` and `signoff/pfit.toml` on the wide layout, `signoff/pfit_square.toml` on the square one) and the project's own checks: rule report and its comparison with the release before (1.5 for the wide layout, 1.7 for the square), clock skew and insertion, reach of the spare cells, the wide layout's drop-in check, scan shift through every chain, four-state reset check, the SRAM port gates' unit case |
+| `make OUTLINE=square ...` | any target below on the square layout, in `build/pfit_square` (settings `flow/outlines/square.tcl`, built at 12.5 ns); the default is the wide layout in `build/pfit` (`flow/outlines/wide.tcl`, 10 ns) |
+| `make band-count`, `make floorplan-check` | the nets that each band carries between the macros and the logic, by column, from the floorplan; the floorplan's outline, macro rows, keep-outs, reserved tracks and pins before placement |
+| `make handoff` | GDS, LEF with the reserved tracks, Liberty at the slow and fast corners, the scan-inserted netlist, SPEF, SDC of each mode at both grades, the rule report and the spare-cell list in the layout's `handoff` folder, with their checks (`lef-check`, `abstract-trial`, `model-check`, `handoff-sdc-check`); `make handoff-refresh` renews the committed abstract, models and spare list in `handoff/` (the square's with `HANDOFF_COMMITTED=handoff/square`) |
 | `make path-classes CLASS_STAGE=detail` | the worst setup path, depth and wire share of each class of endpoints at a stage |
 | `make spare-check` | the distance from every register to the nearest spare cell of each kind, against 125 um |
 | `make clock-check`, `make clock-ways` | the core clock's insertion and skew at ss and ff over every register and SRAM clock pin in both modes, and each SRAM clock pin's way from the port, cell by cell, against its tap's registers |
@@ -148,6 +157,7 @@ sign-off command `signoff`, which judges the design.
 | `make power-split` | sign-off's power of both grades by group, unit and class, with the SRAM ports' and clock gates' activity |
 | `make layout-picture`, `make spare-picture`, `make net-picture NETS=...` or `PINS=...` | the picture above, the one with the spare groups in `runs/spares-1.png`, and chosen nets of a routed DEF by layer, or windows around chosen pins |
 
-The layout is built for 10 ns (`CORE_PERIOD_NS`, which both modes'
-constraints read). `build/` is the build folder. Every stage saves its database there and is
+The wide layout is built for 10 ns and the square one for 12.5 ns
+(`CORE_PERIOD_NS`, which both modes' constraints read), from one netlist
+synthesized for 10 ns. `build/` is the build folder. Every stage saves its database there and is
 redone only when the content of its inputs changes.
