@@ -111,6 +111,15 @@ end strips, so the two columns' SRAM gates and address drivers mirror each
 other. B's placed slack is lower, on a solver path that the tree stage's
 repair clears by 1.8 ns.
 
+Checks seen to fail
+-------------------
+
+``make band-count`` and ``checks/wire_lengths.tcl`` stopped with an error
+(no macro net, no read data net) on the square floorplan's DEF with its
+nets taken out. ``make floorplan-check`` failed on arrangement B's
+floorplan read with arrangement A's settings, with four orientation misses
+(rec1, tmpl1 in MY and tmpl3, res1 in R180 against R0 and MX).
+
 Not done
 --------
 
