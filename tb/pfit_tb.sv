@@ -1086,6 +1086,52 @@ module pfit_tb;
     wait_drained(0);
   endtask
 
+  // an update raised while rst_n is low, then its repeat as early as the controller's rules allow:
+  // at the first ring edge 8 clk cycles after rst_n rises and 16 ring cycles after the first update
+  task automatic core_reset_early_repeat();
+    record_t x;
+    segment_t image;
+    int pixel;
+    int probe;
+    realtime released;
+    image = make_segment(500, 800, rng.range(40, 120), lead_setting, lead_setting + 12);
+    pixel = rng.range(0, PIXELS - 1);
+    ring_load(image);
+    wait_update_spacing();
+    fork
+      begin
+        core_reset(int'($ceil(18.0 * ring_period_ns / period_ns)), 0);
+        released = $realtime;
+      end
+      begin
+        @(negedge rst_n);
+        ring_step(0, 0, 1);
+        ring_step(0, 0, 0);
+        if (rst_n !== 1'b0) fail("bench: update was not raised inside the reset");
+      end
+    join
+    forever begin
+      @(posedge ring_clk);
+      #(ring_period_ns / 4.0 * 1ns);
+      if (last_ring_edge + ring_period_ns * 1ns >= released + 8.0 * period_ns * 1ns &&
+          ring_cycle + 1 >= last_update_ring_cycle + 17)
+        break;
+    end
+    pending_valid = 0;
+    ring_update = 1'b1;
+    @(posedge ring_clk);
+    #(ring_period_ns / 4.0 * 1ns);
+    ring_update = 1'b0;
+    ring_idle(8);
+    if (!pending_valid) fail("bench: ring_update was not sampled");
+    exp_copy = pending_copy;
+    push_templates(template_scale, lead_setting);
+    probe_record(x);
+    probe = push_record(x, pulse_user(pixel), BEATS, "update repeated 8 cycles after a core reset");
+    wait_drained(0);
+    expect_empty(probe, 0);
+  endtask
+
   task automatic run_core_reset();
     bring_up();
     evt_mode = 0;
@@ -1146,6 +1192,8 @@ module pfit_tb;
     ring_update = 1'b0;
     ring_idle(8);
     core_reset_probe("update raised just after reset");
+    wait_drained(0);
+    core_reset_early_repeat();
     wait_drained();
   endtask
 
