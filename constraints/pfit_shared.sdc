@@ -53,7 +53,10 @@ set_output_delay {*}$outside -min 0.0 $trace_out
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# the acknowledgement goes back into the ring domain's synchronizer, bounded alike
+# The acknowledgement goes back into the ring domain's synchronizer, bounded alike. So is the
+# core's reset where it clears the ring side of the handshake: its release, one clk period
+# after the synchronizer's edge at most, then comes well before the earliest update that the
+# controller makes after a core reset.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -19,19 +19,15 @@ module pfit_ring
   output logic [7:0]  sel_window
 );
 
-  localparam int SETTLE_CYCLES = 7;
-
   logic                             shift_enable;
   logic                             segment_clk;
   logic [SEGMENT_BYTES-1:0][7:0]    segment;
 
+  logic                             handshake_rst_n;
   logic                             request;
   logic                             ack_seen;
   logic                             request_seen;
   logic                             ack;
-  logic [3:0]                       settle_count;
-  logic                             settled;
-  logic                             armed;
   logic                             copy;
   logic                             copy_clk;
 
@@ -59,8 +55,17 @@ module pfit_ring
   assign ring_dout = segment[SEGMENT_BYTES-1];
 
   // update request, ring side
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  // Either reset clears the ring side of the handshake, so that a core reset
+  // leaves no request or acknowledgement behind, and holds it until its
+  // release: an update at a ring_clk edge before the core's reset is released
+  // is ignored, and one at a later edge is copied. The core's reset is
+  // released at a clk edge, asynchronously to ring_clk, into these flops
+  // alone; a release inside their recovery window leaves the request either
+  // way, and the core's two-stage synchronizer is the next to sample it.
+  assign handshake_rst_n = ring_rst_n && rst_n;
+
+  always_ff @(posedge ring_clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       request <= 1'b0;
     end else if (request) begin
       request <= !ack_seen;
@@ -71,7 +76,7 @@ module pfit_ring
 
   pfit_sync u_ack_sync (
     .clk  (ring_clk),
-    .rst_n(ring_rst_n),
+    .rst_n(handshake_rst_n),
     .d    (ack),
     .q    (ack_seen)
   );
@@ -84,28 +89,8 @@ module pfit_ring
     .q    (request_seen)
   );
 
-  // The synchronizer comes out of a core reset low whatever the request
-  // is, so arming waits until its stages have settled. A request that rises
-  // before the eighth clk edge after rst_n rises is then acknowledged
-  // without a copy, and one that rises at or after that edge is copied.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      settle_count <= '0;
-    end else if (!settled) begin
-      settle_count <= settle_count + 4'd1;
-    end
-  end
-
-  assign settled = (settle_count == SETTLE_CYCLES[3:0]);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      armed <= 1'b0;
-    end else if (settled && !request_seen) begin
-      armed <= 1'b1;
-    end
-  end
-
+  // The request is low from the core's reset on, so a request that the
+  // synchronizer passes on was raised after the release and is copied.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack <= 1'b0;
@@ -114,7 +99,7 @@ module pfit_ring
     end
   end
 
-  assign copy = request_seen && !ack && armed;
+  assign copy = request_seen && !ack;
 
   // core copy
   pfit_clock_gate u_copy_gate (
