@@ -194,7 +194,7 @@ ci: ci-function ci-flow
 	$(MAKE) early
 	$(MAKE) handoff-sdc-check
 	$(MAKE) -j 3 formal
-	$(MAKE) sram-gate-unit
+	$(MAKE) sram-gate-unit ring-update-unit
 
 # testbench, coverage and mutants on the RTL
 .PHONY: ci-function

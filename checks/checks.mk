@@ -75,7 +75,7 @@ endef
 $(foreach stage,$(XCHECK_STAGES),$(eval $(call xcheck_rule,$(stage))))
 
 .PHONY: own-checks
-own-checks: scan-shift reset-x sram-gate-unit
+own-checks: scan-shift reset-x sram-gate-unit ring-update-unit
 
 # SRAM port clock gates
 
@@ -97,4 +97,26 @@ $(SRAM_GATE_DIR)/pass: $(SRAM_GATE_DIR)/inputs.sha256
 	rm -f $@
 	$(call sim_run,sram_gate_tb,$(SRAM_GATE_SOURCES),,$(@D)/sim.log)
 	$(call bench_passed,$(@D)/sim.log,^sram_gate:)
+	touch $@
+
+# ring segment and its core copy
+
+# Updates without a reset, around a core reset and during one, and before a
+# ring reset, at both core clock grades.
+# RING_UPDATE_RTL can name another copy of the ring unit, such as an older
+# one, with RING_UPDATE_DIR as its run folder.
+RING_UPDATE_RTL ?= $(filter %/pfit_pkg.sv %/pfit_sync.sv %/pfit_clock_gate.sv %/pfit_ring.sv,$(RTL_FILES))
+RING_UPDATE_DIR ?= $(CHECK_DIR)/ring_update
+RING_UPDATE_SOURCES := $(CELL_MODELS) $(RING_UPDATE_RTL) tb/unit/ring_update_tb.sv
+
+.PHONY: ring-update-unit
+ring-update-unit: $(RING_UPDATE_DIR)/pass
+
+$(RING_UPDATE_DIR)/inputs.sha256: FORCE $(RING_UPDATE_SOURCES)
+	$(call content_stamp,echo $(RING_UPDATE_SOURCES),$(RING_UPDATE_SOURCES) $(CHECK_SETUP))
+
+$(RING_UPDATE_DIR)/pass: $(RING_UPDATE_DIR)/inputs.sha256
+	rm -f $@
+	$(call sim_run,ring_update_tb,$(RING_UPDATE_SOURCES),,$(@D)/sim.log)
+	$(call bench_passed,$(@D)/sim.log,^ring_update:)
 	touch $@
