@@ -107,7 +107,8 @@ and every reserved track that meets a macro closed in the abstract.
      - After a ring reset the segment is blind for two ring cycles, and a
        shift there is lost here but taken by the neighbours.
      - The specification states that the first shift taken is at the third
-       ``ring_clk`` edge after ``ring_rst_n`` rises.
+       ``ring_clk`` edge after ``ring_rst_n`` rises, to within one edge, and
+       the controller shifts first at the fourth.
      - testbench run ``test=ring_reset``
    * - DR-13
      - low
@@ -131,10 +132,12 @@ and every reserved track that meets a macro closed in the abstract.
      - An update raised while the core is in reset stays pending. The
        controller waits its hold time and shifts, and the core copies the
        segment in mid-shift when it leaves reset.
-     - After a core reset the core copies only a request that it has seen
-       rise. A request already high is acknowledged without a copy, and the
-       specification requires the controller to repeat it.
-     - testbench run ``test=core_reset``
+     - Either reset clears the ring side of the handshake, and the core's
+       reset holds it until its release, so no request survives a core
+       reset. The specification gives the bound at the ports, and the
+       controller repeats the update 8 ``clk`` cycles after ``rst_n`` rises.
+     - testbench run ``test=core_reset``, ring update unit bench
+       (``make ring-update-unit``)
    * - R2-2
      - high
      - The relative pivot test passes a zero first pivot (a pulse at onset

@@ -625,9 +625,16 @@ Resets
 Both resets are active low, asserted asynchronously and released through
 two-stage synchronizers. In ``func`` each is bounded by one period of its
 clock from the pin to its synchronizer (12.5 ns for ``rst_n``, 50 ns for
-``ring_rst_n``), with no hold or removal check. ``test_mode`` bypasses the
-synchronizers, and in ``shift`` each reset is bounded by one shift period,
-40 ns.
+``ring_rst_n``), with no recovery, removal or hold check. The clock reaches
+the synchronizer one insertion delay after its pin (see Clocks). A release
+that arrives within about that delay after an edge at the pin is therefore
+taken at that edge, one edge early, and a release path longer than the
+insertion delay is taken one edge late. The edge counts below hold to within
+one edge for a release asynchronous to the clock. The core's reset also
+clears the ring side of the update handshake, bounded by one ``clk`` period
+from its synchronizer and released asynchronously to ``ring_clk``.
+``test_mode`` bypasses the synchronizers, and in ``shift`` each reset is
+bounded by one shift period, 40 ns.
 
 .. list-table::
    :header-rows: 1
@@ -638,15 +645,16 @@ synchronizers, and in ``shift`` each reset is bounded by one shift period,
      - after release
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - ``s_axis_tready`` and ``evt_valid`` stay low until the second rising
-       edge of ``clk``, and ``trace_out_valid`` until the fourth. The core
-       copy of the ring segment is back at its reset values and every
+     - ``s_axis_tready`` and ``evt_valid`` are low at the first two rising
+       edges of ``clk`` (three nominally), and ``trace_out_valid`` at the
+       first three (four nominally). The core copy of the ring segment is
+       back at its reset values, the update handshake is idle and every
        template phase is void.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - ``ring_shift`` and ``ring_update`` are ignored until the second rising
-       edge of ``ring_clk``, so the first shift is taken at the third. The
-       segment's data are kept.
+     - ``ring_shift`` and ``ring_update`` are ignored at the first two rising
+       edges of ``ring_clk`` and taken from the third, to within one edge.
+       The segment's data are kept.
    * - both
      - 4 cycles of each clock, low together
      - each as above
@@ -668,20 +676,27 @@ in turn. The controller must keep these rules:
 - ``ring_shift`` stays low for 8 ``ring_clk`` cycles after the cycle with
   ``ring_update``. A shift inside this time can give the core a mix of old
   and new bytes.
-- Two updates are at least 16 ``ring_clk`` cycles apart. An update raised
-  while a request or an acknowledgement is high is ignored.
+- The next ``ring_update`` edge comes no earlier than 16 ``ring_clk`` cycles
+  after the last. An update raised while a request or an acknowledgement is
+  high is ignored.
 - An update in the same cycle as a shift copies the shifted segment.
-- After a core reset, the controller repeats the update no earlier than
-  8 ``clk`` cycles after ``rst_n`` rises. An update raised earlier, or while
-  ``rst_n`` is low, is acknowledged without a copy.
-- After a ring reset, the controller waits for the third rising edge of
-  ``ring_clk`` and repeats the last update. An update whose ``ring_update``
-  came less than 4 ``ring_clk`` cycles before ``ring_rst_n`` fell is copied
-  whole or not at all.
+- After a core reset, the controller repeats the update at a ``ring_clk``
+  edge no earlier than 8 ``clk`` cycles after ``rst_n`` rises, and that
+  update is copied. An update at a ``ring_clk`` edge while ``rst_n`` is low
+  is ignored, and one in the first five ``clk`` cycles after it rises can be
+  ignored. The core's reset clears the ring side of the handshake, so the
+  rule holds whether the earlier update was made before ``rst_n`` fell,
+  while it was low, or not at all.
+- After a ring reset, the controller keeps ``ring_shift`` and
+  ``ring_update`` low at the first three rising edges of ``ring_clk``,
+  shifts first at the fourth and repeats the last update. A shift held high
+  across the release can otherwise be taken once more or once less. An
+  update whose ``ring_update`` came less than 4 ``ring_clk`` cycles before
+  ``ring_rst_n`` fell is copied whole or not at all.
 
 Until the first update after a core reset every threshold is ``0xffff``, so
-nothing is detected. Records take the core copy as it stands at their first
-beat.
+nothing is detected. Records take the core copy as it stands one cycle
+after their first beat is taken.
 
 Templates
 ---------

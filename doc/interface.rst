@@ -204,23 +204,27 @@ Ingest
 ~~~~~~
 
 The record store holds two records. Ingest fills one buffer while the fitter
-works on the other, so a record can be accepted while the previous one is
-fitted. When both buffers hold records that are not yet fitted, or when the
-fitter holds one and ingest has filled the other, ``s_axis_tready`` stays low
-until the fitter releases a buffer. The fitter releases a buffer when it has
-written the record's last event into the event queue.
+works on the other, so a pulse record can be accepted while the previous one
+is fitted. A pulse record of either kind needs a buffer. When both buffers
+hold records that are not yet fitted, or when the fitter holds one and ingest
+has filled the other, ``s_axis_tready`` stays low at the first beat of a pulse
+record until the fitter releases a buffer. The fitter releases a buffer when
+it has written the record's last event into the event queue. A short or long
+pulse record frees its buffer when it ends. A record of unknown kind needs no
+buffer, and is taken at once and discarded even while both buffers are held.
 
 Each buffer holds, beside the record's samples, its pixel and the settings
-taken at its first beat, one bit that marks a single-pass record. Records of
-kinds 00 and 10 therefore follow each other in any order, back to back, and
-one can be accepted while the other is fitted. Each is fitted by its own
-kind, and the ready rules are the same for both.
+taken with its first beat, and one bit that marks a single-pass record.
+Records of kinds 00 and 10 therefore follow each other in any order, back to
+back, and one can be accepted while the other is fitted. Each is fitted by
+its own kind, and the ready rules are the same for both.
 
-``s_axis_tready`` is low while the first beat of a record is examined.
-It rises no earlier than the cycle after ``tvalid`` is seen high at a record
-boundary, so a record start costs at least one cycle. Within a record,
-``tready`` can stay high for every beat, so a record can be taken in 513
-cycles.
+``s_axis_tready`` is low while the first beat of a record is examined. It
+rises in the cycle after ``tvalid`` is seen high at a record boundary, or,
+for a record that waits for a buffer or for the fitter, in the cycle after
+the wait ends. A record start therefore costs one cycle. Within a record
+``tready`` stays high until the beat with ``tlast`` is taken, so a record can
+be taken in 513 cycles.
 
 Templates
 ~~~~~~~~~
@@ -246,10 +250,11 @@ after every core reset before it sends pulse records.
 Processing of a pulse record
 ----------------------------
 
-The record's samples are ``x[n]``, ``n = 0 .. 1023``. At the first beat of
-the record the fitter takes the pixel's threshold ``thr`` and the settings
-``holdoff``, ``lead`` and ``window`` from the core copy of the ring segment.
-A ring update during the record does not change them.
+The record's samples are ``x[n]``, ``n = 0 .. 1023``. The fitter takes the
+pixel's threshold ``thr`` and the settings ``holdoff``, ``lead`` and
+``window`` from the core copy of the ring segment as it stands one cycle
+after the record's first beat is taken. A ring update later in the record
+does not change them.
 
 Detection
 ~~~~~~~~~
@@ -291,10 +296,12 @@ on the pulse's amplitude:
 6. ``onset = max(c - lead, 0)``.
 
 ``lead`` is the number of whole samples from the template's first value to
-its half-peak crossing. The template of phase ``p`` is the pulse shape
-sampled a quarter sample ``p`` later than phase 0, so that a pulse whose
-half-peak crossing falls at ``c + p/4`` is matched by ``T_p`` started at
-``c - lead``.
+its half-peak crossing. For a pulse shape ``S``, phase 0 is the shape itself,
+``T_0[k] = S(k)``, and phase ``p`` is the shape delayed by ``p`` quarter
+samples, ``T_p[k] = S(k - p/4)``. A pulse whose half-peak crossing falls at
+``c + p/4`` is then matched by ``T_p`` started at ``c - lead``. The crossing
+of ``T_0``, found as above, must fall on a whole sample (``lead``), or the
+four phases do not map one to one onto the quarter-sample crossings.
 
 Fit
 ~~~
@@ -326,9 +333,11 @@ is::
         D[j] = sat32(D[j] - mul(L[j][k], W[j][k]))
 
 Row ``j`` is kept when ``D[j] >= 1024`` and ``16 * D[j] >= G[j][j]``.
-Otherwise pulse ``j`` is dropped from the table for good, and the rows after
-it are computed without it. The floor of 1,024 applies to the first pulse
-too, so the divider never sees a zero or negative divisor. A pulse that was
+Otherwise pulse ``j`` is dropped, and the rows after it are computed without
+it. After the solve a dropped pulse leaves the table, and the pulses after it
+move up one place. The subtraction pairs, the events and later iterations use
+the table so closed up. The floor of 1,024 applies to the first pulse too,
+so the divider never sees a zero or negative divisor. A pulse that was
 kept once is kept again, because its row is computed from the same numbers.
 
 The amplitudes over the kept rows, in table order, are::
@@ -354,7 +363,8 @@ residual write saturates to 16 bits::
     3 or 4 pulses:  r'[n] = sat16(x[n] - f_0[n] - f_1[n])
                     r[n]  = sat16(r'[n] - f_2[n] - f_3[n])
 
-with ``f_j = 0`` for a pulse that is not in the table. The residual energy is
+with ``j`` the pulse's place in the table after the drops, and ``f_j = 0``
+where place ``j`` is empty. The residual energy is
 ``E = sum over n of r[n]^2``, taken from the final residual of the record.
 
 Iterations
@@ -428,24 +438,41 @@ Fit time
 The fit time of a record is counted in ``clk`` cycles from the later of its
 last beat and the previous record's last event, to its own last event, all at
 the ports. A pass streams 1,024 samples at four per cycle, so a pass time is
-256 cycles. The limits are four pass times (1,024 cycles) for a record whose
-fit ends with one pulse, and 32 pass times (8,192 cycles) for a record of
-four pulses found over three iterations.
+256 cycles. The limits below hold while ``evt_ready`` stays high.
 
-A single-pass record runs one iteration at most: the detect pass, up to
-seven fit passes for four pulses, the solve, and up to two subtract passes
-and an energy pass. Its fit time is at most four pass times (1,024 cycles)
-when it ends with one pulse, as for any record, and at most 14 pass times
-(3,584 cycles) for one to four pulses, however many pulses pile up in it.
+.. list-table:: Fit time limits
+   :header-rows: 1
+
+   * - record
+     - limit
+   * - detect pass finds one pulse, the solver keeps it, and the re-detect
+       finds none
+     - 4 pass times (1,024 cycles)
+   * - single-pass, detect pass finds one pulse and the solver keeps it
+     - 4 pass times (1,024 cycles)
+   * - single-pass, one to four pulses
+     - 14 pass times (3,584 cycles)
+   * - four pulses found over three iterations
+     - 32 pass times (8,192 cycles)
+   * - any other
+     - 32 pass times (8,192 cycles)
+
+A record that ends with one pulse needs five passes or more when the solver
+has dropped a second pulse, found by the detect pass or added by a
+re-detect. A single-pass record runs one iteration at most: the detect
+pass, up to seven fit passes for four pulses, the solve, and up to two
+subtract passes and an energy pass. Its limit holds however many pulses pile
+up in it.
 
 Pass-through
 ------------
 
 ``trace_out_data`` and ``trace_out_valid`` equal ``trace_in_data`` and
 ``trace_in_valid`` of exactly two ``clk`` cycles earlier. The data registers
-have no reset. ``trace_out_valid`` is low during a core reset and until the
-fourth rising edge of ``clk`` after ``rst_n`` rises (two edges of the reset
-synchronizer and the two stages).
+have no reset. ``trace_out_valid`` is low during a core reset and at the
+first three rising edges of ``clk`` after ``rst_n`` rises, and nominally at
+the fourth as well (two edges of the reset synchronizer and the two stages,
+see Resets).
 
 Configuration ring
 ------------------
@@ -487,21 +514,30 @@ segment into the core copy in one cycle, and raises an acknowledgement. The
 request falls when the ring domain has seen the acknowledgement, and the
 acknowledgement falls when the core has seen the request fall. A
 ``ring_update`` while a request or an acknowledgement is high is ignored.
+Either reset clears the request and the ring domain's synchronizer of the
+acknowledgement and holds them until it is released, so a ``ring_update``
+during a reset is ignored (see Resets).
 
 The controller must keep ``ring_shift`` low for 8 ``ring_clk`` cycles after
-the cycle with ``ring_update`` (the hold time), and must leave 16 cycles
-between two updates. A shift inside the hold time can give the core a mix of
-old and new bytes. A ``ring_update`` in the same cycle as a ``ring_shift``
-copies the shifted segment.
+the cycle with ``ring_update`` (the hold time). The next ``ring_update`` edge
+must come no earlier than 16 ``ring_clk`` cycles after the last. A shift
+inside the hold time can give the core a mix of old and new bytes. A
+``ring_update`` in the same cycle as a ``ring_shift`` copies the shifted
+segment.
 
-Records take the core copy as it stands at their first beat.
+Records take the core copy as it stands one cycle after their first beat is
+taken: a copy made at the next rising edge of ``clk`` still reaches the
+record, and a later one does not.
 
 Resets
 ------
 
 Both resets are asserted asynchronously and released through two-stage
-synchronizers. ``test_mode`` bypasses the synchronizers. No port accepts a
-transfer while the logic behind it is in reset.
+synchronizers, nominally at the second rising edge of their clock after the
+reset rises. A release asynchronous to the clock can take effect one edge
+earlier or later, and the edge counts below allow for this.
+``test_mode`` bypasses the synchronizers. No port accepts a transfer while
+the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -511,33 +547,37 @@ transfer while the logic behind it is in reset.
      - outcome
    * - ``rst_n`` alone
      - Minimum length 4 ``clk`` cycles. Ingest, the fitter, the event queue,
-       the template valid flags, the core copy and ``trace_out_valid`` are
-       cleared. A record in progress is lost, with its events, and the next
-       beat after the reset starts a new record. ``s_axis_tready`` and
-       ``evt_valid`` are low from the falling edge of ``rst_n`` until the
-       second rising edge of ``clk`` after ``rst_n`` rises. The core copy
-       returns to its reset values, so the controller must issue an update
-       after the reset, and all four template phases must be loaded again.
-       An update whose request is raised while ``rst_n`` is low, or less than
-       8 ``clk`` cycles after it rises, is acknowledged without a copy and must
-       be repeated. The core then copies only a request that it has seen
-       rise.
+       the template valid flags, the core copy, ``trace_out_valid`` and both
+       sides of the update handshake are cleared, the ring side at the falling
+       edge of ``rst_n``. A record in progress is lost, with its events, and
+       the next beat after the reset starts a new record. ``s_axis_tready``
+       and ``evt_valid`` are low from the falling edge of ``rst_n`` and at the
+       first two rising edges of ``clk`` after it rises, and nominally at the
+       third as well. The core copy returns to its reset values, so the
+       controller must make an update after the reset, and all four template
+       phases must be loaded again. An update whose ``ring_clk`` edge (the
+       edge that samples ``ring_update``) comes while ``rst_n`` is low is
+       ignored, and one whose edge comes after the fifth rising edge of
+       ``clk`` after ``rst_n`` rises is copied. One in between is copied
+       whole or ignored, and the controller repeats it.
    * - ``ring_rst_n`` alone
      - Minimum length 4 ``ring_clk`` cycles. The request and the ring
        domain's synchronizer are cleared. The segment's data are kept.
        ``ring_shift`` and ``ring_update`` are ignored from the falling edge of
-       ``ring_rst_n`` until the second rising edge of ``ring_clk`` after it
-       rises, so the first shift taken is at the third rising edge. An update
-       whose ``ring_update`` came 4 or more ``ring_clk`` cycles before
-       ``ring_rst_n`` fell has been copied whole. One that came later is
-       copied whole or not at all, and the controller repeats it. The core
-       and its traffic carry on.
+       ``ring_rst_n`` and at the first two rising edges of ``ring_clk`` after
+       it rises, and are taken from the third, to within one edge. The
+       controller therefore keeps both low at the first three edges and
+       shifts first at the fourth. An update whose ``ring_update`` came 4 or
+       more ``ring_clk`` cycles before ``ring_rst_n`` fell has been copied
+       whole. One that came later is copied whole or not at all, and the
+       controller repeats it. The core and its traffic carry on.
    * - both
      - Each as above. Both must be low together for at least 4 cycles of
        each clock.
 
-At power-up the segment's data are unknown until the controller has shifted
-a full segment in.
+``rst_n`` must be asserted at power-up, and ``ring_rst_n`` need not be. At
+power-up the segment's data are unknown until the controller has shifted a
+full segment in.
 
 Each SRAM port is clocked only in the cycles in which it is selected and in
 the cycle after each, through a clock gate beside the macro. While ``rst_n``

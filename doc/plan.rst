@@ -172,14 +172,16 @@ level request, the core synchronizes it in two stages, copies the segment in
 one cycle and raises an acknowledgement, and the two fall in turn. The
 segment holds still while it is copied, so the copy is qualified by the
 synchronized request and needs no synchronizer of its own. The constraints
-bound the copy paths by a maximum delay.
+bound the copy paths by a maximum delay, and the core's reset into the ring
+domain by one ``clk`` period.
 
 Both resets are asserted asynchronously and released through two-stage
 synchronizers. ``test_mode`` bypasses them so that the tester holds every
-reset directly. After a core reset the core ignores a request that it has
-not seen rise, because such a request can belong to an update raised while
-the core was in reset, and the segment may be shifting by the time the core
-would copy it.
+reset directly. Either reset clears the ring side of the update handshake
+(the request and the ring domain's synchronizer of the acknowledgement), and
+the core's reset holds it cleared until its release. A request raised before
+or during a core reset could otherwise be copied after it, when the segment
+may be shifting.
 
 Scan and clock gating
 ---------------------
