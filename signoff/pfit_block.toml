@@ -120,6 +120,15 @@ scheme = "qualified"
 from = ["u_ring.segment"]
 reason = "the segment is held still during an update and copied through the copy gate, which the synchronized request enables"
 
+# The core's synchronized reset also clears the ring side of the update
+# handshake, so that a core reset leaves no request behind.
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset.stage2"]
+to = ["u_ring.request", "u_ring.u_ack_sync.stage1", "u_ring.u_ack_sync.q"]
+modes = ["func"]
+reason = "core reset into the ring side of the update handshake: asserted asynchronously, released asynchronously to ring_clk within one clk period (set_max_delay), while ring_update is idle or at an edge whose update the specification lets be copied whole or ignored; a release in the request flop's recovery window leaves it either way, and the core's two-stage synchronizer is the next stage that samples it; the acknowledgement's synchronizer holds 0, the core's acknowledgement, through the release; testbench run test=core_reset and make ring-update-unit"
+
 # resets: released through their synchronizers in functional mode
 [[crossing]]
 scheme = "reset"
