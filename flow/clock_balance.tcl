@@ -317,17 +317,25 @@ proc upsize_clock_drivers {} {
 
 # The smallest delay buffers on a drop hang from its met5 wire by a via4 of
 # their own, at a ratio of 6.01 against 6.00, so a failing one is mended
-# together with every other delay buffer on its net, of whatever size.
-# Mended one at a time, each new route of the drop failed the next, seven in
-# turn on one net, and when only the smallest went along, the ones already
-# grown once failed in turn.
+# together with every other delay buffer on its net within 100 um, of
+# whatever size. Mended one at a time, each new route of the drop failed
+# the next, seven in turn on one net, and when only the smallest went along,
+# the ones already grown once failed in turn. A sibling at the far end of a
+# drop keeps its cell: a delay buffer by the wide layout's south edge, grown
+# with one 612 um up the drop, took the drop's whole met4 run into its pin
+# when routed again, at 461 against 400 even as a buf_16 (layout run W2).
+set sibling_reach 100.0
+
 proc with_delay_siblings {pins} {
   set all $pins
   foreach name $pins {
+    lassign [[[pin_iterm $name] getInst] getLocation] x0 y0
     foreach iterm [[[pin_iterm $name] getNet] getITerms] {
       set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
       if {[$iterm isInputSignal] && [string match clock_delay* [$inst getName]]
-          && [[$inst getMaster] getName] ne [lindex $::clock_buffers end]} {
+          && [[$inst getMaster] getName] ne [lindex $::clock_buffers end]
+          && abs($x - $x0) + abs($y - $y0) <= [dbu $::sibling_reach]} {
         lappend all [$inst getName]/[[$iterm getMTerm] getName]
       }
     }

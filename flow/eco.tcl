@@ -231,9 +231,15 @@ if {$diodes || $resized} {
 # macro's obstruction (at macros mirrored in y in the square layout). Each
 # such net is routed again with the place of its marker closed on its
 # layer. Markers against the flow's own obstructions are left out, since
-# the final layout does not carry them.
+# the final layout does not carry them, and so are the clock trunk's nets,
+# whose wires stay as the balance left them: the other net of the marker
+# is routed again.
 proc signal_drc_markers {report} {
   drt::check_drc -output_file $report
+  set trunk {}
+  foreach net [clock_trunk_nets] {
+    dict set trunk [$net getName] 1
+  }
   set markers {}
   set file [open $report]
   set sources ""
@@ -245,11 +251,22 @@ proc signal_drc_markers {report} {
       if {[string match *obstruction:* $sources]} {
         continue
       }
+      set found 0
+      set on_trunk 0
       foreach name [regexp -all -inline {net:\S+} $sources] {
         set net [[ord::get_db_block] findNet [string range $name 4 end]]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          lappend markers [list $net $layer $x0 $y0 $x1 $y1]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
         }
+        if {[dict exists $trunk [$net getName]]} {
+          set on_trunk 1
+          continue
+        }
+        lappend markers [list $net $layer $x0 $y0 $x1 $y1]
+        set found 1
+      }
+      if {$on_trunk && !$found} {
+        puts "eco: layout rule check, a marker on $layer at ($x0, $y0) has no net to route again ($sources)"
       }
     }
   }
