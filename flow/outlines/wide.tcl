@@ -51,6 +51,11 @@ set band_units {
 # channel (drops at each band), and its buffers stand where it meets the
 # channel or band nearest the middle of the die.
 set clock_spine {band 1}
+# A tap's or gate copy's registers within 500 um along a band. The ingest's
+# beat gate took 74 registers across 580 um of the centre band in one
+# region, under a three-level tree 0.34 ns later than any other branch
+# (layout run W4).
+set clock_strip_span 500
 
 # Spare groups along each band: rows of groups, their greatest spacing in
 # um, and, for rows spread to a band's edges, how far inside them. The
