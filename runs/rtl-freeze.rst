@@ -89,6 +89,18 @@ Changes after the freeze
        in flops on the free-running clock, most of it in enable registers
        that load a few times per record. Same cycles and outputs. See
        Register clock gating below.
+   * - cfe9776
+     - the ring side of the update handshake (``rtl/pfit_ring.sv``): the
+       request and the ring domain's synchronizer of the acknowledgement
+       are cleared by either reset, and the core's arming count is gone
+     - The testbench's ``test=core_reset`` failed (from the specification's
+       lock): an update raised while ``rst_n`` was low stayed requested
+       through the reset, and its acknowledgement without a copy swallowed
+       the controller's repeat 8 cycles after the release, so the core copy
+       stayed at its reset values. Bench 16 of 16 with unchanged cycle
+       counts, and the ring update unit bench (``make ring-update-unit``),
+       which fails on the former unit. Five registers fewer; 34,935 cells
+       (``ring-reset-1.rst``).
 
 Register clock gating
 ---------------------
