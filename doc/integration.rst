@@ -8,25 +8,22 @@ high, with eight SRAM macros inside. It runs on two clocks, ``clk`` at
 and the clock trunks are routed on met4 and met5. The chip routes over the
 block only on the reserved met4 tracks that cross it clear of the macros.
 
-Release 1.8 delivers the block in two outlines from one netlist: the wide
+Release 1.9 delivers the block in two outlines from one netlist: the wide
 outline of the requirements, described through most of this document, and
-a square outline for a second chip (see Square outline). The wide layout is
-release 1.7's: the release run of release 1.8 (signoff-18,
-``runs/release-1.8.rst``) rebuilt it with the flow for both outlines and
-its final DEF equals release 1.7's, so the wide figures below are those of
-release 1.7's release run signoff-17 (``runs/release-1.7.rst``). Release
-1.7 is a closure release of release 1.6's netlist: the clock tree was built
-again so that every SRAM clock pin is balanced with the registers, setup
-repair aims at 0.35 ns at 10 ns, and the rule report was mended. The wide
+a square outline for a second chip (see Square outline). Its RTL changes the
+ring update handshake so that either reset clears the ring side of it (see
+Ring controller). Both layouts are built again from the new netlist,
+c1bf85d1 (34,935 cells, synthesized at 10 ns), and their figures below are
+those of the release run signoff-19 (``runs/release-1.9.rst``). The wide
 layout has the same outline, pins, reserved tracks, macro places and power
-grid as releases 1.4 to 1.6, so it drops into the same slot of the chip. The boundary is unchanged: ``make
-dropin-check`` finds the outline, every pin and the open reserved tracks
-equal to release 1.5's abstract. It runs at either of two speed grades (see
-Speed grades). Each table names the run or the make target that gives its
-figures. The sign-off command passes on this layout at both grades and the
-project's clock check passes, but two rules of its rule report are open, so
-the block is not signed off against the requirements' exit criteria (see
-Not checked).
+grid as releases 1.4 to 1.8, so it drops into the same slot of the chip.
+The boundary is unchanged: ``make dropin-check`` finds the outline, every
+pin and the open reserved tracks equal to release 1.5's abstract. It runs
+at either of two speed grades (see Speed grades). Each table names the run
+or the make target that gives its figures. The sign-off command passes on
+this layout at both grades and the project's clock check passes, but two
+rules of its rule report are open, so the block is not signed off against
+the requirements' exit criteria (see Not checked).
 
 Speed grades
 ------------
@@ -54,7 +51,7 @@ the clock it gives ``clk``, and nothing in its floorplan: the abstract,
 timing models, spare list and pins are the same for both. The block's
 constraints take the period from ``CORE_PERIOD_NS``, and its functional
 bound on the ring crossings and on ``rst_n`` is one core period at each
-grade. Power at the workload is 96.1 mW at 80 MHz and 120.0 mW at
+grade. Power at the workload is 96.0 mW at 80 MHz and 119.9 mW at
 100 MHz (see Power).
 
 Square outline
@@ -68,7 +65,7 @@ block's, and it is signed off at the requirements' 80 MHz
 Its views have the same names under ``handoff/square`` (committed) and
 ``build/pfit_square/handoff`` (built by ``make handoff OUTLINE=square``).
 The figures below are those of the square layout in the release run
-signoff-18 (``runs/release-1.8.rst``).
+signoff-19 (``runs/release-1.9.rst``).
 
 .. list-table:: The two outlines
    :header-rows: 1
@@ -87,11 +84,11 @@ signoff-18 (``runs/release-1.8.rst``).
      - 65 of 753
      - 143 of 515
    * - ``clk`` insertion and skew, ss
-     - 3.397 and 0.391 ns
-     - 3.471 and 0.488 ns
+     - 3.390 and 0.444 ns
+     - 3.248 and 0.497 ns
    * - ``clk`` insertion and skew, ff
-     - 1.250 and 0.168 ns
-     - 1.261 and 0.154 ns
+     - 1.244 and 0.166 ns
+     - 1.182 and 0.182 ns
    * - grades
      - 80 and 100 MHz
      - 80 MHz
@@ -164,7 +161,7 @@ not committed.
      - ``pfit.gds``
      - The final layout with the cells' and macros' own layouts merged in.
        Pin shapes are on the drawing datatype as well as the pin datatype.
-       DRC and LVS clean in release run signoff-17.
+       DRC and LVS clean in release run signoff-19.
    * - abstract
      - ``pfit.lef``
      - Pins, outline and obstructions, checked against the routed database
@@ -322,8 +319,8 @@ track is reached by a via set into the pin, whose met4 landing reaches
 instead takes a met4 jog along the edge inside the macro to the next free
 track and its via there (16 of the 58 such pins), so the routed block has
 42 shapes of 42 nets on these closed tracks, each at most 0.01 um long
-(``make rule-report``, release 1.7; 57 of 54 in release 1.6, 55 of 53 in
-release 1.5).
+(``make rule-report``, release run signoff-19). Release 1.5's report,
+which ``make rule-compare`` holds the layout to, has 55 of 53.
 
 .. list-table:: Reserved met4 tracks open across the block (``make lef-check``)
    :header-rows: 1
@@ -368,10 +365,10 @@ wider than a track's width and spacing or does not cross the block, when an
 open track meets a macro, when any wire, via, strap, pin or cell shape of
 the block reaches into an opening, and when a block shape within 0.4 um of
 an opening is too wide for the rule width. On the release layout it looked
-at 1,003,596 shapes and passed::
+at 1,006,366 shapes and passed::
 
-   lef: met4 obstructions carry a rule width of 0.300 um, and the widest of 4674 block shapes within 0.400 um of the chip's metal is 2.760 um (3.000 um would need more spacing)
-   lef: pfit.lef is true of the layout: pins and outline agree, every layer is closed but 65 of 753 reserved met4 tracks, and none of 1003596 block shapes reaches into them
+   lef: met4 obstructions carry a rule width of 0.300 um, and the widest of 4048 block shapes within 0.400 um of the chip's metal is 2.760 um (3.000 um would need more spacing)
+   lef: pfit.lef is true of the layout: pins and outline agree, every layer is closed but 65 of 753 reserved met4 tracks, and none of 1006366 block shapes reaches into them
 
 ``CHECK_LEF`` names another abstract to check in its place. A copy with one
 opening widened beyond a track's width and spacing fails, and so does a copy
@@ -390,26 +387,28 @@ Clocks
 ------
 
 ``clk`` enters on the south edge and ``ring_clk`` on the north edge. Each
-clock has a trunk of its own. The ``clk`` trunk has 54 buffers and 30 taps
-over five columns, with a repeater on every spine wire over 600 um. The
-``ring_clk`` trunk has a buffer in each of the five columns, driven from
-buffers below a root beside the ``ring_clk`` pin, 14 buffers in all. Both
-trunks are routed first, alone, on met4 and met5, and no later route moves
-them. Before the signal nets are routed, the tree is balanced by taking out
-and adding delay buffers, measured on the whole design routed in a copy and
-extracted the same way as sign-off. The 39 register clock gates are copied
-for each tap region their registers lie in, 109 gates in all. Each of the
-16 SRAM port gates stands beside its macro clock pin. Ten take a leaf
-buffer's place, and six that lie far from every leaf level have a branch of
-their own from the drop of their band, balanced with the registers. The
-timing models and the clock check use the final extraction.
+clock has a trunk of its own. The ``clk`` trunk has 56 buffers and 32 taps
+over five columns and three bands, with a repeater on every spine wire over
+600 um. The ``ring_clk`` trunk has a buffer in each of the five columns,
+driven from buffers below a root beside the ``ring_clk`` pin, 14 buffers in
+all. Both trunks are routed first, alone, on met4 and met5, and no later
+route moves them. Before the signal nets are routed, the tree is balanced by
+taking out and adding delay buffers, measured on the whole design routed in
+a copy and extracted the same way as sign-off. The 39 register clock gates
+are copied for each tap region their registers lie in, 119 gates in all,
+and a region is cut where its registers would spread over more than 500 um
+along a band. Each of the 16 SRAM port gates stands beside its macro clock
+pin. Eight take a leaf buffer's place, and eight that lie far from every
+leaf level have a branch of their own from the drop of their band, balanced
+with the registers. The timing models and the clock check use the final
+extraction.
 
 The port budgets of ``clk`` count from the mean arrival of ``clk`` at the
 block's registers, so the chip balances its tree against that insertion
 delay. The chip does not balance ``ring_clk``, and the ring ports count from
 the ``ring_clk`` pin.
 
-.. list-table:: Clock insertion and skew (``make handoff``, model sessions, release run signoff-17)
+.. list-table:: Clock insertion and skew (``make handoff``, model sessions, release run signoff-19)
    :header-rows: 1
 
    * - clock
@@ -420,40 +419,40 @@ the ``ring_clk`` pin.
      - skew (ns)
    * - ``clk``
      - slow
-     - 7,887 registers, 16 SRAM clock pins
-     - 2.576 to 3.238
-     - 2.889
-     - 0.391
+     - 7,882 registers, 16 SRAM clock pins
+     - 2.535 to 3.245
+     - 2.905
+     - 0.444
    * - ``clk``
      - fast
-     - 7,887 registers, 16 SRAM clock pins
-     - 0.930 to 1.196
-     - 1.063
-     - 0.168
+     - 7,882 registers, 16 SRAM clock pins
+     - 0.930 to 1.194
+     - 1.065
+     - 0.166
    * - ``ring_clk``
      - slow
      - 1,061 registers
-     - 2.384 to 3.193
-     - 2.651
-     - 0.558
+     - 2.348 to 2.987
+     - 2.623
+     - 0.391
    * - ``ring_clk``
      - fast
      - 1,061 registers
-     - 0.872 to 1.152
-     - 0.971
-     - 0.188
+     - 0.849 to 1.087
+     - 0.959
+     - 0.148
 
 These figures count from an ideal edge at the clock pin, as the timing
 models do, and are the same at both grades. The block's own clock check
-drives ``clk`` through the constraints' ``clkbuf_4`` and reads 3.397 ns of
-insertion and 0.391 ns of skew at the slow corner, 1.250 and 0.168 ns at
+drives ``clk`` through the constraints' ``clkbuf_4`` and reads 3.390 ns of
+insertion and 0.444 ns of skew at the slow corner, 1.244 and 0.166 ns at
 the fast corner (``make clock-check``), against limits of 3.5 and 0.6 ns.
-The 16 SRAM clock pins lie at 3.083 to 3.343 ns at the slow corner, inside
-the registers' 3.006 to 3.397 ns, and ``make clock-ways`` gives each pin's
-way from the port. Sign-off's clock checks, the skew of the port registers
-and the clock slew, pass. The chip's tree must allow for the mean arrival
-above. The SRAMs' clock pin loads come from their typical-only view, so the
-``clk`` figures are estimates.
+The 16 SRAM clock pins lie at 3.040 to 3.307 ns at the slow corner, each
+within 0.358 ns of the registers on its ports, and ``make clock-ways``
+gives each pin's way from the port. Sign-off's clock checks, the skew of
+the port registers and the clock slew, pass. The chip's tree must allow for
+the mean arrival above. The SRAMs' clock pin loads come from their
+typical-only view, so the ``clk`` figures are estimates.
 
 Port budgets
 ------------
@@ -515,7 +514,7 @@ other side of the edge. An output changes between the early and the late
 figure after the edge, into 10 fF. Each figure is the worst of the
 interface's ports.
 
-.. list-table:: Port timing at the pins (``make model-check``, release run signoff-17)
+.. list-table:: Port timing at the pins (``make model-check``, release run signoff-19)
    :header-rows: 1
 
    * - interface
@@ -526,76 +525,76 @@ interface's ports.
      - output late (ns)
    * - records
      - slow
-     - -0.090
-     - 2.170
-     - 4.864
-     - 5.520
+     - 0.064
+     - 2.116
+     - 4.108
+     - 4.605
    * - events
      - slow
-     - 0.344
-     - 1.752
-     - 3.783
-     - 5.658
+     - -0.077
+     - 2.251
+     - 3.677
+     - 5.439
    * - pass-through in
      - slow
-     - -0.857
-     - 2.126
+     - -0.686
+     - 1.776
      -
      -
    * - pass-through out
      - slow
      -
      -
-     - 3.639
-     - 4.366
+     - 3.665
+     - 4.530
    * - ring
      - slow
-     - 4.728
-     - -1.554
-     - 3.842
-     - 4.656
+     - 5.758
+     - -1.388
+     - 3.445
+     - 5.107
    * - scan
      - slow
-     - -0.708
-     - 2.180
-     - 3.612
-     - 4.775
+     - -0.495
+     - 2.176
+     - 3.686
+     - 4.301
    * - records
      - fast
-     - -0.199
-     - 0.850
-     - 1.727
-     - 1.945
+     - -0.120
+     - 0.819
+     - 1.476
+     - 1.636
    * - events
      - fast
-     - 0.081
-     - 0.678
-     - 1.339
-     - 2.005
+     - -0.048
+     - 0.860
+     - 1.301
+     - 1.923
    * - pass-through in
      - fast
-     - -0.430
-     - 0.831
+     - -0.372
+     - 0.677
      -
      -
    * - pass-through out
      - fast
      -
      -
-     - 1.313
-     - 1.554
+     - 1.314
+     - 1.615
    * - ring
      - fast
-     - 1.585
-     - -0.514
-     - 1.375
-     - 1.649
+     - 1.974
+     - -0.457
+     - 1.219
+     - 1.808
    * - scan
      - fast
-     - -0.328
-     - 0.824
-     - 1.305
-     - 1.684
+     - -0.279
+     - 0.821
+     - 1.315
+     - 1.554
 
 
 The models and these figures hold at both grades, since the budgets are
@@ -603,16 +602,16 @@ the same in ns. At 100 MHz an input with the records' 5.0 ns outside delay
 reaches the pin 5.0 ns before the next edge, and an output with the events'
 5.6 ns budget must leave the pin by 4.4 ns after the edge, against 7.5 and
 6.9 ns at 80 MHz. The sign-off runs of both grades time every port at these
-budgets with 0.336 ns (100 MHz) and 2.836 ns (80 MHz) of worst setup slack in
+budgets with 0.802 ns (100 MHz) and 3.302 ns (80 MHz) of worst setup slack in
 ``func``. ``make model-check`` allows each setup,
 hold, early and late figure to differ from the routed block's by 1% of the
 figure or 5 ps, whichever is larger, and each pin load by 2%. It found every
-figure of the 343 ports within its tolerance, at most 5.0 ps (slow) and
-2.0 ps (fast) from the block's, and every pin load equal to the block's net
-load at that corner (release run signoff-17)::
+figure of the 343 ports within its tolerance, at most 4.6 ps (slow) and
+2.6 ps (fast) from the block's, and every pin load equal to the block's net
+load at that corner (release run signoff-19)::
 
-   model: slow model agrees with the routed block: 343 ports, timing within 5.0 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
-   model: fast model agrees with the routed block: 343 ports, timing within 2.0 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
+   model: slow model agrees with the routed block: 343 ports, timing within 4.6 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
+   model: fast model agrees with the routed block: 343 ports, timing within 2.6 ps and loads within 0.00 fF of the block's, ring_rst_n and rst_n by load only
 
 Given the slow model in place of the fast one
 (``make model-check MODEL_LIB_fast=build/pfit/handoff/pfit_slow.lib``), the
@@ -721,7 +720,7 @@ both clocks run at 25 MHz. ``scan_en`` enables every clock gate, and
 ``rst_n`` and ``ring_rst_n`` high itself. In functional mode both are 0. The
 SRAMs' content is not defined after scan.
 
-.. list-table:: Chains of the handed-over netlist (``make handoff``, chain trace, release run signoff-17)
+.. list-table:: Chains of the handed-over netlist (``make handoff``, chain trace, release run signoff-19)
    :header-rows: 1
    :widths: 8 14 14 10 8 23 23
 
@@ -736,58 +735,58 @@ SRAMs' content is not defined after scan.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk``
-     - 1,124
-     - ``u_ring.thr[586]$_DFF_PP1_``
-     - ``u_ring.thr[554]$_DFF_PP1_``
+     - 1,123
+     - ``u_ring.thr[531]$_DFF_PP1_``
+     - ``u_ring.thr[523]$_DFF_PP1_``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
      - 1,124
-     - ``u_ring.thr[548]$_DFF_PP1_``
-     - ``u_ring.thr[540]$_DFF_PP1_``
+     - ``u_ring.thr[45]$_DFF_PP1_``
+     - ``u_ring.thr[101]$_DFF_PP1_``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
-     - 1,125
-     - ``u_ring.thr[565]$_DFF_PP1_``
-     - ``u_ring.thr[573]$_DFF_PP1_``
+     - 1,124
+     - ``u_ring.thr[319]$_DFF_PP1_``
+     - ``u_ring.thr[343]$_DFF_PP1_``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk``
-     - 1,124
-     - ``u_ring.thr[479]$_DFF_PP1_``
-     - ``u_ring.thr[487]$_DFF_PP1_``
+     - 1,123
+     - ``u_ring.thr[476]$_DFF_PP1_``
+     - ``u_ring.thr[508]$_DFF_PP1_``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
-     - 1,125
-     - ``u_ring.thr[568]$_DFF_PP1_``
-     - ``u_ring.thr[977]$_DFF_PP1_``
+     - 1,124
+     - ``u_ring.thr[607]$_DFF_PP1_``
+     - ``u_ring.thr[615]$_DFF_PP1_``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
      - 1,124
-     - ``u_ring.thr[966]$_DFF_PP1_``
-     - ``u_ring.thr[846]$_DFF_PP1_``
+     - ``u_ring.thr[544]$_DFF_PP1_``
+     - ``u_ring.thr[552]$_DFF_PP1_``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk``
-     - 1,125
-     - ``u_ring.thr[344]$_DFF_PP1_``
-     - ``u_ring.thr[0]$_DFF_PP1_``
+     - 1,124
+     - ``u_ring.thr[490]$_DFF_PP1_``
+     - ``u_ring.thr[2]$_DFF_PP1_``
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``ring_clk``
      - 1,061
-     - ``u_ring.segment[79]$_DFF_P_``
-     - ``u_ring.segment[87]$_DFF_P_``
+     - ``u_ring.segment[508]$_DFF_P_``
+     - ``u_ring.segment[516]$_DFF_P_``
 
 Each chain runs from its ``scan_in`` port through the scan data pin of every
 flop, in the order of the list above, to its ``scan_out`` port, and a bit
@@ -796,9 +795,9 @@ Repair put buffers and pairs of inverters into some links, and no link
 inverts. The chain trace, run by ``make handoff`` on the final database,
 follows every link from port to port and holds the order to the stitch list
 of the placement stage. A copy of the list with two flops swapped failed it
-on an earlier layout. In release run signoff-17 the scan shift test then
+on an earlier layout. In release run signoff-19 the scan shift test then
 ran 512 bits through every chain of ``build/pfit/handoff/pfit.v`` with no
-bit wrong. The chains hold the 8,932 registers, among them the 16 flags of
+bit wrong. The chains hold the 8,927 registers, among them the 16 flags of
 the SRAM port gates. The 129 spare flops are scan flops outside the chains
 (see Spare cells), which the test counts apart.
 
@@ -862,9 +861,9 @@ prints the worst distance and the 95th percentile for each kind. It is part
 of the layout checks of ``make signoff``, and ``SPARE_REACH_UM`` sets the
 limit.
 
-On release 1.7's layout every kind lies within 125 um of every register,
-the worst 116.35 um (tie), with 95th percentiles of 92.6 to 96.6 um
-(``make spare-check``, release run signoff-17). Release 1.5 left one aoi21
+On this layout every kind lies within 125 um of every register, the worst
+120.28 um (oai21), with 95th percentiles of 92.2 to 96.2 um (``make
+spare-check``, release run signoff-19). Release 1.5 left one aoi21
 128.36 um away; each centre row of groups now has one group more, a
 quarter step from the core edge that the shifted row left open, so there
 are 129 groups (``runs/closure-1.rst``).
@@ -875,7 +874,8 @@ trace and the scan shift test do not see them, though the test counts them
 (129). They stay out of the chains until an ECO uses them, and an ECO that
 stitches one into a chain changes the stitch list with it, as ECO 2 of
 release 1.4 did. They have no clock, so the timing models and the clock
-check do not count them. Every spare of release 1.7 is free (1,290 cells marked free in its spare list).
+check do not count them. Every spare of this layout is free (1,290 cells
+marked free in its spare list).
 
 ``make handoff`` writes the list of spare cells, ``pfit_spares.txt``, and a
 copy is committed as ``handoff/pfit_spares.txt``. It has one line per cell
@@ -931,19 +931,17 @@ Power
      - value
      - source
    * - power at the testbench workload, typical corner, 80 MHz
-     - 96.1 mW, of which 56.7 mW in the SRAMs at 6 mW each (estimate);
-       release 1.6: 95.7 mW
-     - release run signoff-17, ``signoff/pfit.toml``, check power
+     - 96.0 mW, of which 56.7 mW in the SRAMs at 6 mW each (estimate)
+     - release run signoff-19, ``signoff/pfit.toml``, check power
    * - power at the testbench workload, typical corner, 100 MHz
-     - 120.0 mW, of which 70.8 mW in the SRAMs at 7.5 mW each (estimate);
-       release 1.6: 119.4 mW
-     - release run signoff-17, ``signoff/pfit_100mhz.toml``, check power
+     - 119.9 mW, of which 70.8 mW in the SRAMs at 7.5 mW each (estimate)
+     - release run signoff-19, ``signoff/pfit_100mhz.toml``, check power
    * - static drop, fed at the met5 pins, worst rail, 80 MHz
-     - 0.29% (5.1 mV), against 3% (estimate)
-     - release run signoff-17, check ir
+     - 0.28% (5.1 mV), against 3% (estimate)
+     - release run signoff-19, check ir
    * - static drop, fed at the met5 pins, worst rail, 100 MHz
-     - 0.36% (6.4 mV), against 3% (estimate)
-     - release run signoff-17, check ir
+     - 0.35% (6.3 mV), against 3% (estimate)
+     - release run signoff-19, check ir
 
 The SRAMs have a typical view only. Each is counted at its Liberty power
 plus the limit's figure, so all these figures are estimates. Each SRAM
@@ -980,14 +978,14 @@ Not checked
 - No change has used the spare cells of this layout, so picking spares for a
   fix was not exercised here (``doc/plan.rst``, Metal-only ECO, for release
   1.4's ECO 2).
-- The rule report is handed over with two open items. 6 of 545 clock nets
-  above the leaf buffers have 16.6 um of wire below met4, all of it short
-  ways into trunk pins. 42 shapes of 42 nets, each at most 0.01 um long,
-  lie on closed reserved tracks at SRAM pins (see Reserved tracks).
-- The square layout's rule report has the same two open items, 3 of 627
-  trunk nets with 5.3 um below met4 and 42 reserved-track shapes, and its
+- The rule report is handed over with two open items. 4 of 622 clock nets
+  above the leaf buffers have 11.5 um of wire below met4. 42 shapes of 42
+  nets, each at most 0.01 um long, lie on closed reserved tracks at SRAM
+  pins (see Reserved tracks).
+- The square layout's rule report has the same two open items, 5 of 499
+  trunk nets with 14.2 um below met4 and 42 reserved-track shapes, and its
   spare check misses in the end strips: the write address registers by the
-  macros' outer pins lie up to 311 um from a spare flop (limit 125 um),
+  macros' outer pins lie up to 293 um from a spare flop (limit 125 um),
   since no spare group stands there (``runs/square-1.rst``). A metal fix to
   that logic would have to reach spares in the bands or the channel.
 - The square layout's failing trials of the hand-off checks were not run;
