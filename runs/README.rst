@@ -656,6 +656,33 @@ own, and the slacks of its rows are at 12.5 ns.
      -
      - 0
      - 587,636 (wide), 571,265 (square)
+   * - `square J, K, L <ring-reset-1.rst>`_, the netlist of cfe9776 at 12.5 ns
+     - work tree on cfe9776 to cfc1704, netlist c1bf85d1
+     - J: eco, stopped on a trunk net without wire after the rule-check mend; K: final; L (siblings within 100 um): final
+     - 0.610 (K), 1.665 (L) (ECO stage)
+     - 0
+     - 0.101 (K), 0.107 (L)
+     -
+     - 0 after the mend
+     - 591,323 (L, routed)
+   * - `W2 to W5 <ring-reset-1.rst>`_, the wide layout of the netlist of cfe9776
+     - work tree on cfe9776 to 82bb4c4, netlist c1bf85d1
+     - W2: cbal, stopped in the first antenna mend (clock_delay21565, 461 against 400); W3 (repeater up the drop) and W4 (siblings within 100 um): cbal, balance aimed at 4.0 to 4.2 ns, stopped; W5 (strips within 500 um): final
+     - 0.803 (W5, ECO stage)
+     - 0
+     - 0.114 (W5)
+     -
+     - 0
+     -
+   * - `signoff-19 <release-1.9.rst>`_
+     - c3e884f from a clean checkout, netlist c1bf85d1
+     - make signoff: sign-off pass on all three configurations, both layouts, final DEFs equal to W5's and square L's; own checks miss on the rule reports (two rules each) and the square's spare reach
+     - 0.802 (wide, 100 MHz), 3.302 (wide, 80 MHz), 1.666 (square, 80 MHz)
+     - 0
+     - 0.114 (wide), 0.107 (square)
+     -
+     - 0
+     - 593,841 (wide), 569,203 (square)
 
 Netlists are named by the first eight digits of their SHA-256. The place-1
 figures are from global placement, before any repair of slew and load.

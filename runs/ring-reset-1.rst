@@ -66,6 +66,86 @@ detector (162 fewer), from its own timing choices: its estimate at 10 ns is
 0.21 ns to spare against 0.03 ns for the former netlist. The former RTL
 synthesized again gives 8300622a to the byte.
 
+Layouts
+-------
+
+Both layouts were built again from the new netlist, each in its own build
+folder of the work tree with 8 threads, and the first runs stopped. The
+fixes are in the flow (cfc1704, 82bb4c4); the runs are in ``README.rst``.
+
+Square run J stopped in the routed ECO. The layout-wide rule check marked
+met3 at the north edge between the ``ring_clk`` port's net and
+``u_ring.thr[521]``, and the mend destroyed the port net's wire as if it
+were a signal net's, so that the trunk's route found a trunk net without
+wire. The mend now leaves the clock trunk's nets alone and routes the
+marker's other net again (run K).
+
+Wide run W2 stopped in the clock balance's first antenna mend::
+
+   Error: clock_balance.tcl, 533 the open antenna check still fails 1 trunk pins, the first clock_delay21565/A
+
+``clock_delay21813``, beside the south drop's driver, failed a via ratio at
+the first passes, and its sibling ``clock_delay21565``, a delay buffer by
+the south edge at the far end of the drop, 612 um away, was grown with it.
+The drop's route, taken again, ran 425 um of met4 straight into 21565's
+pin, which read 461 against 400 even as a ``buf_16``, and the diodes beside
+it joined the net through a met5 jog. The mend was repeated in a copy of the
+stage (about 90 s a try):
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - result
+   * - the router's bridges in the last two passes
+     - no bridge: the router's cure leaves the trunk's nets, and with the
+       net freed its global cure still found none
+   * - a ``buf_16`` halfway up a drop into a ``buf_16`` that still fails
+       with diodes
+     - the mend passed, but that branch came 0.3 ns later and the balance
+       aimed at 4.07 to 4.23 ns without settling (run W3); on the square
+       the same repeater on a spine wire aimed it at 4.0 ns
+   * - siblings within 100 um of the failing pin only
+     - the mend ends after four passes, with no repeater (runs W4, W5)
+
+Run W4 then showed the tree stage's latest branch at 3.435 ns against
+3.094 ns with release 1.8's netlist (that flow and netlist were run again
+to the balance to compare): the ingest's beat gate drove 74 registers
+across 580 um of the centre band from one tap region through a three-level
+tree, every branch was balanced up to it, and the routed balance aimed at
+4.0 to 4.2 ns. The strip bound of the square outline, 500 um in the wide
+one, cuts that region in two (run W5): the tree stage's latest branch is
+3.062 ns and the balance settles at 3.400 ns.
+
+.. list-table:: Layouts of the new netlist (work tree; sign-off trial runs on the same layouts)
+   :header-rows: 1
+
+   * - figure
+     - wide W5
+     - square L
+   * - ECO stage setup and hold (ns)
+     - 0.803 and 0.114 at 10 ns
+     - 1.665 and 0.107 at 12.5 ns
+   * - clock check at ss, insertion and skew (ns)
+     - 3.390, 0.444 (release 1.8: 3.397, 0.391)
+     - 3.248, 0.497 (release 1.8: 3.471, 0.488)
+   * - clock check at ff (ns)
+     - 1.244, 0.166
+     - 1.182, 0.182
+   * - trunk below met4 (nets of the trunk, um)
+     - 4 of 622, 11.5 (6 of 545, 16.6)
+     - 5 of 499, 14.2 (3 of 627, 5.3)
+   * - reserved-track shapes
+     - 42 (42)
+     - 42 (42)
+   * - spare reach, worst kind (um, limit 125)
+     - 120.28
+     - 301.70 (314.04)
+
+The square's worst setup path at ss runs from ``u_ingest.sel_pixel[1]`` to
+``u_ring.sel_thr[8]``, the threshold select from the ring's region by the
+north edge, at 1.666 ns against release 1.8's 2.620 ns.
+
 Not checked
 -----------
 

@@ -16,81 +16,72 @@ square outline for a second chip at 80 MHz, from one netlist and one flow.
 |---|---|
 | ![wide layout](doc/layout.png) | ![square layout](doc/layout_square.png) |
 
-## Release 1.8
+## Release 1.9
 
-Release 1.8 is commit 535dff5. It keeps release 1.7's RTL, netlist (34,520
-cells, 8300622a) and wide layout, and adds a derivative of the same netlist
-laid out again in a square slot, signed off at 80 MHz.
+Release 1.9 is commit c3e884f. It mends the ring update after a core
+reset: an update raised just before `rst_n` fell, or while it was low, left
+the ring side's request high through the reset, and the repeat that the
+integration notes prescribe was lost, so the core copy stayed at its reset
+values and nothing was detected. Either reset now clears the ring side of
+the handshake (cfe9776, `runs/ring-reset-1.rst`), and the specification
+gives the rule at the ports. Both layouts are built again from the new
+netlist (34,935 cells, c1bf85d1).
 
-- One flow for both outlines: each has a settings file in
-  `flow/outlines/` (die, macro rows and orientations, bands, pins,
-  pass-through band, clock spine, spare grid), and `make OUTLINE=square`
-  builds the square layout in `build/pfit_square`. Rebuilt with the
-  generalised flow, the wide layout's final DEF equals release 1.7's
-  (sha256 bdc47d5e...), so its views and figures are release 1.7's.
-- The square: two columns of four SRAMs against the end strips, the logic
-  in a 446 um centre channel, five bands sized from the nets that each
-  carries (`make band-count`), the east column mirrored in y so that both
-  read addresses face the channel, the pass-through in the south band. The
-  floorplan study (`runs/floorplan-square.rst`) took two arrangements
-  through placement and global route: 34 gcell edges over capacity against
-  619 with the pass-through beside the ring.
-- The square's clock climbs the channel from the south pin to the middle
-  band and branches to each band's drops; its closure runs B to I and the
-  choice are in `runs/square-1.rst`.
-- The routed ECO now ends with the layout-wide rule check and routes again
-  any signal net that it marks; the clock check judges each clock of a
-  port interface apart.
-- The wide layout's global-route overflow of release 1.7 (87 gcell edges,
-  all with free tracks) comes from the stage's own setup repair rebuilding
-  buffers across the south row's first channel (`runs/groute-1.rst`).
+- RTL: the request and the ring domain's synchronizer of the
+  acknowledgement are reset by either reset, and the core's arming count is
+  gone. The testbench's `test=core_reset` run fails on release 1.8's RTL and
+  passes; the ring update unit bench (`make ring-update-unit`) fails on the
+  former unit and on two mutants of the new one.
+- Documents: the specification states the core-reset rule at the ports,
+  every edge count after a reset's release with one edge of uncertainty,
+  and a set of corrections (fit-time conditions, ingest of unknown records,
+  phase templates, the table after a drop, when a record takes the core
+  copy, update spacing, power-up).
+- Flow: the routed ECO's rule-check mend leaves the clock trunk's nets
+  alone, the trunk's antenna mend grows a failing delay buffer's siblings
+  within 100 um only, and the wide outline cuts a tap's or gate copy's
+  registers into strips within 500 um along a band.
 
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty
 build folder builds both layouts and runs the three configurations
 (`pfit_100mhz` and `pfit` on the wide layout, `pfit_square`) and the own
-checks of each layout (release run signoff-18, `runs/release-1.8.rst`).
+checks of each layout (release run signoff-19, `runs/release-1.9.rst`).
 
 SIGNOFF PASS in the release run for all three configurations, `pfit_100mhz`
 and `pfit` on the wide layout and `pfit_square` on the square one (29
 passed each), and with `--release` in a second clone of the same commit,
-where the lock is compared too (31 passed each).
-The wide layout's figures are release 1.7's to the digit: power 96.1 mW at
-80 MHz and 120.0 mW at 100 MHz, setup slack at ss 2.836 and 0.336 ns, hold
-at ff 0.111 ns. The square layout draws 93.7 mW at 80 MHz (goal 110.0 mW),
-with 2.620 ns of setup slack at ss, 0.115 ns of hold at ff, 0.17% of IR
-drop, and a clock check of 3.471 ns of insertion and 0.488 ns of skew at ss
-(limits 3.5 and 0.6), 1.261 and 0.154 ns at ff.
-
-`make signoff` ended with exit 2, from the project's own checks that
-miss on both layouts' rule reports and on the square's spare reach:
-in the square's end strips the write address registers by the macros'
-outer pins lie up to 314 um from a spare cell (limit 125 um), since groups
-there stopped the routed clock balance in both runs that tried them
-(`runs/square-1.rst`, `signoff/pending`).
+where the lock is compared too (31 passed each). The release run's final
+DEFs equal those of the work tree's layout runs W5 and square L. The wide
+layout keeps 3.302 ns of setup slack at ss at 80 MHz and 0.802 ns at
+100 MHz (release 1.8: 2.836 and 0.336 ns), 0.114 ns of hold at ff, and
+draws 96.0 and 119.9 mW. The square keeps 1.666 ns at 80 MHz (2.620 ns),
+0.107 ns of hold, and draws 92.9 mW (goal 110.0 mW). `make signoff` ended
+with exit 2, from the project's own checks that miss (below).
 
 The block is not signed off against the requirements' exit criteria: on
-both layouts two rules of the project's own rule report still miss, each in
-`signoff/pending` with its figures and cause, neither worse than release
-1.7's (`make rule-compare`):
+both layouts two rules of the project's own rule report still miss, and on
+the square layout the spare cells' reach misses, each in `signoff/pending`
+with its figures and cause:
 
-- Clock trunk below met4: wide 6 of 545 trunk nets with 16.6 um; square
-  3 of 627 with 5.3 um.
-- Reserved tracks: wide 42 via landings of at most 0.01 um at SRAM pins on
-  reserved tracks; square 42, the same.
+- Clock trunk below met4: wide 4 of 622 trunk nets with 11.5 um; square
+  5 of 499 with 14.2 um (`make rule-compare`: no worse than release 1.5's
+  and release 1.7's reports).
+- Reserved tracks: 42 via landings of at most 0.01 um at SRAM pins on
+  reserved tracks, on each layout.
+- Square spare reach: the write address registers by the macros' outer pins
+  in the end strips lie up to 301.70 um from a spare cell (limit 125 um).
 
-Release 1.7 builds from commit eb1c0e6, release 1.6 from 2bc7786, release
-1.5 from 0f09c52 and release 1.4 (and 1.3) from 08b3a90 (`git checkout`,
-then `make signoff`; `runs/release-1.7.rst`, `runs/release-1.6.rst`,
-`runs/release-1.5.rst`, `runs/release-1.4.rst`). Release 1.2 builds from
-3fd33c4.
+Release 1.8 builds from commit 535dff5, release 1.7 from eb1c0e6, release
+1.6 from 2bc7786, release 1.5 from 0f09c52 and release 1.4 (and 1.3) from
+08b3a90 (`git checkout`, then `make signoff`; `runs/release-1.8.rst` and
+those before). Release 1.2 builds from 3fd33c4.
 
 ## Targets
 
 Every timing figure that involves the SRAMs rests on their typical-only
-Liberty view, derated by 10%, and is an estimate. The wide layout's figures
-are release 1.7's, whose final DEF the release run rebuilt unchanged; its
-sign-off and own checks ran again in the release run signoff-18, as did
-the square layout's, all in one `make signoff`.
+Liberty view, derated by 10%, and is an estimate. The figures are those of
+the release run signoff-19; the trial sign-off runs on the work tree's
+layouts (W5 and square L) gave the same.
 
 | target | limit | wide, 80 MHz (requirements) | wide, 100 MHz grade | square, 80 MHz | source |
 |---|---|---|---|---|---|
@@ -99,30 +90,31 @@ the square layout's, all in one `make signoff`.
 | single-pass record: one pulse, one to four pulses | 4 and 14 pass times | 3.41 (873 cycles), 13.06 (3,343 cycles) | the same | the same | sign-off bench, goals |
 | four-pulse fit time, three iterations | 32 pass times | 18.66 (4,777 cycles) | the same | the same | sign-off bench, `test=workload` |
 | events against the reference model | bit for bit | every run matches (16 items) | every run matches | every run matches | sign-off bench, gate-level runs (24) |
-| size | about 38,000 cells | 34,520 synthesized cells at four lanes | the same netlist | the same netlist | synthesis, `runs/rtl-freeze.rst` |
-| setup slack, ss with 5% OCV | 0 ns or more | 2.836 ns (`func`), 10.081 ns (`shift`), estimate | 0.336 ns (`func`), 7.581 ns (`shift`), estimate | 2.620 ns (`func`), 10.406 ns (`shift`), estimate | sign-off slack |
-| hold slack, ff | 0 ns or more | 0.111 ns, estimate | 0.111 ns, estimate | 0.115 ns, estimate | sign-off slack |
+| size | about 38,000 cells | 34,935 synthesized cells at four lanes | the same netlist | the same netlist | synthesis, `runs/ring-reset-1.rst` |
+| setup slack, ss with 5% OCV | 0 ns or more | 3.302 ns (`func`), 10.330 ns (`shift`), estimate | 0.802 ns (`func`), 7.830 ns (`shift`), estimate | 1.666 ns (`func`), 10.292 ns (`shift`), estimate | sign-off slack |
+| hold slack, ff | 0 ns or more | 0.114 ns, estimate | 0.114 ns, estimate | 0.107 ns, estimate | sign-off slack |
 | uncertainty, derates, port budgets | as the specification | met | met | met | sign-off sdc, constrained, clocks |
-| port register skew | 0.5 ns | 0.167 ns (`clk`), 0.388 ns (`ring_clk`, limit 1.5 ns), ss | the same | 0.230 ns, ss | sign-off clocks |
-| core clock skew | 0.6 ns | 0.391 ns (ss), 0.168 ns (ff), the 16 SRAM clock pins counted | the same | 0.488 ns (ss), 0.154 ns (ff), the same | `make clock-check` |
-| core clock insertion delay | 3.5 ns | 3.397 ns (ss), 1.250 ns (ff) | the same | 3.471 ns (ss), 1.261 ns (ff) | `make clock-check` |
-| static IR drop per rail | 3% | 0.29%, estimate | 0.36%, estimate | 0.17%, estimate | sign-off ir |
+| port register skew | 0.5 ns | 0.171 ns (`clk`), 0.220 ns (`ring_clk`, limit 1.5 ns), ss | the same | 0.219 ns (`clk`), 0.158 ns (`ring_clk`), ss | sign-off clocks |
+| core clock skew | 0.6 ns | 0.444 ns (ss), 0.166 ns (ff), the 16 SRAM clock pins counted | the same | 0.497 ns (ss), 0.182 ns (ff), the same | `make clock-check` |
+| core clock insertion delay | 3.5 ns | 3.390 ns (ss), 1.244 ns (ff) | the same | 3.248 ns (ss), 1.182 ns (ff) | `make clock-check` |
+| static IR drop per rail | 3% | 0.28%, estimate | 0.35%, estimate | 0.17%, estimate | sign-off ir |
 | slew, capacitance, fanout | Liberty and SDC | met | met | met | sign-off electrical |
-| rule report: no clock trunk below met4 | none | 6 of 545 trunk nets, 16.6 um below met4 | the same layout | 3 of 627 trunk nets, 5.3 um below met4 | rule report, **open**; `make rule-compare` |
-| rule report: listed cells padded | all | all 13,726 padded | the same layout | all 13,737 padded | rule report |
+| rule report: no clock trunk below met4 | none | 4 of 622 trunk nets, 11.5 um below met4 | the same layout | 5 of 499 trunk nets, 14.2 um below met4 | rule report, **open**; `make rule-compare` |
+| rule report: listed cells padded | all | all 13,618 padded | the same layout | all 13,629 padded | rule report |
 | rule report: reserved met4 tracks free | no block wiring | 42 via landings of at most 0.01 um at SRAM pins | the same layout | 42 via landings of at most 0.01 um at SRAM pins | rule report, **open** |
 | drop-in | release 1.5's outline, pins and open tracks | equal | the same layout | not a drop-in (an outline of its own), 143 of 515 reserved tracks open | `make dropin-check`, `make lef-check` |
-| spare cells | every register within 125 um of each kind | 129 groups; every kind within 125 um (worst 116.35 um) | the same layout | 140 groups; worst 314.04 um (inv), in the end strips, **open** | `make spare-check` |
+| spare cells | every register within 125 um of each kind | 129 groups; every kind within 125 um (worst 120.28 um) | the same layout | 140 groups; worst 301.70 um (tie), in the end strips, **open** | `make spare-check` |
 | die area, outline | at most 3,770,000 um2 | 3,767,363 um2 (2,770.12 x 1,360.00 um) | the same | 3,757,954 um2 (1,895.20 x 1,982.88 um), width over height 0.956 (goal 0.95 to 1.05) | sign-off goals |
-| outline | about 2:1 at 45%; square about 1:1 | 2.05:1, 44.8% placed, 49.3% routed | the same | 0.96:1 core, 45.3% placed, 50.3% routed | rule report |
+| outline | about 2:1 at 45%; square about 1:1 | 2.05:1, 44.9% placed, 49.8% routed | the same | 0.96:1 core, 45.4% placed, 50.1% routed | rule report |
 | DRC and LVS | clean | clean | clean | clean | sign-off drc, lvs |
 | coverage | 90% lines and branches | 97.1% and 94.5% | the same | the same | sign-off coverage |
 | mutants | 85% and 70% | 96.7% and 85%; of the four survivors, three are proved to change no output and the fourth (the SRAM read flag's reset) fails the SRAM gate proof | the same | the same | sign-off mutants, `make formal` |
-| power, typical corner, workload | goal 110.0 mW; 137.4 mW | 96.1 mW, estimate | 120.0 mW, estimate | 93.7 mW (goal 110.0), estimate | sign-off power and goals |
+| power, typical corner, workload | goal 110.0 mW; 137.4 mW | 96.0 mW, estimate | 119.9 mW, estimate | 92.9 mW (goal 110.0), estimate | sign-off power and goals |
 
 The RTL was frozen at commit a0741e3. Its changes since, the trigger count,
-the single-pass records, the detector's onset stage, the SRAM port gates
-and the register clock gates, are recorded in `runs/rtl-freeze.rst`.
+the single-pass records, the detector's onset stage, the SRAM port gates,
+the register clock gates and the ring handshake's reset, are recorded in
+`runs/rtl-freeze.rst`.
 
 ## Documents
 
@@ -145,8 +137,8 @@ sign-off command `signoff`, which judges the design.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: the testbench, coverage and mutants under `signoff run --only`, the wide layout's flow through placement and the spare cells, the floorplan and scan check, the equivalence of the placed netlist with the RTL, `signoff run --early` on the placed design, the handed-over constraints of both grades read into a fresh timer session, the proofs behind the mutant survivors, the detector's onset stage and the SRAM port gates, the SRAM gates' unit case, and the square layout's floorplan with its band count and floorplan check |
-| `make signoff` | the netlist, then both layouts side by side from the netlist to GDS and their views, then for each layout its sign-off configurations (`signoff/pfit_100mhz.toml` and `signoff/pfit.toml` on the wide layout, `signoff/pfit_square.toml` on the square one) and the project's own checks: rule report and its comparison with the release before (1.5 for the wide layout, 1.7 for the square), clock skew and insertion, reach of the spare cells, the wide layout's drop-in check, scan shift through every chain, four-state reset check, the SRAM port gates' unit case |
+| `make ci` | the test command of CI: the testbench, coverage and mutants under `signoff run --only`, the wide layout's flow through placement and the spare cells, the floorplan and scan check, the equivalence of the placed netlist with the RTL, `signoff run --early` on the placed design, the handed-over constraints of both grades read into a fresh timer session, the proofs behind the mutant survivors, the detector's onset stage and the SRAM port gates, the SRAM gates' unit case, the ring update unit bench, and the square layout's floorplan with its band count and floorplan check |
+| `make signoff` | the netlist, then both layouts side by side from the netlist to GDS and their views, then for each layout its sign-off configurations (`signoff/pfit_100mhz.toml` and `signoff/pfit.toml` on the wide layout, `signoff/pfit_square.toml` on the square one) and the project's own checks: rule report and its comparison with the release before (1.5 for the wide layout, 1.7 for the square), clock skew and insertion, reach of the spare cells, the wide layout's drop-in check, scan shift through every chain, four-state reset check, the SRAM port gates' unit case, the ring update unit bench |
 | `make OUTLINE=square ...` | any target below on the square layout, in `build/pfit_square` (settings `flow/outlines/square.tcl`, built at 12.5 ns); the default is the wide layout in `build/pfit` (`flow/outlines/wide.tcl`, 10 ns) |
 | `make band-count`, `make floorplan-check` | the nets that each band carries between the macros and the logic, by column, from the floorplan; the floorplan's outline, macro rows, keep-outs, reserved tracks and pins before placement |
 | `make handoff` | GDS, LEF with the reserved tracks, Liberty at the slow and fast corners, the scan-inserted netlist, SPEF, SDC of each mode at both grades, the rule report and the spare-cell list in the layout's `handoff` folder, with their checks (`lef-check`, `abstract-trial`, `model-check`, `handoff-sdc-check`); `make handoff-refresh` renews the committed abstract, models and spare list in `handoff/` (the square's with `HANDOFF_COMMITTED=handoff/square`) |
