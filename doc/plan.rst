@@ -765,7 +765,10 @@ and the pass-through stay on the free clock, since they shift in every
 cycle. The MAC's and solver's multiplier inputs are registers that hold
 between uses, so no operand isolation is needed. With fewer registers on
 the free clock a tap serves at most 100 sinks, or most band columns would
-take one tap with a deeper leaf tree.
+take one tap with a deeper leaf tree. A tap's or gate copy's registers also
+lie within 500 um along a band (600 um in the square outline), since a gate
+whose registers spread wider takes a leaf tree one level deeper, later than
+every other branch, and the balance brings every branch to it.
 
 ECO procedures
 --------------
