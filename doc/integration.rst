@@ -651,9 +651,10 @@ bounded by one shift period, 40 ns.
        template phase is void.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - ``ring_shift`` and ``ring_update`` are ignored at the first two rising
-       edges of ``ring_clk`` and taken from the third, to within one edge.
-       The segment's data are kept.
+     - ``ring_shift`` and ``ring_update`` are ignored at the first rising
+       edge of ``ring_clk`` after it rises, and nominally at the second as
+       well, and are taken from the third, to within one edge. The segment's
+       data are kept.
    * - both
      - 4 cycles of each clock, low together
      - each as above
@@ -692,6 +693,8 @@ in turn. The controller must keep these rules:
   across the release can otherwise be taken once more or once less. An
   update whose ``ring_update`` came less than 4 ``ring_clk`` cycles before
   ``ring_rst_n`` fell is copied whole or not at all.
+- Without ``ring_rst_n``, the controller shifts first at the third rising
+  edge of ``ring_clk`` after power-up.
 
 Until the first update after a core reset every threshold is ``0xffff``, so
 nothing is detected. Records take the core copy as it stands one cycle

@@ -222,7 +222,9 @@ its own kind, and the ready rules are the same for both.
 ``s_axis_tready`` is low while the first beat of a record is examined. It
 rises in the cycle after ``tvalid`` is seen high at a record boundary, or,
 for a record that waits for a buffer or for the fitter, in the cycle after
-the wait ends. A record start therefore costs one cycle. Within a record
+the wait ends. A record start therefore costs one cycle. A pulse record that
+needs the buffer of a short or long pulse record right before it, and a
+template record right behind one, start one cycle later. Within a record
 ``tready`` stays high until the beat with ``tlast`` is taken, so a record can
 be taken in 513 cycles.
 
@@ -564,20 +566,22 @@ the logic behind it is in reset.
      - Minimum length 4 ``ring_clk`` cycles. The request and the ring
        domain's synchronizer are cleared. The segment's data are kept.
        ``ring_shift`` and ``ring_update`` are ignored from the falling edge of
-       ``ring_rst_n`` and at the first two rising edges of ``ring_clk`` after
-       it rises, and are taken from the third, to within one edge. The
-       controller therefore keeps both low at the first three edges and
-       shifts first at the fourth. An update whose ``ring_update`` came 4 or
-       more ``ring_clk`` cycles before ``ring_rst_n`` fell has been copied
-       whole. One that came later is copied whole or not at all, and the
-       controller repeats it. The core and its traffic carry on.
+       ``ring_rst_n`` and at the first rising edge of ``ring_clk`` after it
+       rises, and nominally at the second as well, and are taken from the
+       third, to within one edge. The controller therefore keeps both low at
+       the first three edges and shifts first at the fourth. An update whose
+       ``ring_update`` came 4 or more ``ring_clk`` cycles before
+       ``ring_rst_n`` fell has been copied whole. One that came later is
+       copied whole or not at all, and the controller repeats it. The core and
+       its traffic carry on.
    * - both
      - Each as above. Both must be low together for at least 4 cycles of
        each clock.
 
 ``rst_n`` must be asserted at power-up, and ``ring_rst_n`` need not be. At
 power-up the segment's data are unknown until the controller has shifted a
-full segment in.
+full segment in. Without ``ring_rst_n``, the controller shifts first at the
+third rising edge of ``ring_clk`` after power-up.
 
 Each SRAM port is clocked only in the cycles in which it is selected and in
 the cycle after each, through a clock gate beside the macro. While ``rst_n``
